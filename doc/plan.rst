@@ -1,0 +1,369 @@
+ARAD-CQ plan
+============
+
+ARAD-CQ is the IVF coarse quantizer of the vector-search accelerator. It takes
+a batch of 16 INT8 queries, scores every query against 2,048 centroids of 64
+dimensions, keeps the eight best centroids of each query and emits one
+descriptor for every inverted list that the batch probes. The accelerator
+carries eight of these blocks, each feeding its own list-scan engines. We
+build it on ASAP7 at 1.1 GHz as one top level, ``arad_cq``, with four copies
+of one hardened partition, ``cq_partition``. What is seen at the ports is
+specified in ARAD-CQ interface. This document is the rest of the
+specification: the units, the pipeline, the memories, clocks, resets, scan,
+floorplan and power, and the sizes and margins derived from them.
+
+Figures that rest on the SRAMs' typical-only timing view are estimates. The
+first synthesis and placement replace the cell and area estimates here, and
+their runs are named in the runs table.
+
+Data flow
+---------
+
+The ingress takes 256-bit beats. A centroid table fills the four partitions'
+centroid stores, a descriptor table fills the descriptor SRAM of the
+scheduler, and a query batch is written into a free half of every
+partition's query buffer. Once a batch is committed, the sequencer runs
+``PASSES`` passes over it. In a pass every partition streams its 2,048
+centroid words, one a cycle, through a dot-product array of ``ROWS`` query
+rows by 16 INT8 lanes, and keeps a sorted top-8 list per row. At the end of
+the pass each partition hands its lists to the top, one query a cycle. The
+merge network reduces the four partial lists of a query to its eight probes,
+and the scheduler marks them in a mask table. When a batch is fully marked,
+the tables swap and the walker emits one descriptor per probed list while
+the next batch is marked into the other table.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Level
+     - Unit
+     - Contents
+   * - partition
+     - ``cq_centroid_store``
+     - Eight 256x128 SRAMs, write path, 8:1 bank select in three 2:1 levels, four bank-group clock gates
+   * - partition
+     - ``cq_query_store``
+     - One 64x256 SRAM as two batch halves, the operand and next-operand registers of each row, the operand fetch
+   * - partition
+     - ``cq_dot_array``
+     - ``ROWS`` x 16 signed 8x8 products, adder trees, 24-bit accumulators, one clock gate
+   * - partition
+     - ``cq_topk``
+     - One sorted top-8 list per row, snapshot, list port
+   * - partition
+     - ``cq_partition_control``
+     - Word address, pass and batch-half select
+   * - top
+     - ``cq_ingress``
+     - Port register, skid buffer, packet decode, beat routing
+   * - top
+     - ``cq_write_bus``
+     - Write bus along the band, one pipeline register under each partition
+   * - top
+     - ``cq_sequencer``
+     - Query-buffer halves, batch order, pass schedule
+   * - top
+     - ``cq_merge``
+     - Band registers and two levels of bitonic merge, one query a cycle
+   * - top
+     - ``cq_scheduler``
+     - Probe queue, two 256x128 mask tables with word flags, walker, 2048x39 descriptor SRAM, output skid buffer
+   * - top
+     - ``cq_register_port``, ``cq_registers``
+     - ``reg_clk`` front end, handshake crossing, registers and counters
+
+Memories and address mapping
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 54
+
+   * - Memory
+     - Count
+     - Macro
+     - Address
+   * - centroid store
+     - 8 per partition
+     - ``fakeram_256x128``
+     - Word ``w = 4c + g`` (local centroid ``c``, dimension group ``g``) is bank ``w[10:8]``, row ``w[7:0]``
+   * - query buffer
+     - 1 per partition
+     - ``fakeram7_64x256``
+     - Row ``{half, q[3:0], h}``
+   * - mask tables
+     - 2
+     - ``fakeram_256x128``
+     - Word ``id[10:3]``, lane ``id[2:0]`` at bits ``[16 lane + 15 : 16 lane]``, bit ``q`` of the lane for query ``q``
+   * - descriptor table
+     - 1
+     - ``fakeram7_2048x39``
+     - List id
+
+That is 4 x 9 + 3 = 39 macros. Each sits behind a wrapper
+(``cq_sram_256x128``, ``cq_sram_64x256``, ``cq_sram_2048x39``). The kit ships
+no model for the 64x256, and its other models OR a write into the old word,
+so the project's own models overwrite. SRAM contents are random after
+power-up, reset and scan. The centroid and descriptor tables are written
+before use, and the mask tables are guarded by 256 word flags each, held in
+flops with a synchronous reset. The marker reads an unflagged word as zero
+and sets its flag, and the walker visits flagged words only and clears them.
+
+The two banks of a bank group, {0,1}, {2,3}, {4,5} and {6,7}, share a clock
+gate. A pass reads words in ascending order, so only one group is clocked at
+a time, for 512 cycles each.
+
+Pipeline and latency
+--------------------
+
+The partitions get ``pass_start`` in the same cycle, so their lists reach
+the merge network together.
+
+.. list-table:: Latency at ``ROWS`` = 2, from the cycle the last centroid word is read
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Stage
+     - Level
+     - Cycles
+   * - SRAM read, bank select, operand registers
+     - partition
+     - 1
+   * - 16 signed products per row
+     - partition
+     - 2
+   * - row adder tree, 24-bit accumulator
+     - partition
+     - 2
+   * - insertion into the row's top-8 list
+     - partition
+     - 1
+   * - snapshot and list port, one query a cycle
+     - partition
+     - 1 + (``ROWS`` - 1)
+   * - band register
+     - top
+     - 1
+   * - bitonic merge of P0+P1 and P2+P3
+     - top
+     - 2
+   * - bitonic merge of the two results
+     - top
+     - 2
+   * - total
+     -
+     - 13, against the specification's 21
+
+A query's list entry leaves the partition as {score, local id}, 33 bits. The
+band register adds the partition number, and every compare-exchange of the
+merge network compares the 35-bit key {score, inverted global id}. Every key
+is then distinct and ties go to the lower centroid id, so the result is the
+one exact list that the reference model predicts.
+
+The merge network never stalls and delivers eight probes a cycle, so they
+enter a probe queue of 8 x ``ROWS`` entries. The mask tables are
+single-port, so marking is a read-modify-write of two cycles a probe, and
+each write lands before the next read. A pass's 16 probes at ``ROWS`` = 2
+take 32 cycles, far inside the 2,048 of the next pass.
+
+Batch schedule
+--------------
+
+A batch takes 2,048 x ``PASSES`` cycles, 16,384 at ``ROWS`` = 2, and passes
+run back to back when the next batch is committed in time. The sequencer
+starts a pass only when all four partitions report that the next pass's
+operands are in their registers. Each partition fetches them from its query
+buffer during the pass before, where query writes win the port and the fetch
+retries. A batch's first fetch waits until its last query write has reached
+every partition through the write bus.
+
+The tables swap when the marking of batch ``k`` is complete and the walk of
+batch ``k-1`` has ended. Since a pass cannot hold its probes once it has
+started, the first pass of batch ``k+1`` starts only when the walk of batch
+``k-1`` has ended, decided at the pass boundary. With ``desc_ready`` high a
+walk of up to 128 descriptors takes well under 1,000 cycles, so the steady
+state stays at one batch every 16,384 cycles.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Reaches
+   * - ``clk``
+     - 909 ps
+     - 10 ns
+     - Every register and SRAM of both levels but the register-port front end
+   * - ``reg_clk``
+     - 5.0 ns
+     - 10 ns
+     - The register-port front end only
+
+The two clocks are asynchronous. The only paths between them are the
+register handshake, whose request and acknowledge levels cross by two-flop
+synchronizers and whose address, data and read data cross as qualified data,
+held stable while the level that qualifies them is high. These paths are
+bounded by a maximum delay of one ``clk`` period without clock latency, and
+their hold checks are cut.
+
+The timing targets are at SS, 0.63 V, 100 C, with 5% OCV on cells and wires,
+a further 10% on the SRAMs, which have a typical view only, 27 ps of setup
+and 8 ps of hold uncertainty. Hold is also met at FF.
+
+Resets and crossings
+--------------------
+
+Each raw reset enters its domain through a two-flop synchronizer. Every flop
+has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous one. The synchronized core reset is registered once at the top
+and once more inside each partition. A register access is a four-phase
+handshake between the front end and the core. The front end drops its
+crossing request as soon as the acknowledge arrives and keeps ``reg_ack``
+high itself until ``reg_req`` falls, so a core reset can never make an
+acknowledged write run twice. The minimum reset lengths of the
+specification cover the handshake's round trip: 32 ``clk`` cycles for the
+core (29 ns, over five ``reg_clk`` cycles) and 8 ``reg_clk`` cycles for the
+front end.
+
+Scan and clock gating
+---------------------
+
+Scan is full, with ``SDFHx1`` flops (QN only, so chains invert). Each
+partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``,
+declared in its RTL. The top has 16 ``clk`` chains, each a partition chain
+followed by a share of the top's own ``clk`` flops, and one chain of the
+``reg_clk`` flops, so no chain changes clock. The flops are swapped for scan
+flops after the floorplan and stitched by location after a first global
+placement. No chain ends on a synchronizer's first stage. In ``shift`` both
+clocks run at 100 MHz and ``scan_en`` is held at 1 by case analysis.
+
+Clock gates are ``ICGx1`` cells behind ``cq_clock_gate``, with their test
+enable on ``scan_en``: one per bank group of the centroid store and one for
+the dot-product array.
+
+SRAM inputs need 50 ps of hold at every corner. Their address, write data
+and enables come from registers on the ungated clock. The tree is built so
+that the bank-group clock reaches the SRAMs no later than the clock of the
+registers that drive them, and the SRAM's input setup pays for it. Hold
+buffers make up only the remainder, and their count at first placement is
+recorded in the runs.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The eight centroid SRAMs (16.72 x 84 um) form a band along the north edge in
+four mirrored pairs, the first of a pair flipped (MY) and the second not
+(R0), so that both macros of a pair face one shared pin channel. The SRAM
+pins sit on M4 and the macros block M1 to M4, so every SRAM signal leaves
+southwards through its channel on M3 and M5. A pair brings about 270 nets to
+the mouth of its channel (128 select outputs with the first select level in
+the channel, 128 write data, address, enables, clock). At 10 um a channel
+holds about 480 M3 and M5 tracks together, so it is about 60% used before
+straps, clock and hold buffers. Backs of neighbouring pairs keep at least one
+site apart.
+
+The width follows from the band: 8 x 16.72 um of macros, four 10 um
+channels, three gaps between pairs and the halos give about 175 um. The
+dot-product array sits south of the band's centre, under the bank-select
+tree. The query buffer (33.25 x 46.8 um) sits in the south band with its
+pins facing the array, placed so that no channel opens onto it, and
+``cq_topk`` runs along the south edge. All partition pins are on the south
+edge on M3 and M5, with the list port in the middle. The partition routes on
+M1 to M5.
+
+Utilization is counted as standard-cell area over the core area outside the
+macros, their halos and the pin channels, and starts at 53%. With the
+planned 27,000 cells this gives a core of about 175 x 140 um (aspect 1.25).
+The first synthesis's cell area corrects the height.
+
+Top
+~~~
+
+The partitions stand in a row along the north edge, ``u_partition0`` to
+``u_partition3`` from west to east, with 10 um channels between them (the
+specification allows 12). The east end holds two macro columns: the
+descriptor SRAM (20.33 x 166.6 um) and, beside it, the two mask tables
+stacked (2 x 84 um). Four partitions of 175 um, three channels and the two
+columns give about 785 um, and the partition height plus a south band for
+the top's logic gives about 262 um, a ratio of 3:1. The south band holds
+``cq_ingress`` (west), ``cq_merge`` (centre, under the channel between P1
+and P2), ``cq_scheduler`` (east of centre) and the register port (east).
+Ports are on the south edge on M5 and M7, west to east: ingress, ``clk`` and
+``rst_n``, descriptors, register port with ``reg_clk`` and ``reg_rst_n``,
+scan. The write bus runs along the band on M4 to M6 with one pipeline
+register under each partition, and the list ports converge on the merge
+network through one band register each. The top routes on M1 to M7.
+
+Power
+-----
+
+The top's grid is an M8 and M9 mesh, fed over the footprints of a bump
+pattern of at most 50 um per rail, with stacked vias down to each partition's
+supply pins and to M5 straps over the top's own rows. Each partition's grid
+is M1 and M2 rails with M5 and M6 straps, and its supply pins are its M6
+straps. M5 straps also reach the SRAMs' M4 supply stripes.
+
+Static IR drop is limited to 2.5% per rail in all. Since the drops of the two
+levels add, the limit is shared as 0.5% inside the partition and 2.0% on the
+top's grid, which carries the longer path from the bumps. The SRAM powers of
+the specification (2.5 mW per 256x128, 2.0 mW per 64x256, 3.0 mW per
+2048x39) stand in each level's power settings. At the top, each partition is
+a load of its own total power, SRAMs, logic and clock, from the partition's
+own sign-off run on the sustained workload.
+
+Manufacturability rules
+-----------------------
+
+The flow applies three rules by script from the installed kit at build
+time, and one project script checks every routed database for them.
+
+- Clock trunks: after the tree is built, every clock net from the root to the last buffer above a leaf cluster is given the layer range M4 to M5 in the partition and M6 to M7 at the top, before global routing.
+- Padding: every cell with five or more signal pins that is not a flop (read from the kit's LEF and Liberty) gets one site on each side, by placement padding before each legalization. SRAMs and partitions get a halo of at least one site.
+- M7: routing blockages cover one M7 track in four over the whole outline, and the top's grid and pins keep off those tracks.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Budget
+     - Value
+     - Derivation
+   * - clock period
+     - 909 ps
+     - 1.1 GHz, less 27 ps setup uncertainty, with 5% OCV
+   * - SRAM to operand register
+     - about 450 ps of 882
+     - 218 ps clock to output in the Liberty, 240 ps with the 10% derate, three 2:1 mux levels, 100 um of wire, setup
+   * - ingress
+     - 410 ps input delay
+     - registered at the port, then a skid buffer
+   * - descriptors
+     - 455 ps output delay
+     - driven from a register near the port
+   * - register port
+     - 2.0 ns in and out on ``reg_clk``
+     - front-end registers at the port
+   * - SLVT
+     - at most 25% of cells
+     - LVT and RVT first, SLVT only on the paths that need it
+   * - cells
+     - partition 27,000, top 14,000, 122,000 in all
+     - estimates; ``ROWS`` is set after the first synthesis to come nearest 122,000
+   * - latency
+     - 21 cycles
+     - 13 planned
+   * - IR drop
+     - 0.5% partition, 2.0% top
+     - 2.5% per rail in all
