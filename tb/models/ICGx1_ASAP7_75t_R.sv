@@ -1,0 +1,20 @@
+// Simulation model of the kit's clock gate. The enable latch is open while CLK is low, so the
+// gated clock carries every rising edge for which ENA or SE was high just before it.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
