@@ -185,7 +185,7 @@ Malformed packets
      - Outcome
      - Error bit
    * - Short packet (``tlast`` before the last beat of its kind)
-     - A query batch is dropped and never scored. A table keeps every beat written before ``tlast``, so it holds part of the new table and part of the old.
+     - A query batch is dropped and never scored. A table keeps every beat up to and including the one with ``tlast``, so it holds part of the new table and part of the old.
      - ``ERROR.short``
    * - Long packet (no ``tlast`` on the last beat of its kind)
      - A query batch is dropped. A table is written in full, and the beats after its last one are dropped up to and including the next ``tlast``.
@@ -282,7 +282,7 @@ acknowledged. An address with no register reads 0 and ignores writes.
    * - ``0x02``
      - ``STATUS``
      - RO
-     - ``[0]`` a table packet waits, ``[1]`` a pass is running, ``[2]`` a walk is running, ``[4:3]`` query buffer halves holding a committed batch, ``[5]`` ``desc_valid`` high with ``desc_ready`` low, ``[31:6]`` 0.
+     - ``[0]`` a table packet waits, ``[1]`` a pass is running (the 2,048 cycles after a pass starts), ``[2]`` a walk is running, ``[4:3]`` query buffer halves holding a committed batch, ``[5]`` ``desc_valid`` high with ``desc_ready`` low, ``[31:6]`` 0.
    * - ``0x03``
      - ``ERROR``
      - W1C
@@ -317,7 +317,9 @@ acknowledged. An address with no register reads 0 and ignores writes.
      - Writing 1 to bit 0 clears registers ``0x04`` to ``0x08``. Reads 0.
 
 Counters are 32 bits wide and wrap. ``BATCH_CYCLES`` saturates at
-``0xFFFFFFFF``.
+``0xFFFFFFFF``. A ``CLEAR`` sets it to 0 without restarting the
+measurement, so the next batch to end reports its distance from the last
+batch that ended before the clear.
 
 Where two events meet on one register in one cycle, the outcome is fixed:
 
@@ -344,6 +346,13 @@ reset's effect starts and ends a few cycles after the pin changes.
      - 8 ``reg_clk`` cycles, which also covers 40 ``clk`` cycles
      - The register-port front end: ``reg_ack`` and ``reg_rdata`` go to 0 and a pending access is abandoned. Scoring, walking and every register are unaffected.
 
+The core reset takes effect at the third ``clk`` edge after ``rst_n``
+falls, and ``s_axis_tready`` is low from the fourth. Beats taken in the
+edges before that are lost with the rest of the ingress buffer. The
+register-port reset takes effect at the third ``reg_clk`` edge after
+``reg_rst_n`` falls, so an acknowledge already on its way can still reach
+``reg_ack`` in those edges.
+
 While the core is in reset, ``s_axis_tready`` and ``desc_valid`` are 0 and
 the register port acknowledges nothing. The ingress takes its first beat no
 earlier than 4 ``clk`` cycles after ``rst_n`` rises, and a beat offered
@@ -356,6 +365,7 @@ A register access that meets a reset of the other domain:
 
 - ``rst_n`` during an access whose acknowledge has not yet reached the front end: the access is performed once after the core reset ends, on the reset registers, and acknowledged once. A write whose acknowledge has reached the front end is never performed again, because the front end drops its crossing request as soon as the acknowledge arrives and keeps ``reg_ack`` high itself until ``reg_req`` falls.
 - ``rst_n`` while the front end waits for the core to come out of reset: the front end takes no new request until the core has left reset.
+- ``rst_n`` just after an access was performed: its acknowledge still completes, but the reset clears what the access wrote, like any other register content, so a ``SCRATCH`` write can be acknowledged and read back as 0.
 - ``reg_rst_n`` during an access: the access is never acknowledged. A write may or may not be performed, so the order is free and software must repeat it. The first access after the reset waits until the core has ended the abandoned one.
 
 Partition ports
