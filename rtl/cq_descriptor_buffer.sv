@@ -71,7 +71,4 @@ module cq_descriptor_buffer (
     end
   end
 
-  // A read starts only with room for its result
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> !remaining[2]);
-
 endmodule

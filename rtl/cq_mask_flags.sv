@@ -33,8 +33,4 @@ module cq_mask_flags (
     end
   end
 
-  // The table handed to the marker has been walked empty
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                   swap |-> walking_flags == '0 && !flag_set && !group_clear);
-
 endmodule

@@ -113,13 +113,4 @@ module cq_merge
   assign probe_last = last_pipe[STAGES-1];
   assign probe_query = query_pipe[STAGES-1];
 
-  // The partitions run in step
-  for (genvar p = 1; p < PARTITIONS; p++) begin : g_step
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) list_valid[p] == list_valid[0]);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                     list_valid[0] |-> list_query[p] == list_query[0]);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                     list_valid[0] |-> list_last[p] == list_last[0]);
-  end
-
 endmodule

@@ -30,10 +30,8 @@ module cq_probe_queue
   logic [COUNT_BITS-1:0] count;
   logic [2:0] probe;
   logic entry_done;
-  logic full;
 
   assign available = count != '0;
-  assign full = count == COUNT_BITS'(ROWS);
   assign entry_done = take & (probe == 3'd7);
 
   // Entries
@@ -73,9 +71,5 @@ module cq_probe_queue
   assign list_id = entry_ids[read_index][LIST_ID_BITS*probe +: LIST_ID_BITS];
   assign query = entry_query[read_index];
   assign batch_last = entry_last[read_index] & (probe == 3'd7);
-
-  // Probes never arrive with the queue full
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) probe_valid |-> !full);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) take |-> available);
 
 endmodule

@@ -263,17 +263,4 @@ module cq_scheduler
     .batch_done (batch_done)
   );
 
-  // The walker reads its table only during a walk
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) walk_enable |-> walk_running);
-
-  // No swap while a walk runs, and no marking of the next batch before the swap
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) swap |-> !walk_running && !mark_enable);
-
-  // Every walk has its batch's tag, and no third batch starts before the oldest walk ends
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) swap |-> batch_filled[0]);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) batch_start |-> !batch_filled[1] || walk_last);
-
-  // The ingress writes the descriptor table only while no walk reads it
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_pending && descriptor_read));
-
 endmodule

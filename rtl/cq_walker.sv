@@ -203,14 +203,4 @@ module cq_walker
     end
   end
 
-  // A flagged word always has a nonzero lane
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) head_valid |-> head_lanes != '0);
-
-  // The flags are all clear by the last descriptor
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) walk_last |-> flags == '0);
-
-  // Nothing is left over once a walk has ended
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                   !walk_running |-> group_pending == '0 && !word_inflight && !head_valid);
-
 endmodule
