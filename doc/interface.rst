@@ -164,15 +164,22 @@ Packet order
 ~~~~~~~~~~~~
 
 Packets are taken in order. A query batch is committed when its last beat is
-taken, and batches are scored and walked in the order of commitment. The
-query buffer holds two batches: a third batch waits at its first beat
-(``s_axis_tready`` low) until the older of the two has started its last
-pass and that pass has read its operands.
+taken, and batches are scored and walked in the order of commitment. A
+dropped batch (see below) is never committed and counts nowhere. Batches
+alternate between the two halves of the query buffer, half 0 first after a
+core reset, and a half is free again once its batch has started its last
+pass. A third batch waits at its first beat until the older of the two
+halves is free.
 
 A table packet (kind 0 or 1) waits at its first beat until every batch
-committed before it has emitted its last descriptor. The beats that follow
-the table, query batches too, wait behind it. A batch scored after a table
-load uses the new table, and a batch committed before it uses the old one.
+committed before it has had its last descriptor taken. The beats that
+follow the table, query batches too, wait behind it. A batch scored after a
+table load uses the new table, and a batch committed before it uses the
+old one.
+
+A waiting packet is held in the ingress buffer, which takes up to three
+beats before ``s_axis_tready`` falls. Those beats are used only when the
+packet may go on.
 
 Malformed packets
 ~~~~~~~~~~~~~~~~~
@@ -282,7 +289,7 @@ acknowledged. An address with no register reads 0 and ignores writes.
    * - ``0x02``
      - ``STATUS``
      - RO
-     - ``[0]`` a table packet waits, ``[1]`` a pass is running (the 2,048 cycles after a pass starts), ``[2]`` a walk is running, ``[4:3]`` query buffer halves holding a committed batch, ``[5]`` ``desc_valid`` high with ``desc_ready`` low, ``[31:6]`` 0.
+     - ``[0]`` a table packet waits, ``[1]`` a pass is running (the 2,048 cycles after a pass starts), ``[2]`` a walk is running, ``[3]`` and ``[4]`` query buffer halves 0 and 1 hold a committed batch, ``[5]`` ``desc_valid`` high with ``desc_ready`` low, ``[31:6]`` 0.
    * - ``0x03``
      - ``ERROR``
      - W1C
@@ -316,7 +323,9 @@ acknowledged. An address with no register reads 0 and ignores writes.
      - WO
      - Writing 1 to bit 0 clears registers ``0x04`` to ``0x08``. Reads 0.
 
-Counters are 32 bits wide and wrap. ``BATCH_CYCLES`` saturates at
+Every register resets to 0, except ``ID`` and ``CONFIG``. Counters are
+32 bits wide and wrap. ``BATCH_CYCLES`` and the counters count a descriptor
+when it is taken. ``BATCH_CYCLES`` saturates at
 ``0xFFFFFFFF``. A ``CLEAR`` sets it to 0 without restarting the
 measurement, so the next batch to end reports its distance from the last
 batch that ended before the clear.
@@ -346,9 +355,10 @@ reset's effect starts and ends a few cycles after the pin changes.
      - 8 ``reg_clk`` cycles, which also covers 40 ``clk`` cycles
      - The register-port front end: ``reg_ack`` and ``reg_rdata`` go to 0 and a pending access is abandoned. Scoring, walking and every register are unaffected.
 
-The core reset takes effect at the third ``clk`` edge after ``rst_n``
-falls, and ``s_axis_tready`` is low from the fourth. Beats taken in the
-edges before that are lost with the rest of the ingress buffer. The
+Counting the first rising ``clk`` edge after ``rst_n`` falls as edge 1,
+the core reset takes effect at edge 3, and ``s_axis_tready`` and
+``desc_valid`` are 0 when sampled at edge 5 and after. Beats taken at
+edges 1 to 4 are lost with the rest of the ingress buffer. The
 register-port reset takes effect at the third ``reg_clk`` edge after
 ``reg_rst_n`` falls, so an acknowledge already on its way can still reach
 ``reg_ack`` in those edges.
@@ -365,6 +375,7 @@ A register access that meets a reset of the other domain:
 
 - ``rst_n`` during an access whose acknowledge has not yet reached the front end: the access is performed once after the core reset ends, on the reset registers, and acknowledged once. A write whose acknowledge has reached the front end is never performed again, because the front end drops its crossing request as soon as the acknowledge arrives and keeps ``reg_ack`` high itself until ``reg_req`` falls.
 - ``rst_n`` while the front end waits for the core to come out of reset: the front end takes no new request until the core has left reset.
+- ``rst_n`` after the core has acknowledged an access: the acknowledge reaches ``reg_ack`` no later than the third ``reg_clk`` edge after edge 4 of the core reset, or the front end misses it and the access is performed once more after the reset, as in the first case.
 - ``rst_n`` just after an access was performed: its acknowledge still completes, but the reset clears what the access wrote, like any other register content, so a ``SCRATCH`` write can be acknowledged and read back as 0.
 - ``reg_rst_n`` during an access: the access is never acknowledged. A write may or may not be performed, so the order is free and software must repeat it. The first access after the reset waits until the core has ended the abandoned one.
 
