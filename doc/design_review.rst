@@ -1,0 +1,119 @@
+ARAD-CQ design review
+=====================
+
+The plan was reviewed against the requirements before design work started,
+and again later from the plan alone. Each row gives the failing case that
+was found, its severity, what the design does about it and the test or run
+that shows it. Bench runs are named as in the bench's run list, and layout
+runs as in the runs table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A 155 um partition leaves about 5.3 um for each of four pin channels, against about 270 nets at a channel's mouth.
+     - serious
+     - Channels of at least 10 um, partition about 175 x 140 um, utilization counted outside macros, halos and channels. The query buffer sits where no channel opens onto it.
+     - floorplan check (channel widths, aspect, utilization); partition global route overflow in the runs table
+   * - R2
+     - The top's east column stacks 334.6 um of SRAM in a 237 um tall top.
+     - serious
+     - Two columns, the descriptor SRAM beside the stacked mask tables, top about 785 x 262 um.
+     - top floorplan and placement (macros inside the die, legal, no overlap)
+   * - R3
+     - A grid fed at points drops 2.7% against a 1.5% share at the top.
+     - serious
+     - Shares of 0.5% (partition) and 2.0% (top); the top fed over a recorded bump pattern of at most 50 um per rail.
+     - not yet run: sign-off IR drop at both levels
+   * - R4
+     - Mask tables hold random data after power-up, reset and scan, so batch 0 ORs onto garbage; the kit's models OR their writes.
+     - serious
+     - 256 word flags per table in flops with a synchronous reset; an unflagged word reads as zero; the walker visits flagged words only. The project's SRAM models overwrite and start random.
+     - every bench run (random SRAM contents); core_reset (reset in mid-walk); the four-state run of the simulator
+   * - R5
+     - With ``desc_ready`` low for over a batch, the probes of batch b+2 find no free table.
+     - serious
+     - The first pass of batch k+1 starts only when the walk of batch k-1 has ended; tables swap when marking of k is done and the walk of k-1 has ended.
+     - backpressure (``desc_ready`` low for 20,500 cycles, every descriptor checked)
+   * - R6
+     - Eight probes a cycle against one read-modify-write every two cycles lose 15 of 16 probes.
+     - serious
+     - A probe queue of 8 x ``ROWS`` entries, two cycles a probe, each write before the next read.
+     - probes (probes in eight different mask words, and two queries in one word)
+   * - R7
+     - A 33-bit key makes equal scores of two partitions identical.
+     - serious
+     - The band register adds the partition number; compares use {score, inverted global id}, 35 bits.
+     - probes (all-zero query, centroids repeated across partitions)
+   * - R8
+     - At ``ROWS`` = 3 the last pass carries one query, and the spare rows would mark lists.
+     - minor
+     - A valid bit per row; an invalid row gives no list.
+     - bench at ``ROWS`` = 3 run on a local copy of the package (not in the shipped run list, since the bench may not override parameters)
+   * - R9
+     - The write bus for batch b+1 meets the operand fetch for batch b on the single-port query buffer.
+     - minor
+     - Query writes win and the fetch retries; a pass starts only once all four partitions hold their operands.
+     - probes (batch b+1 streamed during every pass of batch b)
+   * - R10
+     - Back-to-back macro pairs abut, and a checker of standard cells alone passes that.
+     - minor
+     - Macros and partitions keep at least one site on each side; the rule checker uses the same selection.
+     - rule checker, seen to fail on a layout with two abutting macros
+   * - R11
+     - The plan gave the SRAM clock to output the wrong way round.
+     - minor
+     - Text corrected: 218 ps in the Liberty, 240 ps derated; the budget still holds.
+     - placed timing of the bank-select path at SS
+   * - R12
+     - The merge network alone is about 11,000 cells, so the top exceeds 14,000.
+     - minor
+     - No change to the design; sizes are corrected in the plan from the measured counts.
+     - first synthesis and placement cell counts in the runs table
+   * - R13
+     - SRAM inputs need 50 ps of hold; buffering every input is thousands of cells.
+     - minor
+     - Shared write and address buses per bank group; hold buffers counted at first placement.
+     - hold-buffer estimate at the SRAM inputs in the runs table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A batch's first pass can start before the partitions have fetched its operands, when the next batch's writes hold the query buffer's port.
+     - serious
+     - Each partition raises ``next_ready`` once its operands are in their registers, and the sequencer starts a pass only when all four are high.
+     - probes and workload (back-to-back batches, every descriptor checked)
+   * - S2
+     - The top's IR analysis sees no load for the four partitions.
+     - serious
+     - Each partition counts at the top with the power of its own sign-off run on the sustained workload, which is the sign-off tool's setting for a hardened block.
+     - not yet run: sign-off IR drop at the top
+   * - S3
+     - A bank-group clock that arrives late through its gate makes hold at the SRAM inputs worse.
+     - serious
+     - The tree is built so the SRAM clocks arrive no later than the clocks of the registers that drive their inputs; hold buffers only for the remainder.
+     - hold-buffer count at the SRAM inputs after the clock tree, in the runs table
+   * - S4
+     - A core reset alone while ``reg_req`` is still high repeats an acknowledged write.
+     - serious
+     - The front end drops its crossing request once the acknowledge arrives and keeps ``reg_ack`` high itself until ``reg_req`` falls; the core reset's minimum length covers the round trip.
+     - reset_sweep (a core reset started in each cycle of a register access)
