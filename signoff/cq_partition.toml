@@ -6,6 +6,22 @@ synth = "build/cq_partition/1_synth.v"
 def = "build/cq_partition/6_final.def"
 gds = "build/cq_partition/6_final.gds"
 
+# Port budgets, derived in the function-mode SDC: inputs come from registers of the top and outputs
+# end at registers of the top
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst", "scan_en", "scan_in*", "wr_*", "load_*", "pass_*"]
+input_ns = [0.02, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["next_ready", "list_*", "scan_out*"]
+output_ns = [0.0, 0.5]
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cq_partition.func.sdc"]
