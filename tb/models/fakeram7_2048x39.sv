@@ -18,7 +18,7 @@ module fakeram7_2048x39 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
