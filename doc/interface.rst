@@ -360,8 +360,10 @@ the core reset takes effect at edge 3, and ``s_axis_tready`` and
 ``desc_valid`` are 0 when sampled at edge 5 and after. Beats taken at
 edges 1 to 4 are lost with the rest of the ingress buffer. The
 register-port reset takes effect at the third ``reg_clk`` edge after
-``reg_rst_n`` falls, so an acknowledge already on its way can still reach
-``reg_ack`` in those edges.
+``reg_rst_n`` falls, counted the same way, and ``reg_ack`` is 0 when
+sampled at edge 5 and after. An acknowledge already on its way can still
+reach ``reg_ack`` before that. ``reg_rdata`` is defined only while
+``reg_ack`` is high after a read.
 
 While the core is in reset, ``s_axis_tready`` and ``desc_valid`` are 0 and
 the register port acknowledges nothing. The ingress takes its first beat no
