@@ -74,7 +74,9 @@
       "+test=malformed",
       "+test=registers",
       "+test=core_reset +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+9"
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=ranks",
+      "+test=back_to_back"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1746,6 +1746,154 @@ module arad_cq_tb;
     finish_run();
   endtask
 
+  // ranks: a table of exact scores in which the eight best centroids of a
+  // query lie in one partition, for every partition and both rows, arriving
+  // at random, best last or best first, with ranks 7 and 8 tied; or in which
+  // the eighth best lies one fine step above that partition's eighth, whose
+  // score has bit 10 clear. West and east scores have opposite signs, and
+  // passes alternate between them. A second batch swaps the clusters of the
+  // two rows, and a third, on a table of saturated vectors, drives scores to
+  // 2^20 and -1,040,384.
+
+  localparam int MOST_SCORE = 64 * 128 * 128;
+  localparam int LEAST_SCORE = -64 * 128 * 127;
+
+  task automatic test_ranks();
+    cq_rank_plan plan = new();
+    cq_batch batch;
+    int first;
+    int cluster;
+    int eighth;
+    int outsider;
+
+    watchdog_cycles = 60000 + 5 * BATCH_TIME;
+    plan.build();
+    centroid_values = plan.centroids;
+    descriptor_values.randomize_all();
+    send(centroid_packet("rank table", centroid_values, CENTROID_BEATS));
+    send(descriptor_packet("descriptor table", descriptor_values, DESCRIPTOR_BEATS));
+    first = model.batches_made;
+    send(query_packet("rank batch", plan.queries(1'b0), 16'h5000, QUERY_BEATS));
+    send(query_packet("rank batch with rows swapped", plan.queries(1'b1), 16'h5001, QUERY_BEATS));
+
+    // The data set does what it was built for, as the model ranks it
+    for (int b = 0; b < 2; b++) begin
+      wait_committed(first + b);
+      batch = model.last_batch;
+      for (int q = 0; q < QUERIES; q++) begin
+        cluster = (b == 1) ? q ^ 1 : q;
+        for (int k = 0; k < TOPK; k++) begin
+          if (batch.probes[q][k] != plan.intended(cluster, k)) begin
+            fail($sformatf("rank set: batch %0d query %0d ranks list %0d at %0d, planned %0d", b, q, batch.probes[q][k], k,
+                           plan.intended(cluster, k)));
+          end
+        end
+        if (plan.window[cluster]) begin
+          eighth = model.score(batch, q, plan.member[cluster][TOPK - 1]);
+          outsider = model.score(batch, q, plan.outsider[cluster]);
+          if (eighth[10] || outsider <= eighth || outsider >= eighth + 1024) begin
+            fail($sformatf("rank set: batch %0d query %0d: partition %0d's eighth scores %0d, the outsider %0d", b, q,
+                           plan.partition[cluster], eighth, outsider));
+          end
+        end
+      end
+    end
+
+    // The saturated table waits for both batches
+    centroid_values = extreme_centroids();
+    send(centroid_packet("saturated table", centroid_values, CENTROID_BEATS));
+    send(query_packet("saturated batch", extreme_queries(), 16'h5002, QUERY_BEATS));
+    wait_committed(first + 2);
+    batch = model.last_batch;
+    if (batch.probes[1][0] != LOCAL_CENTROIDS || model.score(batch, 1, LOCAL_CENTROIDS) != MOST_SCORE ||
+        model.score(batch, 0, LOCAL_CENTROIDS) != LEAST_SCORE) begin
+      fail($sformatf("saturated set: query 1 ranks list %0d first, and list %0d scores %0d and %0d", batch.probes[1][0],
+                     LOCAL_CENTROIDS, model.score(batch, 1, LOCAL_CENTROIDS), model.score(batch, 0, LOCAL_CENTROIDS)));
+    end
+    finish_run();
+  endtask
+
+  // back_to_back: from idle, batch a's 32 beats and batch b's follow with no
+  // gap, so that a's operand fetch meets b's query writes on the buffer
+  // port, and c, right behind them, waits until a starts its last pass, which
+  // times the passes after it. Batch d lands its last beat about ten cycles
+  // before c's last pass ends, with e's writes right behind it, and f
+  // follows, timing d's last pass. Batch g lands a few cycles before f's
+  // last pass ends with nothing behind it. Either way the first pass must
+  // wait for its operands.
+
+  // A held batch goes on a few cycles after the pass that frees its half
+  // has started, so the landings are set that much earlier
+  localparam int HELD_GAP = 1000;
+  localparam int LANDING_EARLY [2] = '{12, 5};
+
+  // First beat taken after the packet was held
+  function automatic longint resume_cycle(cq_packet packet);
+    for (int n = 1; n < packet.taken_cycle.size(); n++) begin
+      if (packet.taken_cycle[n] - packet.taken_cycle[n - 1] > HELD_GAP) begin
+        return packet.taken_cycle[n];
+      end
+    end
+    return -1;
+  endfunction
+
+  // A held batch goes on when the batch two places before it starts its last
+  // pass, so its own last pass ends 2,048 cycles and two batch times later
+  task automatic land_after_held(cq_packet held, cq_packet landing, int early, output longint pass_end);
+    longint resumed = resume_cycle(held);
+    if (resumed < 0) begin
+      fail($sformatf("%s was never held, so the passes cannot be timed", held.name));
+      resumed = held.taken_cycle[0];
+    end
+    pass_end = resumed + 2048 + 2 * BATCH_TIME;
+    pace(landing, 0, QUERY_BEATS, pass_end - early - (QUERY_BEATS - 1));
+    send(landing);
+  endtask
+
+  task automatic test_back_to_back();
+    string names [7] = '{"a", "b", "c", "d", "e", "f", "g"};
+    cq_packet batch [7];
+    longint pass_end [2];
+    longint landed;
+    int first;
+
+    watchdog_cycles = 60000 + 10 * BATCH_TIME;
+    load_tables(1'b0);
+    wait_ingress_idle();
+    wait_cycles(200);
+    first = model.batches_made;
+    for (int b = 0; b < 7; b++) begin
+      batch[b] = random_batch({"batch ", names[b]});
+    end
+    send(batch[0]);
+    send(batch[1]);
+    send(batch[2]);
+    wait_committed(first + 1);
+    if (batch[1].taken_cycle[0] != batch[0].taken_cycle[QUERY_BEATS - 1] + 1) begin
+      fail($sformatf("batch b's first beat was taken %0d cycles after batch a's last",
+                     batch[1].taken_cycle[0] - batch[0].taken_cycle[QUERY_BEATS - 1]));
+    end
+
+    wait_committed(first + 2);
+    land_after_held(batch[2], batch[3], LANDING_EARLY[0], pass_end[0]);
+    send(batch[4]);
+    send(batch[5]);
+    wait_committed(first + 5);
+    land_after_held(batch[5], batch[6], LANDING_EARLY[1], pass_end[1]);
+    wait_committed(first + 6);
+
+    for (int n = 0; n < 2; n++) begin
+      landed = batch[3 + 3 * n].taken_cycle[QUERY_BEATS - 1];
+      $display("%s's last beat taken %0d cycles before the estimated end of the running batch's last pass",
+               batch[3 + 3 * n].name, pass_end[n] - landed);
+      if (landed >= pass_end[n]) begin
+        fail($sformatf("%s's last beat was taken in cycle %0d, after the running batch's last pass (cycle %0d)",
+                       batch[3 + 3 * n].name, landed, pass_end[n]));
+      end
+    end
+    finish_run();
+  endtask
+
   // ---------------------------------------------------------------------
 
   initial begin
@@ -1761,6 +1909,8 @@ module arad_cq_tb;
       "registers": test_registers();
       "core_reset": test_core_reset();
       "reset_sweep": test_reset_sweep();
+      "ranks": test_ranks();
+      "back_to_back": test_back_to_back();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $error("unknown test");

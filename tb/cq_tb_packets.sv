@@ -257,4 +257,251 @@ package cq_tb_packets;
     end
   endfunction
 
+  // Rank table. Every vector is a sum of Hadamard rows, so each score is
+  // exact: 64 x (side + pair + fine + 56 x signature amplitude). Row 1 puts
+  // +50 in the west partitions (0 and 1) and -50 in the east, row 2 +20 in
+  // partitions 0 and 2 and -20 in 1 and 3, and row 3 a fine value of -7 to
+  // 7. A cluster member of query q carries its amplitude on row 4+q, and
+  // every other centroid carries noise on a row above 19, which scores 0.
+  localparam int SIDE_ROW = 1;
+  localparam int PAIR_ROW = 2;
+  localparam int FINE_ROW = 3;
+  localparam int SIGNATURE_ROW = 4;
+  localparam int NOISE_ROW = 20;
+  localparam int SIDE_AMPLITUDE = 50;
+  localparam int PAIR_AMPLITUDE = 20;
+  localparam int FINE_LIMIT = 7;
+  localparam int NOISE_LIMIT = 50;
+  localparam int SIGNATURE_WEIGHT = 56;
+  localparam int CLUSTER_TOP = 50;
+  localparam int CLUSTER_STEP = 4;
+  localparam int CLUSTER_SIZE = 11;
+
+  // Two queries of a pass share a plan: passes alternate between west and
+  // east, so every partition meets passes whose scores all lie below the
+  // list of the pass before. Passes 0 to 3 put a query's eight best
+  // centroids in one partition, passes 4 to 7 put seven there and the eighth
+  // one fine step above that partition's eighth, in its pair partner.
+  localparam int RANK_PASS_PARTITION [8] = '{0, 2, 1, 3, 0, 2, 1, 3};
+
+  // Arrival orders of the ranks in a cluster
+  localparam int ORDER_RANDOM = 0;
+  localparam int ORDER_BEST_LAST = 1;
+  localparam int ORDER_BEST_FIRST = 2;
+
+  class cq_rank_plan;
+    cq_centroid_set centroids;
+    int partition [QUERIES];
+    bit window [QUERIES];
+    int side [QUERIES];
+    int pair [QUERIES];
+    int member [QUERIES][CLUSTER_SIZE];
+    int outsider [QUERIES];
+    bit used [CENTROIDS];
+
+    function new();
+      centroids = new();
+      for (int c = 0; c < CENTROIDS; c++) begin
+        used[c] = 1'b0;
+      end
+      for (int q = 0; q < QUERIES; q++) begin
+        partition[q] = RANK_PASS_PARTITION[(q / 2) % 8];
+        window[q] = (q / 2) % 8 >= 4;
+        side[q] = (partition[q] < 2) ? 1 : -1;
+        pair[q] = window[q] ? 0 : (partition[q] % 2 == 0) ? PAIR_AMPLITUDE : -PAIR_AMPLITUDE;
+        outsider[q] = -1;
+      end
+    endfunction
+
+    function int side_sign(int c);
+      return (c / LOCAL_CENTROIDS < 2) ? 1 : -1;
+    endfunction
+
+    function int pair_sign(int c);
+      return ((c / LOCAL_CENTROIDS) % 2 == 0) ? 1 : -1;
+    endfunction
+
+    function void set_vector(int c, int fine, int row, int amplitude);
+      for (int d = 0; d < dimension_count; d++) begin
+        centroids.value[c][d] = 8'(SIDE_AMPLITUDE * side_sign(c) * hadamard(SIDE_ROW, d) +
+                                   PAIR_AMPLITUDE * pair_sign(c) * hadamard(PAIR_ROW, d) + fine * hadamard(FINE_ROW, d) +
+                                   amplitude * hadamard(row, d));
+      end
+    endfunction
+
+    // A free centroid of a partition, at random
+    function int free_centroid(int p);
+      int c;
+      do begin
+        c = LOCAL_CENTROIDS * p + int'($urandom_range(LOCAL_CENTROIDS - 1));
+      end while (used[c]);
+      used[c] = 1'b1;
+      return c;
+    endfunction
+
+    // Side and pair part of centroid c's score over 64, for query q's plan
+    function int bias(int q, int c);
+      return side[q] * side_sign(c) * SIDE_AMPLITUDE * SIDE_AMPLITUDE + pair[q] * pair_sign(c) * PAIR_AMPLITUDE;
+    endfunction
+
+    // Cluster q: ranks 0 to 10 in its partition. The ids are drawn at
+    // random and handed to the ranks in the given arrival order. A full
+    // cluster ties ranks 7 and 8, with rank 7 on the lower id. A window
+    // cluster has rank 7's fine value chosen so that bit 10 of its score is
+    // 0, and an outsider one fine step above it.
+    function void build_cluster(int q, int order);
+      int ids [$];
+      int ranks [$];
+      int amplitude [CLUSTER_SIZE];
+      int fine [CLUSTER_SIZE];
+      int swap;
+      int n;
+      int c;
+      bit found;
+
+      for (int rank = 0; rank < CLUSTER_SIZE; rank++) begin
+        amplitude[rank] = CLUSTER_TOP - CLUSTER_STEP * rank;
+        fine[rank] = int'($urandom_range(2 * FINE_LIMIT)) - FINE_LIMIT;
+      end
+      if (window[q]) begin
+        found = 1'b0;
+        for (int value = -FINE_LIMIT; value < FINE_LIMIT; value++) begin
+          n = bias(q, LOCAL_CENTROIDS * partition[q]) + value + SIGNATURE_WEIGHT * amplitude[7];
+          if (((n >> 4) & 1) == 0 && (!found || $urandom_range(1) == 1)) begin
+            fine[7] = value;
+            found = 1'b1;
+          end
+        end
+      end else begin
+        for (int rank = 8; rank < CLUSTER_SIZE; rank++) begin
+          amplitude[rank] = amplitude[rank - 1] - ((rank == 8) ? 0 : CLUSTER_STEP);
+        end
+        fine[8] = fine[7];
+      end
+
+      for (int rank = 0; rank < CLUSTER_SIZE; rank++) begin
+        ids.push_back(free_centroid(partition[q]));
+        ranks.push_back(rank);
+      end
+      ids.sort();
+      case (order)
+        ORDER_BEST_LAST: ranks.reverse();
+        ORDER_BEST_FIRST: begin
+        end
+        default: ranks.shuffle();
+      endcase
+      if (!window[q]) begin
+        for (int i = 0; i < CLUSTER_SIZE; i++) begin
+          for (int j = i + 1; j < CLUSTER_SIZE; j++) begin
+            if (ranks[i] == 8 && ranks[j] == 7) begin
+              swap = ranks[i];
+              ranks[i] = ranks[j];
+              ranks[j] = swap;
+            end
+          end
+        end
+      end
+
+      for (int i = 0; i < CLUSTER_SIZE; i++) begin
+        member[q][ranks[i]] = ids[i];
+        set_vector(ids[i], fine[ranks[i]], SIGNATURE_ROW + q, amplitude[ranks[i]]);
+      end
+      if (window[q]) begin
+        c = free_centroid(partition[q] ^ 1);
+        outsider[q] = c;
+        set_vector(c, fine[7] + 1, SIGNATURE_ROW + q, amplitude[7]);
+      end
+    endfunction
+
+    function void build();
+      for (int c = 0; c < CENTROIDS; c++) begin
+        set_vector(c, int'($urandom_range(2 * FINE_LIMIT)) - FINE_LIMIT, NOISE_ROW + int'($urandom_range(63 - NOISE_ROW)),
+                   int'($urandom_range(2 * NOISE_LIMIT)) - NOISE_LIMIT);
+      end
+      for (int q = 0; q < QUERIES; q++) begin
+        build_cluster(q, (q % 4 == 1) ? ORDER_BEST_LAST : (q % 4 == 3) ? ORDER_BEST_FIRST : ORDER_RANDOM);
+      end
+    endfunction
+
+    // Query q of a batch on cluster q, or on the cluster of the other row of
+    // its pass, so that each row meets both arrival orders
+    function cq_query_set queries(bit swap_rows);
+      cq_query_set values = new();
+      int cluster;
+      for (int q = 0; q < QUERIES; q++) begin
+        cluster = swap_rows ? q ^ 1 : q;
+        for (int d = 0; d < dimension_count; d++) begin
+          values.value[q][d] = 8'(SIDE_AMPLITUDE * side[q] * hadamard(SIDE_ROW, d) + pair[q] * hadamard(PAIR_ROW, d) +
+                                  hadamard(FINE_ROW, d) + SIGNATURE_WEIGHT * hadamard(SIGNATURE_ROW + cluster, d));
+        end
+      end
+      return values;
+    endfunction
+
+    // The eight probes that the plan intends for query q on a cluster
+    function int intended(int cluster, int rank);
+      if (window[cluster] && rank == TOPK - 1) begin
+        return outsider[cluster];
+      end
+      return member[cluster][rank];
+    endfunction
+  endclass
+
+  // Extreme table. Partition p's centroids lie near a saturated vector:
+  // all +127, all -128, +127 then -128 by halves, and +127 or -128 on the
+  // signs of Hadamard row 21. A few are exact, and in partitions 0 and 2 one
+  // in eight is negated, so that both signs reach the top of those lists.
+  // Scores then reach 2^20 (all -128 against all -128) and -1,040,384.
+  function automatic int extreme_value(int p, int d);
+    case (p)
+      0: return 127;
+      1: return -128;
+      2: return (d < 32) ? 127 : -128;
+      default: return (hadamard(21, d) > 0) ? 127 : -128;
+    endcase
+  endfunction
+
+  function automatic cq_centroid_set extreme_centroids();
+    cq_centroid_set values = new();
+    int p;
+    int spread;
+    int base;
+    bit negate;
+    for (int c = 0; c < CENTROIDS; c++) begin
+      p = c / LOCAL_CENTROIDS;
+      spread = (c % LOCAL_CENTROIDS < 3) ? 0 : (c % 4 == 0) ? 1 : (c % 4 == 1) ? 3 : (c % 4 == 2) ? 7 : 24;
+      negate = (p % 2 == 0) && ($urandom_range(7) == 0);
+      for (int d = 0; d < dimension_count; d++) begin
+        base = extreme_value(p, d);
+        if (negate) begin
+          base = (base > 0) ? -base : 127;
+        end
+        values.value[c][d] = 8'(base - ((base > 0) ? 1 : -1) * int'($urandom_range(spread)));
+      end
+    end
+    return values;
+  endfunction
+
+  // Queries: the four saturated vectors and their negations, halves of
+  // them, and random saturated signs
+  function automatic cq_query_set extreme_queries();
+    cq_query_set values = new();
+    int value;
+    for (int q = 0; q < QUERIES; q++) begin
+      for (int d = 0; d < dimension_count; d++) begin
+        case (q)
+          0, 1, 2, 3: value = extreme_value(q, d);
+          4, 5, 6, 7: value = -extreme_value(q - 4, d);
+          8: value = (d < 32) ? 127 : 0;
+          9: value = (d < 32) ? -128 : 0;
+          10: value = (d < 32) ? extreme_value(3, d) : 0;
+          11: value = (d < 32) ? 0 : extreme_value(3, d);
+          default: value = ($urandom_range(1) == 1) ? 127 - int'($urandom_range(1)) : -128 + int'($urandom_range(1));
+        endcase
+        values.value[q][d] = 8'((value > 127) ? 127 : value);
+      end
+    end
+    return values;
+  endfunction
+
 endpackage
