@@ -23,7 +23,7 @@ First review
      - A 155 um partition leaves about 5.3 um for each of four pin channels, against about 270 nets at a channel's mouth.
      - serious
      - Channels of at least 10 um, partition about 175 x 140 um, utilization counted outside macros, halos and channels. The query buffer sits where no channel opens onto it.
-     - floorplan check (channel widths, aspect, utilization); partition global route overflow in the runs table
+     - floorplan check (channel widths, aspect, utilization); partition routing runs A to H and J to L in the runs table, routed without violations
    * - R2
      - The top's east column stacks 334.6 um of SRAM in a 237 um tall top.
      - serious
@@ -83,7 +83,7 @@ First review
      - SRAM inputs need 50 ps of hold; buffering every input is thousands of cells.
      - minor
      - Shared write and address buses per bank group; hold buffers counted at first placement.
-     - hold-buffer estimate at the SRAM inputs in the runs table
+     - hold-buffer estimate at the SRAM inputs at placement and the count after routing (sizing record of the runs)
 
 Second review
 -------------
@@ -101,7 +101,7 @@ Second review
      - A batch's first pass can start before the partitions have fetched its operands, when the next batch's writes hold the query buffer's port.
      - serious
      - Each partition raises ``next_ready`` once its operands are in their registers, and the sequencer starts a pass only when all four are high.
-     - probes and workload (back-to-back batches, every descriptor checked)
+     - back_to_back (batches from idle with no gap, and batches that land a few cycles before the running batch's last pass ends), probes and workload; back_to_back and workload fail with the sequencer's wait for ``next_ready`` removed
    * - S2
      - The top's IR analysis sees no load for the four partitions.
      - serious
@@ -110,10 +110,37 @@ Second review
    * - S3
      - A bank-group clock that arrives late through its gate makes hold at the SRAM inputs worse.
      - serious
-     - The tree is built so the SRAM clocks arrive no later than the clocks of the registers that drive their inputs; hold buffers only for the remainder.
-     - hold-buffer count at the SRAM inputs after the clock tree, in the runs table
+     - After the tree is built, each SRAM is clocked from a buffer beside its clock pin, fed from above the leaf buffers or straight from its bank group's gate, so it is clocked 20 to 80 ps before the registers that drive its inputs. Hold buffers mend the remainder.
+     - SRAM clock report of the finish stage (arrival against the driving registers, slew, hold buffers at the inputs) and the sizing record of the runs: 22 hold buffers, all at the query buffer
    * - S4
      - A core reset alone while ``reg_req`` is still high repeats an acknowledged write.
      - serious
      - The front end drops its crossing request once the acknowledge arrives and keeps ``reg_ack`` high itself until ``reg_req`` falls; the core reset's minimum length covers the round trip.
      - reset_sweep (a core reset started in each cycle of a register access)
+
+Mutants left standing
+---------------------
+
+The mutant draws of both levels leave survivors that no stimulus can
+expose, because they change nothing at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Mutant
+     - Level
+     - Why no port shows it
+   * - Clock enable of a centroid bank pair held at 1
+     - both
+     - The pair is clocked in idle cycles with its chip enable low. The bank
+       select only passes on the bank that was read in the cycle before, so
+       the extra read data is never used. It costs power only.
+   * - Row-valid sum ``load_base + r`` with a constant bit inverted
+     - partition
+     - At ``ROWS`` = 2 the sequencer loads bases 0, 2, ..., 14 only, for which
+       both sums stay below 16.
+   * - A score bit after level 2 of the final merge
+     - top
+     - Levels 3 and 4 only sort the eight probes. Their order is not seen,
+       since the marker ORs each probe into its list's mask.

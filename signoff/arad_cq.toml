@@ -83,3 +83,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after a first placement"
+
+# Coverage
+[[coverage.exclude]]
+module = "cq_registers"
+text = ["since_last != '1"]
+reason = "the BATCH_CYCLES distance saturates only after 2^32 - 1 cycles (3.9 s at 1.1 GHz) with no batch ending, which no bench run reaches, and the bench may not preset the counter inside the design"

@@ -1753,20 +1753,23 @@ module arad_cq_tb;
   // score has bit 10 clear. West and east scores have opposite signs, and
   // passes alternate between them. A second batch swaps the clusters of the
   // two rows, and a third, on a table of saturated vectors, drives scores to
-  // 2^20 and -1,040,384.
+  // 2^20 and -1,040,384. A fourth, on a table in which every centroid of a
+  // partition scores the same for every query, ranks by id alone, so a wrong
+  // low bit of a product or a sum changes the probes.
 
   localparam int MOST_SCORE = 64 * 128 * 128;
   localparam int LEAST_SCORE = -64 * 128 * 127;
 
   task automatic test_ranks();
     cq_rank_plan plan = new();
+    cq_tie_plan ties = new();
     cq_batch batch;
     int first;
     int cluster;
     int eighth;
     int outsider;
 
-    watchdog_cycles = 60000 + 5 * BATCH_TIME;
+    watchdog_cycles = 80000 + 6 * BATCH_TIME;
     plan.build();
     centroid_values = plan.centroids;
     descriptor_values.randomize_all();
@@ -1809,6 +1812,31 @@ module arad_cq_tb;
         model.score(batch, 0, LOCAL_CENTROIDS) != LEAST_SCORE) begin
       fail($sformatf("saturated set: query 1 ranks list %0d first, and list %0d scores %0d and %0d", batch.probes[1][0],
                      LOCAL_CENTROIDS, model.score(batch, 1, LOCAL_CENTROIDS), model.score(batch, 0, LOCAL_CENTROIDS)));
+    end
+
+    // The tie table waits for the saturated batch
+    ties.build();
+    if (ties.unsolved != 0) begin
+      fail($sformatf("tie set: %0d centroid halves could not be brought to their level", ties.unsolved));
+    end
+    centroid_values = ties.centroids;
+    send(centroid_packet("tie table", centroid_values, CENTROID_BEATS));
+    send(query_packet("tie batch", ties.queries(), 16'h5003, QUERY_BEATS));
+    wait_committed(first + 3);
+    batch = model.last_batch;
+    for (int q = 0; q < QUERIES; q++) begin
+      for (int c = 0; c < CENTROIDS; c++) begin
+        if (model.score(batch, q, c) != ties.level(q, c / LOCAL_CENTROIDS)) begin
+          fail($sformatf("tie set: query %0d scores centroid %0d at %0d, planned %0d", q, c, model.score(batch, q, c),
+                         ties.level(q, c / LOCAL_CENTROIDS)));
+        end
+      end
+      for (int k = 0; k < TOPK; k++) begin
+        if (batch.probes[q][k] != LOCAL_CENTROIDS * ties.winner(q) + k) begin
+          fail($sformatf("tie set: query %0d ranks list %0d at %0d, planned %0d", q, batch.probes[q][k], k,
+                         LOCAL_CENTROIDS * ties.winner(q) + k));
+        end
+      end
     end
     finish_run();
   endtask

@@ -482,6 +482,102 @@ package cq_tb_packets;
     return values;
   endfunction
 
+  // Tie table. A query is a times base vector A on dimensions 0 to 31 and b
+  // times base vector B on dimensions 32 to 63, and every centroid of
+  // partition p scores exactly a x TIE_LEVEL[p][0] + b x TIE_LEVEL[p][1],
+  // while its bytes, and so its products, partial sums and word sums, are
+  // random. A query's eight probes are then the eight lowest ids of the
+  // partition with the best level, and a wrong low bit anywhere in that
+  // partition's row moves a centroid into or out of them. Each row sees
+  // every partition win, and partitions tie in some queries.
+  localparam int TIE_HALF = 32;
+  localparam int TIE_BASE_LIMIT = 31;
+  localparam int TIE_STEP_LIMIT = 20000;
+  localparam int TIE_ATTEMPTS = 8;
+  localparam int TIE_LEVEL [PARTITIONS][2] = '{'{500, 500}, '{500, -500}, '{-500, 500}, '{-500, -500}};
+  localparam int TIE_MULTIPLE [QUERIES][2] = '{'{1, 1}, '{2, -3}, '{-1, 2}, '{-4, -1}, '{3, -1}, '{-2, 4}, '{-3, -3},
+                                               '{4, 2}, '{1, 0}, '{0, -2}, '{-2, -4}, '{3, 1}, '{-1, 1}, '{1, -1},
+                                               '{0, 3}, '{-3, 0}};
+
+  class cq_tie_plan;
+    cq_centroid_set centroids;
+    int base [DIMENSIONS];
+    int unsolved;
+
+    function new();
+      centroids = new();
+      unsolved = 0;
+    endfunction
+
+    function int level(int q, int p);
+      return TIE_MULTIPLE[q][0] * TIE_LEVEL[p][0] + TIE_MULTIPLE[q][1] * TIE_LEVEL[p][1];
+    endfunction
+
+    // Partition of a query's probes; of equal levels the lower ids win
+    function int winner(int q);
+      int best = 0;
+      for (int p = 1; p < PARTITIONS; p++) begin
+        if (level(q, p) > level(q, best)) begin
+          best = p;
+        end
+      end
+      return best;
+    endfunction
+
+    // Random bytes, then steps that bring the half's product sum to its
+    // level. The half's last dimension has a base value of 1 and makes the
+    // last step.
+    function bit solve_half(int c, int half, int target);
+      int first = TIE_HALF * half;
+      int residual = target;
+      int d;
+      int change;
+      int value;
+      for (int k = 0; k < TIE_HALF; k++) begin
+        centroids.value[c][first + k] = 8'($urandom());
+        residual -= base[first + k] * int'(centroids.value[c][first + k]);
+      end
+      for (int step = 0; step < TIE_STEP_LIMIT && residual != 0; step++) begin
+        d = first + int'($urandom_range(TIE_HALF - 1));
+        change = residual / base[d];
+        change = (change > 64) ? 64 : (change < -64) ? -64 : change;
+        value = int'(centroids.value[c][d]) + change;
+        value = (value > 127) ? 127 : (value < -128) ? -128 : value;
+        residual -= base[d] * (value - int'(centroids.value[c][d]));
+        centroids.value[c][d] = 8'(value);
+      end
+      return residual == 0;
+    endfunction
+
+    function void build();
+      bit solved;
+      for (int d = 0; d < dimension_count; d++) begin
+        base[d] = int'($urandom_range(TIE_BASE_LIMIT, 1)) * (($urandom_range(1) == 1) ? 1 : -1);
+      end
+      base[TIE_HALF - 1] = 1;
+      base[2 * TIE_HALF - 1] = 1;
+      for (int c = 0; c < CENTROIDS; c++) begin
+        for (int half = 0; half < 2; half++) begin
+          solved = 1'b0;
+          for (int attempt = 0; attempt < TIE_ATTEMPTS && !solved; attempt++) begin
+            solved = solve_half(c, half, TIE_LEVEL[c / LOCAL_CENTROIDS][half]);
+          end
+          unsolved += int'(!solved);
+        end
+      end
+    endfunction
+
+    function cq_query_set queries();
+      cq_query_set values = new();
+      for (int q = 0; q < QUERIES; q++) begin
+        for (int d = 0; d < dimension_count; d++) begin
+          values.value[q][d] = 8'(TIE_MULTIPLE[q][d / TIE_HALF] * base[d]);
+        end
+      end
+      return values;
+    endfunction
+  endclass
+
   // Queries: the four saturated vectors and their negations, halves of
   // them, and random saturated signs
   function automatic cq_query_set extreme_queries();
