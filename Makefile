@@ -12,9 +12,12 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 .PHONY: help
 help:
 	@echo "partition: synth-partition floorplan-partition global-place-partition place-partition clock-partition"
-	@echo "           route-partition rules-partition eco-partition views-partition picture-partition"
-	@echo "top:       synth-top floorplan-top global-place-top place-top clock-top picture-top"
+	@echo "           route-partition finish-partition gds-partition rules-partition eco-partition views-partition"
+	@echo "           picture-partition"
+	@echo "top:       synth-top floorplan-top global-place-top place-top clock-top route-top finish-top gds-top"
+	@echo "           rules-top check-floorplan-top picture-top"
 	@echo "CI:        check-tools ci-flow ci-equivalence check-floorplan ci-early-partition ci-early-top"
+	@echo "sign-off:  signoff (every level from a clean build to GDS, the sign-off runs and the project's checks)"
 
 
 # ---------------------------------------------------------------------------------------------
@@ -27,11 +30,11 @@ PARTITION_SDC := constraints/cq_partition.func.sdc
 PARTITION_MACROS := fakeram_256x128 fakeram7_64x256
 PARTITION_KEEP := cq_dot_array
 PARTITION_KEEP_NETS := u_centroid_store.pair_data*
-FLOW_LIB := flow/lib/kit.tcl flow/lib/rules.tcl flow/lib/scan.tcl flow/lib/checks.tcl
+FLOW_LIB := flow/lib/kit.tcl flow/lib/rules.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/lib/report.tcl flow/lib/sram_clock.tcl
 PARTITION_SETUP := flow/cq_partition/setup.tcl $(FLOW_LIB)
 
 .PHONY: synth-partition floorplan-partition global-place-partition place-partition clock-partition route-partition
-.PHONY: picture-partition views-partition rules-partition eco-partition
+.PHONY: finish-partition gds-partition picture-partition views-partition rules-partition eco-partition
 
 synth-partition: $(PARTITION)/1_synth.v
 floorplan-partition: $(PARTITION)/2_floorplan.odb
@@ -39,12 +42,20 @@ global-place-partition: $(PARTITION)/3_global_place.odb
 place-partition: $(PARTITION)/3_place.odb
 clock-partition: $(PARTITION)/4_clock.odb
 route-partition: $(PARTITION)/5_route.odb
-rules-partition: $(PARTITION)/5_route.rules.log
-picture-partition: runs/cq_partition_placed.png
+finish-partition: $(PARTITION)/6_final.odb
+gds-partition: $(PARTITION)/6_final.gds
+rules-partition: $(PARTITION)/5_eco.rules.log $(PARTITION)/6_final.rules.log
+picture-partition: runs/cq_partition_final.png
 views-partition: $(PARTITION)/views/cq_partition.lef
 
-$(PARTITION)/1_synth.v: $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl Makefile
+# The settings of synthesis stand in a file that changes only with them, so that other edits of
+# this file rebuild nothing
+$(PARTITION)/1_synth.settings: FORCE
 	mkdir -p $(PARTITION)
+	echo "$(PARTITION_MACROS) / $(PARTITION_KEEP) / $(PARTITION_KEEP_NETS)" | cmp -s - $@ \
+	  || echo "$(PARTITION_MACROS) / $(PARTITION_KEEP) / $(PARTITION_KEEP_NETS)" > $@
+
+$(PARTITION)/1_synth.v: $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl $(PARTITION)/1_synth.settings
 	$(call synthesize,cq_partition,$(PARTITION_RTL),$(PARTITION_SDC),$(PARTITION),$(PARTITION_MACROS),$(PARTITION_KEEP),$(PARTITION_KEEP_NETS))
 	grep -E '^(cells|registers|area|worst slack)' $(PARTITION)/1_synth.log
 
@@ -63,31 +74,57 @@ $(PARTITION)/4_clock.odb: $(PARTITION)/3_place.odb flow/lib/clock.tcl flow/cq_pa
 $(PARTITION)/5_route.odb: $(PARTITION)/4_clock.odb flow/lib/route.tcl $(PARTITION_SETUP)
 	$(call layout_stage,cq_partition,flow/lib/route.tcl,$(PARTITION)/5_route.log)
 
-$(PARTITION)/5_route.rules.log: $(PARTITION)/5_route.odb scripts/check_rules.tcl flow/lib/rules.tcl
-	CHECK_DB=$(PARTITION)/5_route.odb $(call layout_stage,cq_partition,scripts/check_rules.tcl,$@.tmp)
+# ECO on the routed database: trunks that the rule check finds off their layers, bare ports and the
+# partition's own edits. The check's log is kept whatever its verdict, since the ECO reads it.
+$(PARTITION)/5_route.findings.log: $(PARTITION)/5_route.odb scripts/check_rules.tcl flow/lib/rules.tcl
+	-CHECK_DB=$< $(call layout_stage,cq_partition,scripts/check_rules.tcl,$@)
+
+$(PARTITION)/5_eco.odb: $(PARTITION)/5_route.odb $(PARTITION)/5_route.findings.log flow/lib/eco.tcl flow/cq_partition/eco.tcl $(PARTITION_SETUP)
+	ECO_RULE_LOG=$(PARTITION)/5_route.findings.log $(call layout_stage,cq_partition,flow/lib/eco.tcl,$(PARTITION)/5_eco.log)
+	grep -E '^(eco|timing|cells)' $(PARTITION)/5_eco.log
+
+$(PARTITION)/6_final.odb: $(PARTITION)/5_eco.odb flow/lib/finish.tcl $(PARTITION_SETUP)
+	$(call layout_stage,cq_partition,flow/lib/finish.tcl,$(PARTITION)/6_final.log)
+	grep -E '^(timing|cells|SRAM clocks)' $(PARTITION)/6_final.log
+
+$(PARTITION)/6_final.gds: $(PARTITION)/6_final.odb scripts/stream_gds.py
+	$(call stream_gds,cq_partition,$(PARTITION)/6_final.def,$@,$(PARTITION_MACROS),,)
+
+# Rule check of a routed database: $(BLOCK)/STAGE.rules.log from $(BLOCK)/STAGE.odb
+$(PARTITION)/%.rules.log: $(PARTITION)/%.odb scripts/check_rules.tcl flow/lib/rules.tcl
+	CHECK_DB=$< $(call layout_stage,cq_partition,scripts/check_rules.tcl,$@.tmp)
 	grep -E '^(padding|m7|clock|rule check)' $@.tmp
 	mv $@.tmp $@
 
 # An ECO round on the routed partition, from the ECO's own edits in flow/cq_partition/eco.tcl
-eco-partition: $(PARTITION)/5_route.odb flow/lib/eco.tcl flow/cq_partition/eco.tcl
-	ECO_START=5_route $(call layout_stage,cq_partition,flow/lib/eco.tcl,$(PARTITION)/6_eco.log)
+eco-partition: $(PARTITION)/5_eco.odb
 
-# Views for the top, each corner in its own session and timed without the driving cells, which
-# write_timing_model would count into every arc. They come from the partition's clock tree at the
-# least, since before it the clock pin carries every register's load; a full build takes them from
-# the routed partition (PARTITION_VIEW_STAGE=5_route).
-PARTITION_VIEW_STAGE ?= 4_clock
+# Views for the top from the finished partition: the abstract from the router, and one timing view
+# per corner from the open timer, each in a session of its own and timed without the driving cells,
+# which a timing model would count into every arc. The stage of the last views is kept in a file of
+# its own, so that a change of stage rebuilds them and the top. The stage must have a netlist and
+# parasitics, which the finish stage writes.
+PARTITION_VIEW_STAGE ?= 6_final
 
-$(PARTITION)/views/cq_partition.lef: $(PARTITION)/$(PARTITION_VIEW_STAGE).odb flow/lib/views.tcl $(PARTITION_SDC)
+$(PARTITION)/views/stage: FORCE
 	mkdir -p $(PARTITION)/views
+	echo $(PARTITION_VIEW_STAGE) | cmp -s - $@ || echo $(PARTITION_VIEW_STAGE) > $@
+
+$(PARTITION)/views/cq_partition.lef: $(PARTITION)/$(PARTITION_VIEW_STAGE).odb $(PARTITION)/views/stage flow/lib/views.tcl \
+  flow/lib/timing_view.tcl $(PARTITION_SDC)
 	grep -v set_driving_cell $(PARTITION_SDC) > $(PARTITION)/views/cq_partition.sdc
+	VIEW_CORNER=ss VIEW_STAGE=$(PARTITION_VIEW_STAGE) \
+	  $(call layout_stage,cq_partition,flow/lib/views.tcl,$(PARTITION)/views/abstract.log)
 	for corner in ff tt ss; do \
-	  VIEW_CORNER=$$corner VIEW_STAGE=$(PARTITION_VIEW_STAGE) \
-	    $(call layout_stage,cq_partition,flow/lib/views.tcl,$(PARTITION)/views/$$corner.log) || exit 1; \
+	  VIEW_CORNER=$$corner VIEW_STAGE=$(PARTITION_VIEW_STAGE) VIEW_MACROS="$(PARTITION_MACROS)" \
+	    $(call timing_view,cq_partition,flow/lib/timing_view.tcl,$(PARTITION)/views/$$corner.log) || exit 1; \
 	done
 
-runs/cq_partition_placed.png: $(PARTITION)/3_place.odb scripts/layout_picture.tcl
-	$(call layout_picture,cq_partition,$(PARTITION)/3_place.def,$@)
+.PHONY: FORCE
+FORCE:
+
+runs/cq_partition_final.png: $(PARTITION)/6_final.odb scripts/layout_picture.tcl
+	$(call layout_picture,cq_partition,$(PARTITION)/6_final.def,$@)
 
 
 # ---------------------------------------------------------------------------------------------
@@ -103,17 +140,26 @@ TOP_BLOCKS := cq_partition $(PARTITION_VIEWS)/cq_partition_ss.lib $(PARTITION_VI
 TOP_SETUP := flow/arad_cq/setup.tcl $(FLOW_LIB)
 export PARTITION_VIEWS
 
-.PHONY: synth-top floorplan-top global-place-top place-top clock-top picture-top
+.PHONY: synth-top floorplan-top global-place-top place-top clock-top route-top finish-top gds-top rules-top
+.PHONY: check-floorplan-top picture-top
 
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 global-place-top: $(TOP)/3_global_place.odb
 place-top: $(TOP)/3_place.odb
 clock-top: $(TOP)/4_clock.odb
-picture-top: runs/arad_cq_placed.png
+route-top: $(TOP)/5_route.odb
+finish-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/6_final.gds
+rules-top: $(TOP)/5_eco.rules.log $(TOP)/6_final.rules.log
+check-floorplan-top: $(TOP)/check_floorplan.log
+picture-top: runs/arad_cq_final.png
 
-$(TOP)/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PARTITION_VIEWS)/cq_partition.lef
+$(TOP)/1_synth.settings: FORCE
 	mkdir -p $(TOP)
+	echo "$(TOP_MACROS) / $(TOP_BLOCKS)" | cmp -s - $@ || echo "$(TOP_MACROS) / $(TOP_BLOCKS)" > $@
+
+$(TOP)/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PARTITION_VIEWS)/cq_partition.lef $(TOP)/1_synth.settings
 	SYNTH_BLOCKS="$(TOP_BLOCKS)" $(call synthesize,arad_cq,$(TOP_RTL),$(TOP_SDC),$(TOP),$(TOP_MACROS),)
 	grep -E '^(cells|registers|area|worst slack)' $(TOP)/1_synth.log
 
@@ -129,8 +175,36 @@ $(TOP)/3_place.odb: $(TOP)/3_global_place.odb flow/lib/detail_place.tcl $(TOP_SE
 $(TOP)/4_clock.odb: $(TOP)/3_place.odb flow/lib/clock.tcl flow/arad_cq/clock.tcl $(TOP_SETUP)
 	$(call layout_stage,arad_cq,flow/lib/clock.tcl,$(TOP)/4_clock.log)
 
-runs/arad_cq_placed.png: $(TOP)/3_place.odb scripts/layout_picture.tcl
-	$(call layout_picture,arad_cq,$(TOP)/3_place.def,$@)
+$(TOP)/5_route.odb: $(TOP)/4_clock.odb flow/lib/route.tcl $(TOP_SETUP)
+	$(call layout_stage,arad_cq,flow/lib/route.tcl,$(TOP)/5_route.log)
+
+$(TOP)/5_route.findings.log: $(TOP)/5_route.odb scripts/check_rules.tcl flow/lib/rules.tcl
+	-CHECK_DB=$< $(call layout_stage,arad_cq,scripts/check_rules.tcl,$@)
+
+$(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP)/5_route.findings.log flow/lib/eco.tcl flow/arad_cq/eco.tcl $(TOP_SETUP)
+	ECO_RULE_LOG=$(TOP)/5_route.findings.log $(call layout_stage,arad_cq,flow/lib/eco.tcl,$(TOP)/5_eco.log)
+	grep -E '^(eco|timing|cells)' $(TOP)/5_eco.log
+
+$(TOP)/6_final.odb: $(TOP)/5_eco.odb flow/lib/finish.tcl $(TOP_SETUP)
+	$(call layout_stage,arad_cq,flow/lib/finish.tcl,$(TOP)/6_final.log)
+	grep -E '^(timing|cells|SRAM clocks)' $(TOP)/6_final.log
+
+# The partition's GDS goes in as a block, with its own vias
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PARTITION)/6_final.gds scripts/stream_gds.py
+	$(call stream_gds,arad_cq,$(TOP)/6_final.def,$@,$(TOP_MACROS),$(PARTITION_VIEWS)/cq_partition.lef,$(PARTITION)/6_final.gds)
+
+$(TOP)/%.rules.log: $(TOP)/%.odb scripts/check_rules.tcl flow/lib/rules.tcl
+	CHECK_DB=$< $(call layout_stage,arad_cq,scripts/check_rules.tcl,$@.tmp)
+	grep -E '^(padding|m7|clock|rule check)' $@.tmp
+	mv $@.tmp $@
+
+$(TOP)/check_floorplan.log: $(TOP)/3_global_place.odb scripts/check_floorplan.tcl
+	CHECK_DB=$(TOP)/3_global_place.odb $(call layout_stage,arad_cq,scripts/check_floorplan.tcl,$@.tmp)
+	grep -E '^(outline|channel|utilization|scan|floorplan check)' $@.tmp
+	mv $@.tmp $@
+
+runs/arad_cq_final.png: $(TOP)/6_final.odb scripts/layout_picture.tcl
+	$(call layout_picture,arad_cq,$(TOP)/6_final.def,$@)
 
 
 # ---------------------------------------------------------------------------------------------
@@ -154,3 +228,45 @@ ci-early-partition: $(PARTITION)/3_global_place.odb
 # The top is not placed in CI, so its early run reads the synthesized netlist
 ci-early-top: $(TOP)/1_synth.v
 	$(call signoff_early,arad_cq,$(TOP)/1_synth.v)
+
+
+# ---------------------------------------------------------------------------------------------
+# Sign-off: both levels from a clean build to GDS with the partition's views, the sign-off runs one
+# level at a time, and the project's own checks. Every step runs; the target fails at the end if
+# any step failed or a level's verdict is not SIGNOFF PASS.
+# ---------------------------------------------------------------------------------------------
+
+.PHONY: signoff signoff-partition signoff-top latency four-state
+
+SIGNOFF_STEPS := gds-partition rules-partition views-partition gds-top rules-top check-floorplan-top \
+  signoff-partition signoff-top targets clock-report-partition clock-report-top flat-timing \
+  scan-shift-partition scan-shift-top latency four-state
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "make signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+# A level's whole run; its verdict stands in the log's last line
+signoff_level = $(PIN) $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff-$(1).log 2>&1; \
+  status=$$?; tail -n 1 $(BUILD)/signoff-$(1).log; \
+  [ $$status -eq 0 ] && tail -n 1 $(BUILD)/signoff-$(1).log | grep -q 'SIGNOFF PASS'
+
+signoff-partition: $(PARTITION)/6_final.gds $(PARTITION)/views/cq_partition.lef
+	$(call signoff_level,cq_partition)
+
+signoff-top: $(TOP)/6_final.gds
+	$(call signoff_level,arad_cq)
+
+latency:
+	bash tests/latency.sh
+
+four-state:
+	bash tools/four_state.sh
+
+include checks.mk
+include flat.mk

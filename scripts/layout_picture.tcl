@@ -11,5 +11,8 @@ foreach view [concat [lmap macro $sram_masters { string cat $platform/lef/$macro
 }
 read_def $::env(LAYOUT_DEF)
 
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# About 1,200 pixels across, whatever the level's width
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {max(0.1, [ord::dbu_to_microns [$die dx]] / 1200.0)}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} $::env(LAYOUT_IMAGE)

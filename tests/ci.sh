@@ -31,6 +31,8 @@ step lock signoff lock
 step partition-function signoff run signoff/cq_partition.toml --only lock,design,bench,mutants --out build/signoff-ci/cq_partition
 step top-function signoff run signoff/arad_cq.toml --only lock,design,bench,mutants --out build/signoff-ci/arad_cq
 step assertions bash tests/assertions.sh
+step latency bash tests/latency.sh
+step four-state bash tools/four_state.sh
 step partition-placement make ci-flow
 step partition-equivalence make ci-equivalence
 step partition-floorplan make check-floorplan

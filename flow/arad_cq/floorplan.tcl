@@ -15,10 +15,23 @@ foreach {name master} [list partition $partition_master descriptor $descriptor_m
 # Keep-out round every macro and partition, ten sites wide and two rows high
 set halo [expr {10 * $site_width}]
 
-# Partitions stand on a grid of four M7 pitches, so that the M7 tracks they block are the top's
+# Partitions stand on a grid that is a whole number of M3 and M5 pitches, so that their pins lie on
+# the top's tracks, and of four M7 pitches, so that the M7 tracks they block are the top's
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set grid_dbu [expr {4 * [[$tech findLayer M7] getPitch]}]
+foreach layer {M3 M5} {
+  set pitch [[$tech findLayer $layer] getPitch]
+  set grid_dbu [expr {$grid_dbu * $pitch / [gcd $grid_dbu $pitch]}]
+}
 set m7_period [expr {4 * [ord::dbu_to_microns [[$tech findLayer M7] getPitch]]}]
-set partition_pitch [expr {ceil(($partition_width + $channel_width) / $m7_period) * $m7_period}]
-set west_edge [expr {8 * $m7_period}]
+set partition_grid [ord::dbu_to_microns $grid_dbu]
+set partition_pitch [expr {ceil(($partition_width + $channel_width) / $partition_grid) * $partition_grid}]
+set west_edge $partition_grid
 
 # Width: the partitions, then the descriptor SRAM and the mask tables with a pin channel between
 # their columns
@@ -96,6 +109,9 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
+
+# Manufacturability: the M7 tracks that stay empty, blocked before the pins are placed
+block_m7_tracks
 
 # Ports on the south edge, placed after the grid so that they keep clear of its straps. West to
 # east in the neighbour's order: ingress, clock and reset, descriptors, register port with its

@@ -97,6 +97,16 @@ foreach inst [$block getInsts] {
   place_macro -macro_name [$inst getName] -location [list $buffer_left $buffer_bottom] -orientation R0
 }
 
+# Over the buffer the rows' horizontal layers are closed, so the wires of the middle channels and of
+# the array cross it in the gap below the band. The placer filled that gap, and global routing then
+# ran out of horizontal tracks there (run L). A soft blockage keeps global placement to a third of
+# the gap, and legalization may still use it.
+set gap_blockage [odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$buffer_left - $halo}]] \
+  [ord::microns_to_dbu [expr {$buffer_bottom + $buffer_height}]] [ord::microns_to_dbu [expr {$buffer_left + $buffer_width + $halo}]] \
+  [ord::microns_to_dbu [expr {$band_bottom - $halo}]]]
+$gap_blockage setMaxDensity 33
+$gap_blockage setSoft
+
 # Rows are cut round the macros, with taps and end caps in what remains
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
@@ -123,6 +133,9 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
+# Manufacturability: the M7 tracks that stay empty, blocked before the pins are placed
+block_m7_tracks
+
 # Pins on the south edge only, placed after the grid so that they keep clear of its straps. The
 # list port and the clock take the middle third, and each scan chain's pins its own quarter, since
 # the chains are cut by x.
@@ -136,4 +149,7 @@ foreach chain {0 1 2 3} {
   set_io_pin_constraint -pin_names [get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]] \
     -region bottom:$quarter_left-$quarter_right
 }
+# Pins reach 0.3 um into the block, so that the level above can end a wire on a pin clear of the
+# obstruction of its abstract above the pin
+set_pin_length -ver_length 0.3
 place_pins -hor_layers M4 -ver_layers $pin_layers -exclude top:* -exclude left:* -exclude right:*

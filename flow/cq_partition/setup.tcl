@@ -13,7 +13,7 @@ set block_libs {}
 # Routing
 set signal_layers M2-M5
 set trunk_layers M4-M5
-set pin_layers {M3 M5}
+set pin_layers {M3}
 set supply_nets {VDD VSS}
 
 # Floorplan targets

@@ -1,5 +1,7 @@
-# ECO round on a routed database: the block's own edits, then repair against the sign-off
-# parasitics, with only the changed nets routed again
+# ECO round on the routed database, ahead of the finish stage. Clock trunks that the rule check of
+# the routed database found off their layers are routed again, ports that meet logic with no buffer
+# between get one, and the level's own edits follow (flow/BLOCK/eco.tcl). Only new and resized
+# cells move, and only the nets that changed are routed again.
 
 source flow/$::env(BLOCK)/setup.tcl
 source flow/lib/kit.tcl
@@ -7,7 +9,7 @@ source flow/lib/rules.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
 
-read_db $build/$::env(ECO_START).odb
+read_db $build/5_route.odb
 read_sdc $sdc
 source $platform/setRC.tcl
 set ::clock_tree_built 1
@@ -15,43 +17,95 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable]
 set_clock_trunk_layers $signal_layers $trunk_layers
+set block [ord::get_db_block]
 
-# Parasitics of the last sign-off run where there are any, else extracted here
-foreach corner $corners {
-  set spef build/signoff/$design/parasitics/$corner.spef
-  if {[file exists $spef]} {
-    read_spef -corner $corner $spef
-  } else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    break
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_eco.start.spef
+read_spef $build/5_eco.start.spef
+
+# Trunk nets named by the rule check, whose log must end in its verdict
+set log [open $::env(ECO_RULE_LOG)]
+set text [read $log]
+close $log
+if {![regexp {rule check: (passed|\d+ violations)} $text]} {
+  error "eco: $::env(ECO_RULE_LOG) has no verdict"
+}
+set trunk_nets [lsort -unique [regexp -all -inline -line {^VIOLATION trunk: (\S+)} $text]]
+set trunk_nets [lmap {line name} $trunk_nets { set name }]
+puts "eco: [llength $trunk_nets] trunk nets to route again"
+
+# Ports that meet logic with no buffer between: an input that reaches more than one pin, or one pin
+# of a gate with more inputs than one; an output whose net also feeds cells inside, or that a gate of
+# several inputs drives
+proc bare_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getName] eq $::scan_enable} continue
+    set loads 0
+    set gate 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+      set inputs 0
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isInputSignal] && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
+          incr inputs
+        }
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$inputs > 1 && ![regexp {^(SDFH|DFF)} $master]} {
+        set gate 1
+      }
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    if {$gate || ($input && $loads > 1) || (!$input && $loads > 0)} {
+      lappend ports $bterm
+    }
   }
+  return $ports
 }
 
 # Only new and resized cells move
-set moved {}
-foreach inst [[ord::get_db_block] getInsts] {
+set fixed {}
+foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend moved $inst
+    lappend fixed $inst
   }
 }
 
 global_route -start_incremental
+foreach name $trunk_nets {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+foreach bterm [bare_ports] {
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+    -buffer_name port_buffer -net_name port_net]
+  puts "eco: port [$bterm getName] buffered by [get_full_name $buffer]"
+}
 source flow/$::env(BLOCK)/eco.tcl
 apply_padding
 detailed_placement
-foreach inst $moved {
+foreach inst $fixed {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $build/6_eco.drc.rpt -verbose 0
+detailed_route -output_drc $build/5_eco.drc.rpt -verbose 0
 global_connect
+check_placement -verbose
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage_timing $build/6_eco.timing.rpt
+write_spef $build/5_eco.spef
+read_spef $build/5_eco.spef
+report_stage_timing $build/5_eco.timing.rpt
+report_vt_share
+check_macros $macro_orientations
 check_supplies $supply_nets
 
-write_db $build/6_eco.odb
-write_def $build/6_eco.def
+write_db $build/5_eco.odb
+write_def $build/5_eco.def

@@ -1,4 +1,4 @@
-# Floorplan stage: netlist, outline, macros, pins, taps, grid, M7 blockages and scan flops
+# Floorplan stage: netlist, outline, macros, M7 blockages, pins, taps, grid and scan flops
 
 source flow/$::env(BLOCK)/setup.tcl
 source flow/lib/kit.tcl
@@ -12,9 +12,6 @@ read_sdc $sdc
 source $platform/setRC.tcl
 
 source flow/$::env(BLOCK)/floorplan.tcl
-
-# Manufacturability: the M7 tracks that stay empty
-block_m7_tracks
 
 # Scan flops, joined to the grid like the cells they replace
 swap_scan_flops $scan_enable

@@ -46,3 +46,43 @@ proc report_sram_hold {masters} {
   }
   puts [format "SRAM hold: %d of %d inputs miss, worst %.1f ps, about %d delay cells" $failing $pins $worst $cells]
 }
+
+# Clock of each SRAM: slew at its clock pin, its arrival against the earliest clock of the
+# registers that drive its inputs (late edges at the slow corner, early ones at the fast corner;
+# positive is an SRAM clocked after its drivers), and the hold buffers in front of its inputs
+proc report_sram_clocks {masters} {
+  set worst_slew 0.0
+  set worst_offset -1e9
+  set hold_cells [dict create]
+  foreach master $masters {
+    foreach inst [get_cells -quiet -filter "ref_name == $master"] {
+      set name [get_full_name $inst]
+      set clock_pin [get_pins $name/clk]
+      set inputs [get_pins -of_objects $inst -filter "direction == input && name != clk"]
+      set late {}
+      set early {}
+      foreach start [get_fanin -to $inputs -startpoints_only] {
+        if {[get_property $start is_register_clock]} {
+          lappend late [get_property $start arrival_max_rise]
+          lappend early [get_property $start arrival_min_rise]
+        }
+      }
+      set holds 0
+      foreach cell [get_fanin -to $inputs -only_cells] {
+        if {[string match hold* [get_full_name $cell]]} {
+          dict set hold_cells [get_full_name $cell] 1
+          incr holds
+        }
+      }
+      set slew [get_property $clock_pin slew_max_rise]
+      set late_offset [expr {[get_property $clock_pin arrival_max_rise] - [tcl::mathfunc::min {*}$late]}]
+      set early_offset [expr {[get_property $clock_pin arrival_min_rise] - [tcl::mathfunc::min {*}$early]}]
+      set worst_slew [expr {max($worst_slew, $slew)}]
+      set worst_offset [expr {max($worst_offset, $late_offset, $early_offset)}]
+      puts [format "SRAM clock: %s slew %.1f ps, arrival %+.1f ps late and %+.1f ps early against %d registers, %d hold buffers" \
+        $name $slew $late_offset $early_offset [llength $late] $holds]
+    }
+  }
+  puts [format "SRAM clocks: slew at most %.1f ps, arrival at most %+.1f ps after the driving registers, %d hold buffers at the inputs" \
+    $worst_slew $worst_offset [dict size $hold_cells]]
+}

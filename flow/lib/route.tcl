@@ -27,10 +27,22 @@ global_route -start_incremental
 global_route -end_incremental
 
 detailed_route -output_drc $build/5_route.drc.rpt -verbose 0
+
+# Violations that the first pass leaves in a crowded spot get a second pass with other random
+# choices, which starts from the wires as they stand
+set report [open $build/5_route.drc.rpt]
+set violations [regexp -all {violation type:} [read $report]]
+close $report
+if {$violations > 0} {
+  puts "route: $violations violations left, second pass"
+  detailed_route -or_seed 1 -output_drc $build/5_route.drc.rpt -verbose 0
+}
 check_placement -verbose
 
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_route.spef
+read_spef $build/5_route.spef
 report_stage_timing $build/5_route.timing.rpt
 report_vt_share
 

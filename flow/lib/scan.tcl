@@ -25,6 +25,32 @@ proc swap_scan_flops {scan_enable} {
   puts "scan: $swapped flops swapped"
 }
 
+# A net that reaches nothing goes, with its driver where that is a tie, buffer or inverter, and so on
+# up the driver's input. Synthesis ties the scan outputs low through such cells.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} return
+      set driver [$iterm getInst]
+    }
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    if {![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} return
+    set input "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 # The clock port that reaches a flop's clock pin through buffers, inverters and clock gates
 proc clock_source {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -138,6 +164,12 @@ proc stitch_scan_chains {chains column_width} {
           set tied "NULL"
         }
       }
+
+      # A net that keeps the name of the port that left it would be renamed by the netlist writer,
+      # and the parasitics would then no longer match it
+      if {[$start_net getName] eq $end} {
+        $start_net rename [regsub -all {[/\[\]]} $start _]
+      }
       set previous $start_net
       foreach flop $order {
         [$flop findITerm SI] connect $previous
@@ -152,17 +184,7 @@ proc stitch_scan_chains {chains column_width} {
         $out_term disconnect
       }
       $out_term connect $previous
-      if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-        foreach iterm [$tied getITerms] {
-          set inst [$iterm getInst]
-          if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-            odb::dbInst_destroy $inst
-          }
-        }
-        if {[llength [$tied getITerms]] == 0} {
-          odb::dbNet_destroy $tied
-        }
-      }
+      remove_dead_drivers $tied
       puts "scan: chain $start to $end has [llength $order] flops of $clock in $columns columns"
     }
   }
