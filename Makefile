@@ -252,7 +252,7 @@ signoff:
 	echo "make signoff: every step passed"
 
 # A level's whole run; its verdict stands in the log's last line
-signoff_level = $(PIN) $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff-$(1).log 2>&1; \
+signoff_level = $(PIN) $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff-$(1).log 2>&1; \
   status=$$?; tail -n 1 $(BUILD)/signoff-$(1).log; \
   [ $$status -eq 0 ] && tail -n 1 $(BUILD)/signoff-$(1).log | grep -q 'SIGNOFF PASS'
 

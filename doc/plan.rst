@@ -16,6 +16,10 @@ Figures that rest on the SRAMs' typical-only timing view are estimates. The
 first synthesis and placement replace the cell and area estimates here, and
 their runs are named in the runs table.
 
+The RTL is frozen at commit cc4d7d8, the RTL of the first full routing and
+sign-off runs of both levels. A later RTL change needs a reason from a
+report, a review or a failing test, and is named in the runs table.
+
 Data flow
 ---------
 
@@ -216,6 +220,14 @@ The timing targets are at SS, 0.63 V, 100 C, with 5% OCV on cells and wires,
 a further 10% on the SRAMs, which have a typical view only, 27 ps of setup
 and 8 ps of hold uncertainty. Hold is also met at FF.
 
+Each partition's clock tree is built inside it, and its SRAMs are clocked
+from a buffer beside each clock pin, 20 to 80 ps ahead of the registers that
+drive their inputs, so that the SRAMs' 50 ps of hold costs few delay cells.
+The top sees a partition through its abstract and one Liberty view per
+corner, written from the routed partition with its clock propagated. The
+view's clock-tree delay (228 ps at SS) lets the top's tree clock each
+partition's pin that much earlier than its own registers.
+
 Resets and crossings
 --------------------
 
@@ -272,29 +284,43 @@ straps, clock and hold buffers. Backs of neighbouring pairs keep at least one
 site apart.
 
 The width follows from the band: 8 x 16.72 um of macros, four 10 um
-channels, three gaps between pairs and the halos give about 175 um. The
-dot-product array sits south of the band's centre, under the bank-select
-tree. The query buffer (33.25 x 46.8 um) sits in the south band with its
-pins facing the array, placed so that no channel opens onto it, and
-``cq_topk`` runs along the south edge. All partition pins are on the south
-edge on M3 and M5, with the list port in the middle. The partition routes on
-M1 to M5.
+channels, three gaps between pairs and the halos give 174.2 um. The first
+level of the bank select, one 2:1 mux per bit of a pair, is kept by name in
+synthesis and placed in its pair's channel, so only four 128-bit buses leave
+the band instead of eight. The dot-product array sits south of the band's
+centre, under the rest of the select tree. The query buffer (33.25 x 46.8
+um) sits in the south band under the backs of the two middle pairs, where
+no channel opens onto it, with its pins facing the array, and ``cq_topk``
+runs along the south edge. All partition pins are on the south edge on M3,
+0.3 um long, with the list port in the middle. The partition routes on M1 to
+M5. At the top, pins on M5 could be reached only through vias into the
+abstract above them, so M3 carries them all (2,400 tracks at two pitches for
+559 pins).
 
 Utilization is counted as standard-cell area over the core area outside the
-macros, their halos and the pin channels, and starts at 53%. With the
-planned 27,000 cells this gives a core of about 175 x 140 um (aspect 1.25).
-The first synthesis's cell area corrects the height.
+macros, their halos and the pin channels. The specification starts it at
+53%, which with the planned 27,000 cells gave a core of about 175 x 140 um.
+That outline does not route. Above the SRAMs only M5 is free, so across the
+south band the only horizontal layers are M2 and M4, and with the query
+buffer 46.8 um tall in a 56 um band the router counted 1,214 nets against
+323 tracks at the buffer's west edge. The buffer therefore stands 16 um
+below the band with 16 um of rows under it, and the partition is 174.2 x
+162.8 um (aspect 1.07). At ``ROWS`` = 2 the partition has about 22,000 cells,
+so its starting utilization is about 26%, set by the routing floor and not by
+the 53% target, which stays open. The runs table records each step.
 
 Top
 ~~~
 
 The partitions stand in a row along the north edge, ``u_partition0`` to
-``u_partition3`` from west to east, with 10 um channels between them (the
-specification allows 12). The east end holds two macro columns: the
+``u_partition3`` from west to east, 184.32 um apart, which leaves 10.12 um
+channels (the specification allows 12). The pitch is a whole number of M3
+and M5 pitches, so the partitions' pins lie on the top's tracks, and of four
+M7 pitches, so the blocked M7 tracks line up. The east end holds two macro columns: the
 descriptor SRAM (20.33 x 166.6 um) and, beside it, the two mask tables
-stacked (2 x 84 um). Four partitions of 175 um, three channels and the two
-columns give about 785 um, and the partition height plus a south band for
-the top's logic gives about 262 um, a ratio of 3:1. The south band holds
+stacked (2 x 84 um). Four partitions of 174.2 um, three channels and the two
+columns give 778.8 um, and the partition height plus a south band for the
+top's logic gives 262.2 um, a ratio of 3:1. The south band holds
 ``cq_ingress`` (west), ``cq_merge`` (centre, under the channel between P1
 and P2), ``cq_scheduler`` (east of centre) and the register port (east).
 Ports are on the south edge on M5 and M7, west to east: ingress, ``clk`` and
@@ -359,8 +385,8 @@ Budgets
      - at most 25% of cells
      - LVT and RVT first, SLVT only on the paths that need it
    * - cells
-     - partition 27,000, top 14,000, 122,000 in all
-     - estimates; ``ROWS`` is set after the first synthesis to come nearest 122,000
+     - partition 22,000, top 31,000, 122,000 in all
+     - measured at ``ROWS`` = 2 (routed partition, top after its clock tree); the plan's estimates were 27,000 and 14,000, and ``ROWS`` = 3 would give about 153,000
    * - latency
      - 21 cycles
      - 13 planned

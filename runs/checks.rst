@@ -51,3 +51,121 @@ does, and passes on the routed partition with 35 trunk nets (882 um on M4, 974 u
 access pieces on M2 and M3). A piece off the trunk layers counts as pin access if it is under a
 micron long or ends within two microns of one of the net's pins; the one longest piece, 1.6 um of
 M3, ends at a buffer pin.
+
+Target and clock checks
+-----------------------
+
+``scripts/check_targets.tcl`` holds a level's final database to the targets that sign-off does not
+measure: the SLVT share, the partition's starting utilization, the placed cells of all levels against
+the estimate, and the rule-check logs of every routed database. ``scripts/clock_report.tcl`` times a
+final database with its SPEF at one corner in one mode per session. It reports insertion delay and
+skew at the port registers, and the slew at every pin of the clock tree. It fails where a pin is over
+the SDC's clock-path transition limit. ``checks.mk`` runs both (``targets``, ``clock-report-partition``
+and ``clock-report-top``).
+
+On the final partition (``6_final.odb`` and ``6_final.spef`` of 2026-12-24 01:02 UTC) the target
+check fails on utilization, as it must. The routing strips set the partition's height, and the 53%
+target stays open::
+
+    target slvt: cq_partition 5.9% of 23457 cells, limit 25%: met
+    target utilization: 28.3% of 11971 um2 outside macros, keep-outs and 4 channels, target 53% within 2 points: missed
+    target rules: 0 violations in 2 routed databases: met
+    Error: check_targets.tcl, 196 targets: 1 missed (utilization)
+
+The placed database gives 25.4%. The final figure is higher because it also counts the clock tree
+and repair buffers.
+
+.. list-table:: Partition clocks on the final database (clk, no clock-path limit in either SDC)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Tree pins
+     - Worst slew
+     - Port registers
+     - Insertion (late)
+     - Skew
+   * - func, shift
+     - ss
+     - 4,643
+     - 83.2 ps
+     - 533
+     - 237.6 to 265.2 ps
+     - 27.7 ps
+   * - func, shift
+     - ff
+     - 4,643
+     - 77.9 ps
+     - 533
+     - 135.8 to 152.5 ps
+     - 16.7 ps
+
+The worst pin is the input of ``clkbuf_2_3_0_u_dot_array__01911_``, below the array's clock gate.
+Neither SDC sets ``set_max_transition -clock_path``, so the slew is reported without a verdict. A
+limit of 60 ps would fail ten buffer inputs at ss (the eight SRAM clock buffers and two buffers of
+the array) and two at ff, though every register and SRAM clock pin is below 60 ps. The top has no
+final database yet, because its routing stopped at extraction with 260 layout faults. Its clock
+report and instance count are still unchecked.
+
+Each check was run once on a deliberately bad input kept outside the repository.
+
+- SLVT: 5,800 RVT cells were swapped for their SLVT twins in a copy of the final partition::
+
+      target slvt: cq_partition 30.7% of 23457 cells, limit 25%: missed
+
+- Rules: a padded cell was moved against its left neighbour in a copy of the final partition. The
+  rule check failed and left only its ``.tmp`` log, which the target check read::
+
+      rules: 6_final.rules.log.tmp, 1 violations
+      target rules: 1 violations in 1 routed databases, 6_final.rules.log missing: missed
+
+  A rule log older than its database, and one without a verdict line, also failed::
+
+      target rules: 0 violations in 2 routed databases, 5_route.rules.log has no verdict,
+                    6_final.rules.log older than its database: missed
+
+- Instances: the top was checked with a partition database that does not exist::
+
+      target instances: no final database of cq_partition among '.../6_missing.odb': missed
+
+- Clock slew: a copy of the partition's function-mode SDC with
+  ``set_max_transition -clock_path 60 [get_clocks clk]``, through ``make clock-report-partition``
+  in a scratch tree. All four sessions ran, and the rule failed::
+
+      SLEW: clkbuf_2_3_0_u_dot_array__01911_/A rise 83.2 ps, fall 79.7 ps, over the clock-path limit of 60.0 ps
+      clock summary: cq_partition func ss: clk slew 83.2 ps (limit 60.0 ps); clk port skew 27.7 ps,
+                     insertion 265.2 ps at most: 10 pins over the limit
+      Error: clock_report.tcl, 192 clock report: 10 clock pins over the clock-path slew limit in func at ss
+      clock summary: cq_partition func ff: ... 2 pins over the limit
+
+- Parasitics: a copy of the SPEF with every tenth net removed::
+
+      Error: clock_report.tcl, 28 clock report: 2630 drivers without parasitics and 0 in part, from .../6_final.spef
+
+The clock report first stopped on the final top with 20 drivers without parasitics. They were the
+list outputs of partitions 1 to 3, which the merge network does not read, and two unused carry
+outputs: pins that drive no net. The report now leaves out drivers that reach nothing, and on the
+final databases of runs M and T7 it passes at both corners in both modes, with port skew of 27.4 ps
+(partition) and 10.7 ps (top) at SS and clock-tree slew of at most 74.7 ps and 46.3 ps. Neither
+SDC sets a clock-path slew limit.
+
+Flat timing and scan shift
+--------------------------
+
+``scripts/flat_timing.tcl`` times the top with the four partitions' own netlists and parasitics,
+one mode and one corner per session, and fails on negative slack or on a driver whose parasitics
+are missing in whole or in part. It first failed on the real top: the netlist writer had renamed
+the nets of three partition scan outputs whose top ports had moved to the ends of their chains, so
+their parasitics no longer matched. Scan stitching now renames such a net itself. On the clock
+stage's netlist of the top, with almost no parasitics, the script failed as it must::
+
+    flat: func ss setup WNS -79.4 ps ...; 30790 drivers without parasitics
+
+``tests/scan_shift.sh`` traces every chain in the netlist from its ``scan_out`` back to its
+``scan_in``, then shifts a flush and a random pattern through every chain in a gate-level
+simulation and compares each chain's length, polarity and bits with the trace. It failed on three
+altered copies of the partition's netlist: a chain link skipped (one flop on no chain), two
+flops of different chains with their scan inputs swapped (39 wrong bits on each chain), and one
+flop's scan enable tied low (chain 2 measured at 3 flops instead of 1,047). On the final
+databases it passes at both levels: 4 chains of 1,046 and 1,047 flops in the partition, and 16
+chains of 1,485 to 1,488 flops with one ``reg_clk`` chain of 83 at the top, 23,866 flops in all.

@@ -102,5 +102,105 @@ count.
      - 778.5 x 262.2
      - 31,340
 
+   * - J
+     - partition
+     - routed (pins on M3 and M5, SRAMs clocked early)
+     - +19.7
+     - 0
+     - +7.9
+     - 121
+     - 0
+     - 174.2 x 162.8
+     - 23,457
+   * - K
+     - partition
+     - routed (pins 0.3 um long)
+     - +30.0
+     - 0
+     - +8.3
+     - 180
+     - 0
+     - 174.2 x 162.8
+     - 21,847
+   * - L
+     - partition
+     - detailed route, stopped (pins on M3 only)
+     - 
+     - 
+     - 
+     - 157
+     - 3 after two passes
+     - 174.2 x 162.8
+     - 
+   * - M
+     - partition
+     - final, after ECO (soft blockage above the query buffer)
+     - +12.7
+     - 0
+     - +10.2
+     - 23
+     - 0
+     - 174.2 x 162.8
+     - 23,118
+   * - T3
+     - top
+     - detailed route, stopped (partition pins off the top's tracks)
+     - 
+     - 
+     - 
+     - 
+     - 2,218 pins without access
+     - 778.8 x 262.2
+     - 
+   * - T4
+     - top
+     - routed, with violations
+     - 
+     - 
+     - 
+     - 
+     - 3,932
+     - 778.8 x 262.2
+     - 
+   * - T5
+     - top
+     - routed, with violations
+     - 
+     - 
+     - 
+     - 
+     - 849
+     - 778.8 x 262.2
+     - 
+   * - T6
+     - top
+     - routed, with violations
+     - -72.9 tree
+     - -3,626 tree
+     - +5.5 tree
+     - 
+     - 786
+     - 778.8 x 262.2
+     - 31,970
+   * - T7
+     - top
+     - final, after ECO (on partition run M)
+     - +10.9
+     - 0
+     - +8.3
+     - 1
+     - 0
+     - 778.8 x 262.2
+     - 32,133
+
+The flat timing of the top with the four partitions' own netlists and parasitics (run T7 with M)
+gives +9.7 ps of setup at SS and +8.3 ps of hold at FF in function mode, and +277.6 ps and +8.3 ps
+in shift mode. Rule checks: zero violations on the ECO and final databases of runs M and T7; the
+router's database of an earlier top build on partition run M, before the ECO, had one (a clock
+trunk 3.8 um long on M4), which the ECO stage exists to mend. Cells are counted without taps and
+fill.
+
 Records: the partition's routing runs A to H (partition_routing.rst), the checks seen to fail
-(checks.rst), and the top's first clock tree (top_clock.rst).
+(checks.rst), the top's first clock tree (top_clock.rst), the choice of ``ROWS`` and the SRAM hold
+buffers (sizing.rst), and the top's routing runs T3 to T7 with partition runs J to M
+(top_routing.rst).

@@ -44,41 +44,47 @@ foreach inst $macros {
   }
 }
 
-# Pin channels: a macro whose pins face east (MY) and its nearest eastern neighbour among the
-# channel macros that it overlaps in y, with pins facing west (R0). Other neighbours stand back to
-# back. Every channel macro faces a channel.
+# Pin channels: a macro whose pins face east (MY) and its nearest eastern neighbours among the
+# channel macros that it overlaps in y, with pins facing west (R0); macros stacked in one column are
+# all its neighbours. Other neighbours stand back to back. Every channel macro faces a channel.
 set channels {}
 set banded [lmap inst $macros { if {[[$inst getMaster] getName] in $channel_masters} { set inst } else continue }]
 set facing [dict create]
 foreach west $banded {
   set west_box [$west getBBox]
-  set east ""
+  set nearest ""
+  set easts {}
   foreach other $banded {
     set other_box [$other getBBox]
     if {[$other_box xMin] < [$west_box xMax]} continue
     if {[$west_box yMax] <= [$other_box yMin] || [$other_box yMax] <= [$west_box yMin]} continue
-    if {$east eq "" || [$other_box xMin] < [[$east getBBox] xMin]} {
-      set east $other
+    if {$nearest eq "" || [$other_box xMin] < $nearest} {
+      set nearest [$other_box xMin]
+      set easts {}
+    }
+    if {[$other_box xMin] == $nearest} {
+      lappend easts $other
     }
   }
-  if {$east eq ""} continue
-  set east_box [$east getBBox]
-  set gap [expr {[$east_box xMin] - [$west_box xMax]}]
-  if {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"} {
-    lappend channels [list [$west_box xMax] [$east_box xMin] [expr {max([$west_box yMin], [$east_box yMin])}]]
-    dict set facing [$west getName] 1
-    dict set facing [$east getName] 1
-    puts "channel: [um $gap] um between [$west getName] and [$east getName]"
-    lassign $channel_limits least most
-    if {$gap < round($least * $micron) || $gap > round($most * $micron)} {
-      fault "channel of [um $gap] um between [$west getName] and [$east getName], limits $channel_limits"
+  foreach east $easts {
+    set east_box [$east getBBox]
+    set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+    if {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"} {
+      lappend channels [list [$west_box xMax] [$east_box xMin] [expr {max([$west_box yMin], [$east_box yMin])}]]
+      dict set facing [$west getName] 1
+      dict set facing [$east getName] 1
+      puts "channel: [um $gap] um between [$west getName] and [$east getName]"
+      lassign $channel_limits least most
+      if {$gap < round($least * $micron) || $gap > round($most * $micron)} {
+        fault "channel of [um $gap] um between [$west getName] and [$east getName], limits $channel_limits"
+      }
+    } elseif {[$west getOrient] eq "R0" && [$east getOrient] eq "MY"} {
+      if {$gap < $site} {
+        fault "backs of [$west getName] and [$east getName] are [um $gap] um apart"
+      }
+    } else {
+      fault "[$west getName] ([$west getOrient]) and [$east getName] ([$east getOrient]) face no channel"
     }
-  } elseif {[$west getOrient] eq "R0" && [$east getOrient] eq "MY"} {
-    if {$gap < $site} {
-      fault "backs of [$west getName] and [$east getName] are [um $gap] um apart"
-    }
-  } else {
-    fault "[$west getName] ([$west getOrient]) and [$east getName] ([$east getOrient]) face no channel"
   }
 }
 foreach inst $banded {

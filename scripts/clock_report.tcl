@@ -17,12 +17,29 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# Every driver carries extracted parasitics
-with_output_to_variable annotation { report_parasitic_annotation }
+# Every driver with a load carries extracted parasitics. Outputs that drive nothing, such as unused
+# carry outputs and the list outputs of partitions 1 to 3, have no net to extract.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "clock report: no parasitic annotation report"
 }
+set unloaded 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "clock report: unannotated driver $name is no pin"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+      && [llength [get_ports -quiet -of_objects $net]] == 0} {
+    incr unloaded
+  }
+}
+puts "clock report: $unloaded of $unannotated unannotated drivers drive nothing"
+set unannotated [expr {$unannotated - $unloaded}]
 if {$unannotated || $partial} {
   error "clock report: $unannotated drivers without parasitics and $partial in part, from $::env(CHECK_SPEF)"
 }

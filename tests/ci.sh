@@ -28,8 +28,8 @@ step() {
 
 step tools make -s check-tools
 step lock signoff lock
-step partition-function signoff run signoff/cq_partition.toml --only lock,design,bench,mutants --out build/signoff-ci/cq_partition
-step top-function signoff run signoff/arad_cq.toml --only lock,design,bench,mutants --out build/signoff-ci/arad_cq
+step partition-function signoff run signoff/cq_partition.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/cq_partition
+step top-function signoff run signoff/arad_cq.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/arad_cq
 step assertions bash tests/assertions.sh
 step latency bash tests/latency.sh
 step four-state bash tools/four_state.sh

@@ -1,0 +1,81 @@
+Top routing: reaching the partitions' pins
+==========================================
+
+The top was first routed on this flow in run T3. Five runs followed, each changing one cause that
+the router's report pointed to. The partition was rebuilt with each change of its pins or views,
+in runs J to L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Router violations
+     - Where
+   * - T3
+     - partitions on a grid of four M7 pitches
+     - stopped before routing
+     - 2,218 partition pins on no track of the top
+   * - T4
+     - partitions on a grid of 2.304 um
+     - 3,932
+     - 3,598 at the partitions' south edge, 324 at the die's south edge
+   * - T5
+     - M7 tracks blocked before the ports are placed; windows at the pins in the abstract
+     - 849
+     - all at the partitions' south edge
+   * - T6
+     - partition pins 0.3 um long
+     - 786
+     - all at the partitions' south edge
+   * - T7
+     - partition pins on M3 only; timing views from the open timer
+     - T7_DRC
+     - T7_WHERE
+
+T3
+--
+
+The partitions were placed on a grid of four M7 pitches (0.256 um), which keeps the M7 tracks that
+they block in step with the top's, but their M3 and M5 pins then fell between the top's tracks.
+The router stopped at pin access::
+
+    [ERROR DRT-0073] No access point for u_partition0/next_ready (cq_partition). 2218 pins have none
+
+The grid is now the least common multiple of four M7 pitches and the M3 and M5 pitches, 2.304 um,
+and the partitions are 184.32 um apart (10.12 um channels).
+
+T4
+--
+
+Of the 3,932 violations, 3,598 lay within 0.1 um of the partitions' south edge (1,335 shorts on
+M3 and 915 on M6 with the partition itself). The abstract closed every layer over the whole block,
+pins included, and reached 23 nm below the block's edge, where the partition's M5 straps end in
+vias. Every wire that reached a pin therefore shorted the obstruction. The abstract now has a
+window at each signal pin, one spacing wider than the pin on each side, from the obstruction's
+lower edge to one spacing above the pin, so that only the pin's own track opens.
+
+The other 324 violations were at the die's south edge: 106 ports on M7 that stood on blocked M7
+tracks, because the tracks were blocked after the ports were placed. Both levels now block them
+before placing pins, and the rule check has no M7 shape to report.
+
+T5 and T6
+---------
+
+The remaining violations were shorts on M6 and spacing on M5 with the partition, at M5 pins:
+the router reached them through a via up to M6 inside the abstract, or ran an M5 wire along the
+window at less than the spacing of a long parallel run. Longer pins (0.3 um, run T6) did not change
+that (786). The partition's pins are now on M3 alone (run L). The south edge has 2,400 M3 tracks at
+two pitches, for 559 pins.
+
+Timing views
+------------
+
+Run T6 also showed that the partition's timing views had been written with an ideal clock, so their
+clock-tree delay was zero and the top balanced its tree to the partitions' clock pins as if they
+were registers. The view session now propagates the clock, and the views carry the partition's
+insertion delay (228 ps at ss). The router's timing model then gave each output a second arc
+from ``clk`` far above any timed path: 983 ps for ``list_data[65]`` at ss, where the partition's
+own report gives 446 ps from the clock port. With it the top's clock stage missed setup by 72.9 ps
+on the list ports. The open timer's model of the same netlist and parasitics gives one arc of
+428 ps, so the timing views now come from the open timer, a session per corner.
