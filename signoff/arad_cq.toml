@@ -78,6 +78,23 @@ scheme = "synchroniser"
 from = ["rst_n", "reg_rst_n"]
 reason = "raw resets at the pins, each synchronized in its own domain"
 
+# Register handshake between reg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.cross_request", "u_register_port.core_ack", "u_register_port.core_ready"]
+reason = "request, acknowledge and core-ready levels of the register handshake, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.addr_held", "u_register_port.wdata_held", "u_register_port.write_held"]
+reason = "held by the front end from the accepted request until the acknowledge; the core uses them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.core_rdata"]
+to = ["u_register_port.reg_rdata"]
+reason = "held by the core from the access until the request falls; reg_rdata loads it only once the synchronized acknowledge is seen"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -30,8 +30,11 @@ close $log
 if {![regexp {rule check: (passed|\d+ violations)} $text]} {
   error "eco: $::env(ECO_RULE_LOG) has no verdict"
 }
-set trunk_nets [lsort -unique [regexp -all -inline -line {^VIOLATION trunk: (\S+)} $text]]
-set trunk_nets [lmap {line name} $trunk_nets { set name }]
+set trunk_nets {}
+foreach {line name} [regexp -all -inline -line {^VIOLATION trunk: (\S+)} $text] {
+  lappend trunk_nets $name
+}
+set trunk_nets [lsort -unique $trunk_nets]
 puts "eco: [llength $trunk_nets] trunk nets to route again"
 
 # Ports that meet logic with no buffer between: an input that reaches more than one pin, or one pin

@@ -28,4 +28,11 @@ check_macros $macro_orientations
 check_supplies $supply_nets 0
 
 write_db $build/3_global_place.odb
+
+# The blockage that steered this placement is both soft and partial, which DEF cannot state, so the
+# DEF of this stage, which the early sign-off reads, goes without it. Later stages keep it until
+# the finish stage.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 write_def $build/3_global_place.def
