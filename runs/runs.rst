@@ -193,6 +193,37 @@ count.
      - 778.8 x 262.2
      - 32,133
 
+   * - N
+     - partition
+     - final, not adopted (gap blockage taken out after global placement)
+     - +23.3
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 174.2 x 162.8
+     - 22,806
+   * - T8
+     - top
+     - final on run N, not adopted
+     - -0.1
+     - -0.1
+     - +8.0
+     - 
+     - 0 (5 trunk rule violations)
+     - 778.8 x 262.2
+     - 32,223
+   * - T9
+     - top
+     - final on run N with a strip blockage under the partitions, not adopted
+     - +6.9
+     - 0
+     - +7.2
+     - 
+     - 0 (7 trunk rule violations)
+     - 778.8 x 262.2
+     - 31,981
+
 The flat timing of the top with the four partitions' own netlists and parasitics (run T7 with M)
 gives +9.7 ps of setup at SS and +8.3 ps of hold at FF in function mode, and +277.6 ps and +8.3 ps
 in shift mode. Rule checks: zero violations on the ECO and final databases of runs M and T7; the

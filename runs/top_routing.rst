@@ -29,9 +29,17 @@ in runs J to L.
      - 786
      - all at the partitions' south edge
    * - T7
-     - partition pins on M3 only; timing views from the open timer
-     - T7_DRC
-     - T7_WHERE
+     - partition pins on M3 only; timing views from the open timer; partition run M
+     - 0
+     - none; no rule violation after the ECO
+   * - T8
+     - partition run N (the gap blockage taken out after global placement)
+     - 0
+     - 3 clock-trunk pieces off M6-M7 under the partitions, 5 after the ECO
+   * - T9
+     - T8 with an 8 um placement blockage under each partition
+     - 0
+     - 8 clock-trunk pieces off M6-M7, 7 after the ECO
 
 T3
 --
@@ -79,3 +87,17 @@ from ``clk`` far above any timed path: 983 ps for ``list_data[65]`` at ss, where
 own report gives 446 ps from the clock port. With it the top's clock stage missed setup by 72.9 ps
 on the list ports. The open timer's model of the same netlist and parasitics gives one arc of
 428 ps, so the timing views now come from the open timer, a session per corner.
+
+Clock trunks under the partitions
+---------------------------------
+
+The rule check allows a trunk net off M6 and M7 only for via stacks and pin access: pieces under a
+micron, or ending within two microns of one of its pins. Run T7 met it. Run N, the partition
+rebuilt with its gap blockage taken out right after global placement (+23.3 ps setup, 22,806
+cells), moved the top's tree, and in run T8 two trunk nets of buffers in the strip below the
+partitions ran 4.6 to 7.9 um on M2 and M4: the strip is full of M3 wires into the partitions' pins,
+so the via stacks to M6 had to move. Routing those nets again in the ECO did not help (3 to 5
+pieces). Keeping cells out of an 8 um strip under each partition (run T9) moved the problem 6 um
+further south (8 pieces). Runs N, T8 and T9 were not adopted. The final databases are those of runs
+M and T7, and the trunk rule has no margin there: a change of the partition's placement can break
+it again.

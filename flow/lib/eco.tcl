@@ -37,9 +37,9 @@ foreach {line name} [regexp -all -inline -line {^VIOLATION trunk: (\S+)} $text] 
 set trunk_nets [lsort -unique $trunk_nets]
 puts "eco: [llength $trunk_nets] trunk nets to route again"
 
-# Ports that meet logic with no buffer between: an input that reaches more than one pin, or one pin
-# of a gate with more inputs than one; an output whose net also feeds cells inside, or that a gate of
-# several inputs drives
+# Ports that meet logic with no buffer between: an input that reaches more than one pin, a flop or a
+# gate with more inputs than one; an output whose net also feeds cells inside, or that a flop or a
+# gate of several inputs drives
 proc bare_ports {} {
   set ports {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -59,7 +59,7 @@ proc bare_ports {} {
         }
       }
       set master [[[$iterm getInst] getMaster] getName]
-      if {$inputs > 1 && ![regexp {^(SDFH|DFF)} $master]} {
+      if {$inputs > 1 || [regexp {^(SDFH|DFF)} $master]} {
         set gate 1
       }
     }
