@@ -184,14 +184,14 @@ count.
      - 31,970
    * - T7
      - top
-     - final, after ECO (on partition run M)
-     - +10.9
+     - final, after ECO with the reset ports buffered (on partition run M)
+     - +11.0
      - 0
      - +8.3
      - 1
      - 0
      - 778.8 x 262.2
-     - 32,133
+     - 32,135
 
    * - N
      - partition

@@ -28,7 +28,7 @@ synthesis script and constraints (slow corner, LVT, RVT and SLVT cells, register
 
 Placement, scan, the clock tree, repair and the padding rule add cells. At ``ROWS`` = 2 the final
 partition of run M has 23,118 cells for 17,270 at synthesis, a factor of 1.34, and the final top
-of run T7 has 32,133 for its own 24,974 synthesized cells. Taps and fill are not counted.
+of run T7 has 32,135 for its own 24,974 synthesized cells. Taps and fill are not counted.
 
 .. list-table:: Placed cells in all levels, taps and fill aside
    :header-rows: 1
@@ -43,7 +43,7 @@ of run T7 has 32,133 for its own 24,974 synthesized cells. Taps and fill are not
      - -29%
    * - 2
      - 23,118 (run M)
-     - 124,605 (runs M and T7)
+     - 124,607 (runs M and T7)
      - +2.1%
    * - 3
      - about 32,700 (estimate)

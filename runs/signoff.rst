@@ -1,0 +1,68 @@
+Sign-off runs
+=============
+
+``signoff`` ran whole on the partition four times and on the top twice. Each level's figures of
+its last whole run stand in ``runs/signoff.csv``, written by the run itself (``--record``).
+
+Partition
+---------
+
+In the first whole run, on run M before its ECO, every layout check stopped on the DEF, whose soft
+and partial blockage DEF cannot state; the finish stage now writes the final DEF without it. The
+second run, stopped by hand when its database was replaced, failed in two classes: five ports met
+logic with no buffer (``load_start``, ``pass_start``, ``wr_centroid``, ``wr_query``, ``scan_out[0]``),
+and hold at SS missed by 2.4 ps at two scan inputs. The ECO stage (port buffers, hold repair with a
+6 ps margin) followed. The third run, on the final database of run M, passed every check but
+``record``, which needs the committed figures. The last run, with
+``--record``::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 62 of the die's 306 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS cq_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: Partition, last whole run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup at SS, function mode
+     - +17.2 ps, ``u_dot_array/g_row[0].u_row.product[3][1]`` to ``partial[0][16]``
+   * - Hold at SS, the worst corner for hold here
+     - +0.6 ps, ``wr_data[26]`` to ``write_data[26]``
+   * - Port skew at SS
+     - 14.7 ps of the 45.5 ps allowed, 537 port registers
+   * - Clock slew at the registers (TT)
+     - 33.4 ps of 60 ps
+   * - Static IR drop
+     - VDD 0.46%, VSS 0.45% (the partition's share is 0.5%)
+   * - Power on the sustained workload at TT
+     - 45.4 mW, of which 31.1 mW in the SRAMs
+   * - Cells
+     - 23,118 placed, 17,261 at synthesis
+   * - Router and deck violations
+     - 0 and 0 (17,540 markers in rules that stock blocks also break, which are not judged)
+
+Hold at SS on the write-data inputs has 0.6 ps to spare. The flat timing of the top, which takes
+these inputs from real top registers, gives +8.3 ps of hold at FF.
+
+Top
+---
+
+The first whole run of the top, on run T7 before its port buffers for the resets, was stopped by
+hand after 4,236 s, once the top had been rebuilt under it; its later checks (routing, clocks, SDC,
+exceptions, levels, record) did not run. What it reported:
+
+- crossings failed: the register handshake had no ``[[crossing]]`` entry (2,241 crossings). The
+  request, acknowledge and core-ready levels are now listed as synchronizers and the held address,
+  write data and read data as qualified data.
+- electrical failed: ``rst_n`` and ``reg_rst_n`` reach their synchronizers' first flops with no
+  buffer. The ECO now buffers ports that meet a flop.
+- ir passed at 1.18% on VDD, but on 32.7 mW: the partitions' power was missing, as the review case
+  S2 foresaw. The tool counts a hardened block with the power of its own whole run only once that
+  run passes, and the partition's had not yet passed.
+- Every other check that ran passed: size, structure, design, rtl, bench, coverage, equiv,
+  gatesim, mutants, lvs, placement, drc, power, grid, macros, parasitics, slack and corners.
