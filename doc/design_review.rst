@@ -110,8 +110,8 @@ Second review
    * - S3
      - A bank-group clock that arrives late through its gate makes hold at the SRAM inputs worse.
      - serious
-     - After the tree is built, each SRAM is clocked from a buffer beside its clock pin, fed from above the leaf buffers or straight from its bank group's gate, so it is clocked 20 to 80 ps before the registers that drive its inputs. Hold buffers mend the remainder.
-     - SRAM clock report of the finish stage (arrival against the driving registers, slew, hold buffers at the inputs) and the sizing record of the runs: 22 hold buffers, all at the query buffer
+     - After the tree is built, each SRAM is clocked from a buffer beside its clock pin, fed from above the leaf buffers or straight from its bank group's gate, so it is clocked 8 to 80 ps before the registers that drive its inputs. Hold buffers mend the remainder.
+     - SRAM clock report of the finish stage (arrival against the driving registers, slew, hold buffers at the inputs) and the sizing record of the runs: 28 hold buffers in run M, all at the query buffer, none at the top
    * - S4
      - A core reset alone while ``reg_req`` is still high repeats an acknowledged write.
      - serious

@@ -221,7 +221,7 @@ a further 10% on the SRAMs, which have a typical view only, 27 ps of setup
 and 8 ps of hold uncertainty. Hold is also met at FF.
 
 Each partition's clock tree is built inside it, and its SRAMs are clocked
-from a buffer beside each clock pin, 20 to 80 ps ahead of the registers that
+from a buffer beside each clock pin, 8 to 80 ps ahead of the registers that
 drive their inputs, so that the SRAMs' 50 ps of hold costs few delay cells.
 The top sees a partition through its abstract and one Liberty view per
 corner, written from the routed partition with its clock propagated. The
