@@ -33,7 +33,7 @@ First review
      - A grid fed at points drops 2.7% against a 1.5% share at the top.
      - serious
      - Shares of 0.5% (partition) and 2.0% (top); the top fed over a recorded bump pattern of at most 50 um per rail.
-     - sign-off IR drop: partition 0.46% on VDD and 0.45% on VSS (last whole run on M); top 1.18% in its first whole run, without the partitions' load (see S2)
+     - sign-off IR drop: partition 0.46% on VDD and 0.45% on VSS (last whole run on M); top 1.19% and 1.20% in its second whole run, with the partitions' load (see S2)
    * - R4
      - Mask tables hold random data after power-up, reset and scan, so batch 0 ORs onto garbage; the kit's models OR their writes.
      - serious
@@ -106,7 +106,7 @@ Second review
      - The top's IR analysis sees no load for the four partitions.
      - serious
      - Each partition counts at the top with the power of its own sign-off run on the sustained workload (45.4 mW), which the sign-off tool does for a hardened block once that run passes.
-     - the top's first whole run counted 32.7 mW in all, because the partition's run had not yet passed, and is kept as the failing case; the partition's last whole run passes
+     - the top's first whole run counted 32.7 mW in all, because the partition's run had not yet passed; the second, after the partition's run passed, counted each partition at 45.39 mW (214 mW in all) and dropped 1.19% on VDD and 1.20% on VSS
    * - S3
      - A bank-group clock that arrives late through its gate makes hold at the SRAM inputs worse.
      - serious

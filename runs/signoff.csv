@@ -1,4 +1,18 @@
 name,figure,value
+arad_cq,bench_batch_cycles,16384
+arad_cq,cell_area_um2,4975.79
+arad_cq,core_area_um2,204161
+arad_cq,die_area_um2,204165
+arad_cq,excepted_endpoints,1056
+arad_cq,exceptions,14
+arad_cq,hold_slack_ns,0.008173
+arad_cq,max_delays_ns,0.909
+arad_cq,period_ns,0.909
+arad_cq,power_mw,214.309
+arad_cq,setup_slack_ns,0.018366
+arad_cq,synth_cells,25244
+arad_cq,timed_endpoints,31680
+arad_cq,wire_length_um,585187
 cq_partition,bench_batch_cycles,16384
 cq_partition,cell_area_um2,3364.26
 cq_partition,core_area_um2,28362.2

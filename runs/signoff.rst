@@ -66,3 +66,44 @@ exceptions, levels, record) did not run. What it reported:
   run passes, and the partition's had not yet passed.
 - Every other check that ran passed: size, structure, design, rtl, bench, coverage, equiv,
   gatesim, mutants, lvs, placement, drc, power, grid, macros, parasitics, slack and corners.
+
+The second whole run, on the final database of run T7 with the reset ports buffered and the
+crossing entries in place, counted each partition with the 45.39 mW of its own passing run::
+
+    PASS  crossings    6 of 6 items passed
+    PASS  power        4 of 4 items passed
+            note: each cq_partition counts with the 45.39 mW of its own run
+    PASS  ir           2 of 2 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+
+Its IR analysis saw 214 mW and a static drop of 1.19% on VDD and 1.20% on VSS, against the top's
+share of 2.0%; with the partition's 0.46% the two levels add to 1.66% of the 2.5% allowed.
+The run ended::
+
+    PASS  routing      5 of 5 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        1 of 1 items passed
+    SIGNOFF PASS arad_cq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Top, second whole run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, worst corner
+     - +18.4 ps
+   * - Hold, worst corner
+     - +8.2 ps
+   * - Port skew
+     - 5.5 ps
+   * - Clock slew at the registers
+     - 27.7 ps
+   * - Power on the workload, partitions included
+     - 214.3 mW
+   * - Static IR drop
+     - 1.20% (share 2.0%)
+   * - Cells of the top's own
+     - 32,135 placed
+
+The run took 81 minutes on 8 threads, most of it in the routing, DRC and timing audits.

@@ -11,9 +11,12 @@ as one top level, `arad_cq`, with four copies of a hardened partition,
 ![top level, routed](runs/arad_cq_final.png)
 
 **Status: not signed off.** Both levels are routed to GDS at full size with
-`ROWS` = 2, and `signoff` has run whole on each level. The partition's
-last whole run gives SIGNOFF PASS. The top's first whole run failed on
-two classes, since mended, as [runs/signoff.rst](runs/signoff.rst) records.
+`ROWS` = 2, and the last whole `signoff` run of each level gives SIGNOFF
+PASS, the partition's first and then the top's, as
+[runs/signoff.rst](runs/signoff.rst) records. The design is not signed off
+because the project's own target check still misses the partition's
+starting utilization, and because `make signoff` has not yet run end to end
+from an empty build; each of its steps was run on the current build.
 The open items are listed in `signoff/pending` and in the table below. The RTL
 is frozen at commit cc4d7d8. The figures below come from the runs named in
 the table, on the flow as committed with this README.
@@ -30,19 +33,19 @@ SRAMs' typical-only views are estimates. Runs are named as in
 | Core clock, setup at SS | 909 ps, WNS >= 0 | partition +17.2 ps (sign-off), top +11.0 ps, flat +9.7 ps | M, T7, flat timing | met |
 | Hold | WNS >= 0 at every corner | partition +0.6 ps (sign-off, at SS), top +8.3 ps at FF, flat +8.3 ps at FF | M, T7, flat timing | met |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | last whole run on M ([runs/signoff.rst](runs/signoff.rst)) | met |
-| Sign-off, top | SIGNOFF PASS | first whole run: crossings and electrical failed, since mended; 18 other checks passed, 7 not reached | T7 | open |
-| Port budgets | ingress 410 ps, descriptors 455 ps, register port 2.0 ns | set as the top's port delays; slack checks passed at every corner | first whole run on T7 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (setup +18.4 ps, hold +8.2 ps) | second whole run on T7 | met |
+| Port budgets | ingress 410 ps, descriptors 455 ps, register port 2.0 ns | set as the top's port delays; slack checks passed at every corner | second whole run on T7 | met |
 | SLVT share | at most 25% of cells | partition 6.2%, top 16.6%, all levels 8.9% | M, T7 | met |
 | Partition starting utilization | 53% | 25.2% placed (28.1% final) | M | missed, see below |
 | Channels between partitions | at most 12 um | 10.12 um | T7 | met |
 | Top aspect | about 3:1 | 778.8 x 262.2 um, 2.97 | T7 | met |
-| Static IR drop | at most 2.5% per rail (0.5% partition, 2.0% top) | partition 0.46% (VDD), 0.45% (VSS); top 1.18% without the partitions' load | whole runs on M and T7 | partition met, top open |
+| Static IR drop | at most 2.5% per rail (0.5% partition, 2.0% top) | partition 0.46% (VDD), 0.45% (VSS); top 1.19% (VDD), 1.20% (VSS) with each partition at 45.4 mW | whole runs on M and T7 | met |
 | Manufacturability rules | zero violations on every routed database | 0 on the ECO and final databases of both levels | M, T7 | met |
 | Latency, last centroid word to merged probes | at most 21 cycles | 15 cycles | `tests/latency.sh` | met |
 | Batch time | at most 16,384 cycles | 16,384 cycles | bench run workload | met |
 | Placed cells, all levels | about 122,000 (estimate) | 124,607 (+2.1%) | M, T7 | as planned |
-| Mutants caught | at least 85% | 28 of 30 at each level | CI | met |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels, one reasoned exclusion | CI | met |
+| Mutants caught | at least 85% | 28 of 30 at each level | whole sign-off runs on M and T7, and CI | met |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels, one reasoned exclusion | whole sign-off runs on M and T7, and CI | met |
 
 The partition's starting utilization is 25% because its height is set by
 routing, not by cell area. Above the SRAM band only M5 is free, and the
