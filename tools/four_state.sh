@@ -3,7 +3,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${FOUR_STATE_BUILD:-/var/cache/arad-cq/four-state}
+build=${FOUR_STATE_BUILD:-$root/build/four-state}
 design_list=${1:-}
 seed=${2:-1}
 cd "$root"
