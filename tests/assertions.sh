@@ -5,7 +5,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 design=${1:-design.json}
-build=${ASSERTIONS_BUILD:-/var/cache/arad-cq/assertions}
+build=${ASSERTIONS_BUILD:-$root/build/assertions}
 threads=4
 cd "$root"
 mkdir -p "$build"

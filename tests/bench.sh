@@ -5,7 +5,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 design=${1:-design.json}
-build=${BENCH_BUILD:-/var/cache/arad-cq/bench}
+build=${BENCH_BUILD:-$root/build/bench}
 threads=4
 cd "$root"
 mkdir -p "$build"

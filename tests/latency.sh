@@ -4,7 +4,7 @@ set -euo pipefail
 
 limit=${1:-21}
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${LATENCY_BUILD:-/var/cache/arad-cq/latency}
+build=${LATENCY_BUILD:-$root/build/latency}
 cd "$root"
 mkdir -p "$build"
 

@@ -15,7 +15,7 @@ for netlist in "$@"; do
   netlists+=("$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")")
 done
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${SCAN_SHIFT_BUILD:-/var/cache/arad-cq/flat/scan-shift}/$level
+build=${SCAN_SHIFT_BUILD:-$root/build/flat/scan-shift}/$level
 seed=${SCAN_SHIFT_SEED:-1}
 stdcells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 sdc="$root/constraints/$level.shift.sdc"
