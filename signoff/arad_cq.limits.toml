@@ -63,3 +63,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_batch_cycles"
 max = 16384
+
+# Outline: a 3:1 rectangle round four partitions in a row, their channels and the macro columns
+[[goal]]
+figure = "die_area_um2"
+max = 205000

@@ -29,3 +29,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at the starting utilization of 53% (within two points): the macros, their keep-outs and
+# four 10 um pin channels, and the standard cells of the first placement
+[[goal]]
+figure = "die_area_um2"
+max = 22400
