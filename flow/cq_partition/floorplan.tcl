@@ -1,6 +1,12 @@
 # Partition floorplan: bank pairs along the north edge, query buffer under the middle of the band,
 # logic and pins in the south band
 
+# The attempts at the starting utilization have a script of their own
+if {$floorplan_variant ne "M"} {
+  source flow/cq_partition/floorplan_attempts.tcl
+  return
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set bank_master [$db findMaster fakeram_256x128]

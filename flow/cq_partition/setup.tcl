@@ -21,6 +21,9 @@ set utilization 0.53
 set aspect_limit 1.25
 set channel_width 10.0
 
+# Floorplan of run M, unless FLOORPLAN names one of the attempts at the starting utilization
+set floorplan_variant [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "M"}]
+
 # Routing room beside the query buffer for the wires across the south band, half above it and half
 # below. With 30 um in all, detailed routing left violations above the buffer.
 set crossing_height 32.0
@@ -45,3 +48,7 @@ set channel_limits {10.0 1000.0}
 set pin_edge bottom
 set macro_keepout_sites 1
 set top_routing_layer M5
+
+if {$floorplan_variant ne "M"} {
+  source flow/cq_partition/attempts.tcl
+}

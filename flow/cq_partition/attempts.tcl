@@ -1,0 +1,61 @@
+# Cell area at the first placement over the netlist's cell area with scan flops, from run M (3,040
+# and 2,858 um2): taps, end caps and repair buffers
+set placement_growth 1.064
+
+# Floorplan attempts at the starting utilization (runs P1 to P5), chosen by FLOORPLAN. Each sets the
+# width of the pin channels, a strip above the bank band (rows, or a routing strip without rows),
+# and how the query buffer stands at the east end of the south band: turned a quarter (R270) with
+# its pins facing north, or upright (R0) with its pins facing west.
+# Channel width from run M's busiest mouth: 300 nets on M3 and M5, at 27.8 and 20.8 tracks a micron
+# less 1.1 for the M5 straps, is 6.3 um at full use.
+set buffer_turn 0.0
+switch $floorplan_variant {
+  P1 {
+    # One mouth per channel, at 88% of its vertical tracks
+    set channel_width 7.2
+    set north_strip 0.0
+    set north_rows 1
+    set buffer_orientation R270
+  }
+  P2 {
+    # Two mouths per channel: write data and address, whose pins lie in the upper half of each
+    # bank's pin edge, can run north over the banks on M5 and enter the channel from the strip
+    set channel_width 6.0
+    set north_strip 5.4
+    set north_rows 1
+    set buffer_orientation R270
+  }
+  P3 {
+    # The buffer upright with its pins along its whole west edge, as in run M; two mouths per
+    # channel, the north one on a routing strip without rows
+    set channel_width 6.0
+    set north_strip 6.0
+    set north_rows 0
+    set buffer_orientation R0
+  }
+  P4 {
+    # As P3, with channels at 88% of one mouth's tracks
+    set channel_width 7.2
+    set north_strip 6.0
+    set north_rows 0
+    set buffer_orientation R0
+  }
+  P5 {
+    # The buffer upright, one mouth per channel at 88% of its tracks, and rows between the buffer and
+    # the band where the wires from the channel above the buffer turn west: 300 nets at 43 tracks a
+    # micron on M2 and M4, at 80%
+    set channel_width 7.2
+    set north_strip 0.0
+    set north_rows 1
+    set buffer_orientation R0
+    set buffer_turn 9.0
+  }
+  default {
+    error "setup: unknown floorplan $floorplan_variant"
+  }
+}
+puts "floorplan: attempt $floorplan_variant, channels $channel_width um, north strip $north_strip um (rows $north_rows), query buffer $buffer_orientation"
+
+unset crossing_height buffer_gap
+set macro_orientations [lsort -unique [list R0 MY $buffer_orientation]]
+set channel_limits {6.0 12.0}
