@@ -118,6 +118,43 @@ Second review
      - The front end drops its crossing request once the acknowledge arrives and keeps ``reg_ack`` high itself until ``reg_req`` falls; the core reset's minimum length covers the round trip.
      - reset_sweep (a core reset started in each cycle of a register access)
 
+Floorplan review
+----------------
+
+The partition's floorplan moved the query buffer to the south-east corner and
+narrowed the pin channels (runs P5 and P6). The change was reviewed from the
+requirements and the plan before it was adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The starting utilization is 39% against the 53% of the requirements.
+     - serious
+     - None found. At 53% the south band is about 45 um tall, less than the upright buffer with its keep-outs, and a turned buffer faces its 523 pins into a 12 um strip. Listed as open with P6's figure and cause.
+     - target check (utilization); runs P1 to P6
+   * - F2
+     - The outline (23,004 um2 in P6) is over the goal of 22,400 um2. At a width of 162.6 um the goal leaves 4.9 um for the strip where pair 3's 300 nets turn, which need at least 7 um at full use.
+     - moderate
+     - None found; listed as open with its figure and cause.
+     - sign-off goal ``die_area_um2``; runs P5 and P6
+   * - F3
+     - The floorplan check in CI fails on P5: a channel opens onto the buffer, and the utilization is under target with no height floor that explains it.
+     - serious
+     - The check lets a channel open onto a macro only across the level's turning strip between the two keep-outs, and counts the buffer, its keep-outs and that strip as a floor of the height.
+     - floorplan check: passes on P6, fails on P3's placement (channel opens onto the buffer with -0.12 um to turn in)
+   * - F4
+     - The scripts' comments call P5 an attempt at 53%, and the check's lower channel limit falls to 6 um for every attempt.
+     - minor
+     - Comments corrected. 6 um is close to the full-use width of the busiest mouth (6.3 um) and is the narrowest any attempt uses.
+     - floorplan check (channel widths)
+
 Mutants left standing
 ---------------------
 

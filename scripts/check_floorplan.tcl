@@ -106,14 +106,20 @@ if {[info exists block_gap_limits]} {
   }
 }
 
-# No channel opens onto a macro outside the band
+# No channel opens onto a macro outside the band, unless the level leaves a strip for its wires to
+# turn in between the two keep-outs
 foreach inst $macros {
   if {[lsearch -exact $banded $inst] >= 0} continue
   set box [$inst getBBox]
   foreach channel $channels {
     lassign $channel left right bottom
     if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] <= $bottom} {
-      fault "channel [um $left]-[um $right] um opens onto [$inst getName]"
+      set turn [expr {$bottom - [$box yMax] - 2 * round(10 * $site)}]
+      if {![info exists buffer_turn] || $buffer_turn <= 0 || $turn < round($buffer_turn * $micron) - 1} {
+        fault "channel [um $left]-[um $right] um opens onto [$inst getName] with [um $turn] um to turn in"
+      } else {
+        puts "channel: [um $left]-[um $right] um opens onto [$inst getName] with [um $turn] um to turn in"
+      }
     }
   }
 }
@@ -172,13 +178,23 @@ if {[info exists crossing_height]} {
   set crossing_floor [expr {$height - $lowest + $crossing_height - $buffer_gap}]
   set floor_height [expr {max($floor_height, ceil($crossing_floor / $row_height - 1e-6) * $row_height)}]
 }
+
+# Or the macro below the band with its keep-outs and the strip where a channel's wires turn
+if {[info exists buffer_turn]} {
+  foreach inst $macros {
+    if {[lsearch -exact $banded $inst] >= 0} continue
+    set below [expr {[[$inst getBBox] yMax] / double($micron) + 2 * 10 * $site_width + $buffer_turn}]
+    set band [expr {($height - [tcl::mathfunc::min {*}[lmap bank $banded { expr {[[$bank getBBox] yMin] / double($micron)} }]])}]
+    set floor_height [expr {max($floor_height, ceil(($below + $band) / $row_height - 1e-6) * $row_height)}]
+  }
+}
 puts [format "utilization: %.1f%% of %.0f um2 outside macros, keep-outs and channels" [expr {100 * $used}] [expr {$row_area / $micron / $micron}]]
 if {[info exists utilization]} {
   if {$used > $utilization + 0.02} {
     fault [format "utilization %.1f%% is over the target of %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
   }
   if {$used < $utilization - 0.02 && $height > $floor_height + $row_height / 2} {
-    fault [format "utilization %.1f%% is under the target of %.0f%%, and neither the aspect limit nor the crossing strips set the height" \
+    fault [format "utilization %.1f%% is under the target of %.0f%%, and neither the aspect limit nor the strips beside the macros set the height" \
       [expr {100 * $used}] [expr {100 * $utilization}]]
   }
 }

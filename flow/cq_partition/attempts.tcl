@@ -2,10 +2,11 @@
 # and 2,858 um2): taps, end caps and repair buffers
 set placement_growth 1.064
 
-# Floorplan attempts at the starting utilization (runs P1 to P5), chosen by FLOORPLAN. Each sets the
-# width of the pin channels, a strip above the bank band (rows, or a routing strip without rows),
-# and how the query buffer stands at the east end of the south band: turned a quarter (R270) with
-# its pins facing north, or upright (R0) with its pins facing west.
+# Floorplan attempts aimed at the starting utilization (runs P1 to P6), chosen by FLOORPLAN. P5 and
+# P6, the routable ones, reach 39%. Each sets the width of the pin channels, a strip above the bank
+# band (rows, or a routing strip without rows), and how the query buffer stands at the east end of
+# the south band: turned a quarter (R270) with its pins facing north, or upright (R0) with its pins
+# facing west.
 # Channel width from run M's busiest mouth: 300 nets on M3 and M5, at 27.8 and 20.8 tracks a micron
 # less 1.1 for the M5 straps, is 6.3 um at full use.
 set buffer_turn 0.0
@@ -50,6 +51,15 @@ switch $floorplan_variant {
     set buffer_orientation R0
     set buffer_turn 9.0
   }
+  P6 {
+    # P5 with channels of 7.1 um, so that the partition is at most 162.8 um wide and stands on the
+    # top's 2.304 um grid with channels of at least 10 um between neighbours
+    set channel_width 7.1
+    set north_strip 0.0
+    set north_rows 1
+    set buffer_orientation R0
+    set buffer_turn 9.0
+  }
   default {
     error "setup: unknown floorplan $floorplan_variant"
   }
@@ -58,4 +68,5 @@ puts "floorplan: attempt $floorplan_variant, channels $channel_width um, north s
 
 unset crossing_height buffer_gap
 set macro_orientations [lsort -unique [list R0 MY $buffer_orientation]]
+# Channels may be narrower than run M's, down to the full-use width of the busiest mouth
 set channel_limits {6.0 12.0}

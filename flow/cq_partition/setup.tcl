@@ -21,8 +21,8 @@ set utilization 0.53
 set aspect_limit 1.25
 set channel_width 10.0
 
-# Floorplan of run M, unless FLOORPLAN names one of the attempts at the starting utilization
-set floorplan_variant [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "M"}]
+# Floorplan P6, the best routable one of the attempts; FLOORPLAN=M gives run M
+set floorplan_variant [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "P6"}]
 
 # Routing room beside the query buffer for the wires across the south band, half above it and half
 # below. With 30 um in all, detailed routing left violations above the buffer.

@@ -1,0 +1,176 @@
+Partition floorplan at the starting utilization
+================================================
+
+Run M, the partition that both sign-off runs stand on, is 174.2 x 162.8 um and starts at 25.2%
+utilization against the 53% of the requirements, and its 28,362 um2 is over the outline goal of
+22,400 um2. We looked at why before trying anything, then made five floorplan attempts, each
+judged at placement and global route with the judging stage (``make global-route-partition`` with
+``FLOORPLAN=P1`` to ``P6``, from the same netlist as run M). P5 and P6 were routed, and P6 is now
+the partition's floorplan (``FLOORPLAN=M`` still builds run M).
+
+Why run M is so large
+---------------------
+
+Run M's picture shows the cells in the middle of the south band and its four corners empty. The
+die is more than twice the row area that the cells need, so the placer packs them at its density
+target round what pulls them, which is the four channel mouths, the query buffer and the pins in
+the middle third of the south edge. Nothing pulls cells into the corners. The height, not the
+cells, sets the area: 84 um of band, the 46.8 um buffer and 32 um of strips above and below it for
+the east-west wires, which could cross the buffer's column only there. The width comes from four
+pairs of 16.72 um banks with 10 um channels.
+
+We counted the wires at the channel mouths in run M's routed DEF. The busiest mouth (pair 1) carried
+300 nets, 148 on M3 and 152 on M5, and the outer ones about 250. A micron of channel offers 27.8 M3
+and 20.8 M5 tracks, less about 1.1 for the M5 straps, so 300 nets need 6.3 um at full use, and a
+10 um channel is 63% used. At x = 70 um, beside the buffer, 1,131 M4 and 505 M2 segments crossed.
+
+What the targets leave
+----------------------
+
+With the banks in one row, the width is 134.2 um plus four channels. An aspect of at most 1.25
+then caps the width at about 164 um, so channels can be at most 7.4 um. The rows must hold the
+3,041 um2 of cells of the first placement at 51 to 55%, so about 5,736 um2 of rows at 53%, and the
+south band is that plus the buffer's keep-out (1,644 um2) spread over the width, about 46 um. That
+is less than the buffer's upright height with its keep-out (47.9 um). So at 53% an upright buffer
+fills the whole height of the south band wherever it stands, and closes either the corridor or a
+channel mouth, while a turned buffer faces its 523 pins into whatever strip is left above it.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Channels, strip, buffer
+     - Outline (um), aspect
+     - Utilization at placement
+     - Placed WNS, after tree (ps)
+     - Global route
+   * - P1
+     - 7.2 um, none, turned (pins north) in the south-east corner
+     - 163.0 x 130.7, 1.25
+     - 51.1%
+     - +37.4, +18.1
+     - stops with congestion: 854 nets across 540 tracks west of the buffer
+   * - P2
+     - 6.0 um, 5.4 um of rows north of the band, turned
+     - 158.2 x 131.2, 1.21
+     - 54.9%
+     - +32.7, +28.2
+     - stops with congestion: 875 nets across 555 tracks
+   * - P3
+     - 6.0 um, 6 um routing strip (no rows) north of the band, upright
+     - 158.2 x 138.5, 1.14
+     - 50.2%
+     - +30.5, +15.5
+     - no overflow, setup -736.3 ps
+   * - P4
+     - 7.2 um, 6 um routing strip, upright
+     - 163.0 x 138.5, 1.18
+     - 48.3%
+     - +58.5, +11.5
+     - no overflow, setup -707.1 ps
+   * - P5
+     - 7.2 um, none, upright with 9 um of rows above it
+     - 163.0 x 141.5, 1.15
+     - 39.1%
+     - +41.4, +19.3
+     - no overflow, setup -0.4 ps before repair
+   * - P6
+     - as P5 with 7.1 um channels
+     - 162.6 x 141.5, 1.15
+     - 39.2%
+     - +39.2, +19.1
+     - no overflow, setup +5.3 ps before repair
+
+Setup is at SS and, at global route, before any repair on the global-route wires. Utilization is
+counted as the target check counts it, on the placed database.
+
+P1 and P2: buffer turned
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Turned a quarter, the buffer is 33.25 um tall, which leaves room in the south band, and its pins
+face north. P2 adds a strip of rows above the band so that write data could run north over the
+banks on M5 and enter each channel from its north end, which let the channels shrink to 6 um. Both
+stopped at global route for the same reason. The buffer's 523 pins and the 300 nets of pair 3's
+channel all open into the 12 um strip between the buffer and the band, and every one of them must
+leave it westwards::
+
+    [WARNING GRT-1285] 854 nets must cross the edge of the area from (0.0, 0.0) to (115.7, 130.7) um,
+    but at these settings the router counts 540 tracks across it, so the route can't finish.
+    [WARNING GRT-9012] 11% of the die asks for more than detailed routing can fill, up to 471% near
+    (115.1, 30.8) um.
+
+Dropped: a turned buffer needs a strip of about 20 um above it, which puts the outline over the
+goal and the utilization near 42%.
+
+P3 and P4: buffer upright, channels with two mouths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Upright, the buffer's pins face west along its whole height, as in run M. At the starting
+utilization it then fills the south band's height, so pair 3's channel opens onto its top. A
+routing strip without rows along the north edge gives every channel a second mouth, so that pair 3's
+wires could leave northwards and come down over the banks on M5. Global route finished without
+overflow, but the read path of pair 3 went round the band::
+
+    Startpoint: u_centroid_store.select_bank[0]$_DFF_P_
+    Endpoint: u_dot_array/centroid_operand[21]$_DFF_P_
+         1   35.0  192.5 1384.5 ^ rebuffer1968/Y (INVx1_ASAP7_75t_R)
+         1    7.4  311.5 1695.9 v rebuffer1969/Y (INVx1_ASAP7_75t_R)
+                    -736.3   slack (VIOLATED)
+
+The SRAM read path has about 450 ps of its 909 ps in the SRAM and the select levels, so a detour of
+well over 100 um, over the banks where no repeater can stand, does not close. Dropped.
+
+P5: buffer upright with room to turn
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+P5 keeps the buffer upright in the south-east corner and leaves 9 um of rows between it and the
+band, where pair 3's 300 nets turn west (at 43 M2 and M4 tracks a micron, 80% used). The corridor
+along the south band is open over its whole height west of the buffer, and no strips are needed.
+Global route finished without overflow and with setup at -0.4 ps before repair, the worst path
+again from the bank select to the operand register.
+
+P6: P5 on the top's grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top stands its partitions on a 2.304 um grid (a whole number of M3, M5 and four M7 pitches).
+At 163.0 um, P5 leaves either 9.8 or 12.1 um between neighbours, and the requirements allow 12 at
+most. With 7.1 um channels the partition is 162.6 um wide and the channels between partitions are
+10.2 um. Both were routed to the final stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup, routed and final (ps)
+     - Hold, final (ps)
+     - Cells
+     - Router violations
+     - Rule check
+   * - P5
+     - +32.4, +32.4
+     - +11.0
+     - 21,836
+     - 0
+     - passed
+   * - P6
+     - +18.7, +18.7
+     - +9.0
+     - 21,180
+     - 0 (58 left after the first passes, cleared)
+     - passed
+
+P6's global route after repair overflowed by 418 tracks just below the band (y = 55 to 60 um, x =
+20 to 90 um), at the mouths of channels 0 to 2, against 78 for P5; the detailed router cleared it.
+Its setup margin is smaller than P5's, but like run M's.
+
+Result
+------
+
+No attempt reaches 53% within two points with a routable floorplan under the aspect limit. The
+attempts that reach it (P1 to P3) either overflow or miss setup by 700 ps, for the reasons above.
+P5 is the best routable outline found, at 39.1% and 23,065 um2, against run M's 25.2% and
+28,362 um2. The partition's utilization and outline stay open in the pending list, with run M's
+figures until a partition on P5 has passed its own sign-off run.
