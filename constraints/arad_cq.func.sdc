@@ -55,7 +55,7 @@ set_output_delay {*}$port_clock -max 2000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$port_clock -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # Scan ports: chains 0 to 15 shift on clk and chain 16 on reg_clk. The tester drives and samples
-# them directly, and they sit at the east end of the south edge, up to 700 um from the partition
+# them directly, and they sit in the middle of the south edge, up to 450 um from the partition
 # chains they serve, so the outside takes only 100 ps of the core period.
 set core_scan_in {}
 set core_scan_out {}

@@ -101,3 +101,63 @@ pieces). Keeping cells out of an 8 um strip under each partition (run T9) moved 
 further south (8 pieces). Runs N, T8 and T9 were not adopted. The final databases are those of runs
 M and T7, and the trunk rule has no margin there: a change of the partition's placement can break
 it again.
+
+Where the trunks leave M6 and M7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule check now also counts the pieces that it lets pass because they end near a pin. Run T7's
+routed database has 11 of a micron or more, up to 7.6 um long, and the first top on partition P6
+(run T10) has 31, up to 8.6 um, with no violation. They sit on the last trunk level, whose nets
+feed 12 to 16 leaf buffers each within about 20 um, in the rows just below the partitions::
+
+    clock: clknet_9_0__f_clk runs 4.344 um on M5 at (235.920, 74.976) beside a pin
+    clock: clknet_9_0__f_clk runs 4.104 um on M5 at (235.920, 80.640) beside a pin
+    clock: clknet_7_2_0_clk runs 7.068 um on M5 at (629.232, 89.280) beside a pin
+
+The global router's guides keep these nets on M6 and M7: ``clknet_9_0__f_clk`` has an M7 guide
+from y = 74.7 to 87.2 um in the column x = 236.0 to 236.6 um, with lower layers only in the gcells
+(0.57 um) of its pins. The detailed router does not hold to the layer range, which binds only the
+global router, and where sibling leaf buffers stand a few microns apart in one column (or one row)
+it joins them on M5 (or M4), which saves the via stacks up to M7 and back. So the pieces are not
+caused by congestion. Runs from T10's clock database confirm it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change at global route
+     - Pieces at pins
+     - Longest (um)
+     - Violations
+     - Setup after route (ps)
+   * - none (T10)
+     - 31
+     - 8.6
+     - 0
+     - +17.0
+   * - M3 capacity halved
+     - 40
+     - 8.6
+     - 0
+     - +3.9
+   * - M6 capacity 0.6
+     - 46
+     - 9.2
+     - 0
+     - +32.5
+   * - M6 and M7 capacity 0.6
+     - 51
+     - 8.6
+     - 1
+     - +15.7
+   * - leaf clusters of 40 sinks (clock stage)
+     - 24
+     - 5.5
+     - 1
+     - +21.0
+
+Freeing tracks makes it worse, and fewer, larger leaf clusters only change which nets are hit.
+The rule holds on the routed databases of T7 and T10, the router's own output included, but its
+margin rests on where the tree builder puts sibling leaf buffers. A fix at the cause has to keep
+the detailed router off M2 to M5 for these nets, for example with via stacks from each leaf
+buffer's input to M6 laid before detailed routing, or siblings kept apart so that a hop between
+them costs more than the stacks. Neither is done yet, and the item stays open.

@@ -194,6 +194,8 @@ foreach clock [all_clocks] {
 }
 set seen [dict create]
 set trunk_length [dict create]
+set pin_pieces 0
+set longest_pin_piece 0
 set trunks 0
 set leaves 0
 while {[llength $pending]} {
@@ -253,11 +255,18 @@ while {[llength $pending]} {
         set near 1
       }
     }
-    if {$near} continue
+    if {$near} {
+      if {[incr pin_pieces] <= 20} {
+        puts "clock: [$net getName] runs [um [expr {max($x2 - $x1, $y2 - $y1)}]] um on $layer at ([um $x1], [um $y1]) beside a pin"
+      }
+      set longest_pin_piece [expr {max($longest_pin_piece, max($x2 - $x1, $y2 - $y1))}]
+      continue
+    }
     violation trunk "[$net getName] runs [um [expr {max($x2 - $x1, $y2 - $y1)}]] um on $layer at ([um $x1], [um $y1])"
   }
 }
 puts "clock: $trunks trunk nets and $leaves leaf nets, trunks on $trunk_layers"
+puts "clock: $pin_pieces trunk pieces of a micron or more off the trunk layers at pins, longest [um $longest_pin_piece] um"
 puts "clock: trunk wire [join [lmap {layer length} [lsort -stride 2 $trunk_length] { format "%s %.1f um" $layer [expr {$length / double($micron)}] }] {, }]"
 
 if {$violations} {

@@ -31,6 +31,9 @@ foreach layer {M3 M5} {
 set m7_period [expr {4 * [ord::dbu_to_microns [[$tech findLayer M7] getPitch]]}]
 set partition_grid [ord::dbu_to_microns $grid_dbu]
 set partition_pitch [expr {ceil(($partition_width + $channel_width) / $partition_grid) * $partition_grid}]
+if {$partition_pitch - $partition_width > [lindex $block_gap_limits 1]} {
+  error [format "floorplan: no partition pitch on the %.3f um grid gives a channel of %s um" $partition_grid $block_gap_limits]
+}
 set west_edge $partition_grid
 
 # Width: the partitions, then the descriptor SRAM and the mask tables with a pin channel between
@@ -41,8 +44,9 @@ set tables_left [expr {$descriptor_left + $descriptor_width + $channel_width}]
 set die_width [expr {$tables_left + $table_width + 2 * $halo}]
 set die_width [expr {ceil($die_width / $m7_period) * $m7_period}]
 
-# Height of the plan, which leaves the south band for the ingress, merge, scheduler and register port
-set die_height [expr {ceil(262.0 / $row_height) * $row_height}]
+# Height from the 3:1 outline; the south band below the partitions takes the ingress, merge,
+# scheduler and register port
+set die_height [expr {ceil($die_width / 3.0 / $row_height - 1e-6) * $row_height}]
 puts [format "floorplan: %.3f x %.3f um, partitions %.3f um apart" $die_width $die_height $partition_pitch]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \
@@ -114,14 +118,15 @@ pdngen
 block_m7_tracks
 
 # Ports on the south edge, placed after the grid so that they keep clear of its straps. West to
-# east in the neighbour's order: ingress, clock and reset, descriptors, register port with its
-# clock and reset, scan.
+# east in the neighbour's order: ingress, clock and reset, scan, descriptors, register port with
+# its clock and reset. The descriptor ports stand next to the SRAM columns, so that the walker and
+# the output registers sit beside the mask tables and the descriptor SRAM that they read.
 set slices {
   {s_axis_*} 0.00 0.40
   {clk rst_n} 0.40 0.44
-  {desc_*} 0.44 0.70
-  {reg_*} 0.70 0.86
-  {scan_*} 0.86 1.00
+  {scan_*} 0.44 0.64
+  {desc_*} 0.64 0.90
+  {reg_*} 0.90 1.00
 }
 foreach {patterns from to} $slices {
   set_io_pin_constraint -pin_names [get_ports $patterns] \
