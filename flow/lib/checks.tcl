@@ -88,3 +88,52 @@ proc check_supplies {nets {legalized 1}} {
   }
   puts "supplies: every supply pin connected"
 }
+
+# Ports that meet logic with no buffer between: an input that reaches more than one pin, a flop or a
+# gate with more inputs than one; an output whose net also feeds cells inside, or that a flop or a
+# gate of several inputs drives
+proc bare_ports {} {
+  set ports {}
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getName] in $clock_ports} continue
+    if {[$bterm getName] eq $::scan_enable} continue
+    set loads 0
+    set gate 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+      set inputs 0
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isInputSignal] && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
+          incr inputs
+        }
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$inputs > 1 || [regexp {^(SDFH|DFF)} $master]} {
+        set gate 1
+      }
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    if {$gate || ($input && $loads > 1) || (!$input && $loads > 0)} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
+proc buffer_bare_ports {stage} {
+  foreach bterm [bare_ports] {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+      -buffer_name port_buffer -net_name port_net]
+    puts "$stage: port [$bterm getName] buffered by [get_full_name $buffer]"
+  }
+}

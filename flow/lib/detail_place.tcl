@@ -13,6 +13,10 @@ set_routing_layers -signal $signal_layers
 
 estimate_parasitics -placement
 repair_design
+
+# Ports that meet logic directly get their buffer here, so that timing repair sees it
+buffer_bare_ports place
+
 apply_padding
 detailed_placement
 optimize_mirroring
