@@ -17,6 +17,7 @@ help:
 	@echo "top:       synth-top floorplan-top global-place-top place-top clock-top route-top finish-top gds-top"
 	@echo "           rules-top check-floorplan-top picture-top"
 	@echo "CI:        check-tools ci-flow ci-equivalence check-floorplan ci-early-partition ci-early-top"
+	@echo "hand-off:  handoff (views of both levels in build/handoff, each read back) views-top"
 	@echo "sign-off:  signoff (every level from a clean build to GDS, the sign-off runs and the project's checks)"
 
 
@@ -248,7 +249,7 @@ ci-early-top: $(TOP)/1_synth.v
 .PHONY: signoff signoff-partition signoff-top latency four-state
 
 SIGNOFF_STEPS := gds-partition rules-partition views-partition gds-top rules-top check-floorplan-top \
-  signoff-partition signoff-top targets clock-report-partition clock-report-top flat-timing \
+  handoff check-bumps signoff-partition signoff-top targets clock-report-partition clock-report-top flat-timing \
   scan-shift-partition scan-shift-top latency four-state
 
 signoff:
@@ -279,3 +280,5 @@ four-state:
 
 include checks.mk
 include flat.mk
+
+include handoff.mk
