@@ -59,3 +59,11 @@ $(TOP)/targets.log: $(TOP)/6_final.odb $(PARTITION)/6_final.odb $(call rules_log
 	CHECK_DB=$< CHECK_BLOCK_DBS=$(PARTITION)/6_final.odb $(call layout_stage,arad_cq,scripts/check_targets.tcl,$@.tmp)
 	grep -E '^(cells|rules|target)' $@.tmp
 	mv $@.tmp $@
+
+# Bump feed points of the top's drop analysis, generated from its final DEF into the sign-off
+# settings: 'make bumps' writes them, and the check fails when they no longer match the DEF
+.PHONY: bumps check-bumps
+bumps: $(TOP)/6_final.odb
+	python3 scripts/bump_sources.py $(TOP)/6_final.def signoff/arad_cq.toml
+check-bumps: $(TOP)/6_final.odb
+	python3 scripts/bump_sources.py --check $(TOP)/6_final.def signoff/arad_cq.toml
