@@ -51,6 +51,10 @@ foreach name $trunk_nets {
   odb::dbWire_destroy [[$block findNet $name] getWire]
 }
 buffer_bare_ports eco
+
+# Slew and load on the extracted wires, with a margin under the Liberty limits: routing can leave a
+# weak driver over its limit that placement's estimate did not see
+repair_design -slew_margin 10 -cap_margin 10
 source flow/$::env(BLOCK)/eco.tcl
 apply_padding
 detailed_placement
