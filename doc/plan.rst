@@ -276,65 +276,79 @@ The eight centroid SRAMs (16.72 x 84 um) form a band along the north edge in
 four mirrored pairs, the first of a pair flipped (MY) and the second not
 (R0), so that both macros of a pair face one shared pin channel. The SRAM
 pins sit on M4 and the macros block M1 to M4, so every SRAM signal leaves
-southwards through its channel on M3 and M5. A pair brings about 270 nets to
-the mouth of its channel (128 select outputs with the first select level in
-the channel, 128 write data, address, enables, clock). At 10 um a channel
-holds about 480 M3 and M5 tracks together, so it is about 60% used before
-straps, clock and hold buffers. Backs of neighbouring pairs keep at least one
-site apart.
+southwards through its channel on M3 and M5. The first level of the bank
+select, one 2:1 mux per bit of a pair, is kept by name in synthesis and
+placed in its pair's channel, so only four 128-bit buses leave the band.
+Backs of neighbouring pairs keep two sites apart.
 
-The width follows from the band: 8 x 16.72 um of macros, four 10 um
-channels, three gaps between pairs and the halos give 174.2 um. The first
-level of the bank select, one 2:1 mux per bit of a pair, is kept by name in
-synthesis and placed in its pair's channel, so only four 128-bit buses leave
-the band instead of eight. The dot-product array sits south of the band's
-centre, under the rest of the select tree. The query buffer (33.25 x 46.8
-um) sits in the south band under the backs of the two middle pairs, where
-no channel opens onto it, with its pins facing the array, and ``cq_topk``
-runs along the south edge. All partition pins are on the south edge on M3,
-0.3 um long, with the list port in the middle. The partition routes on M1 to
-M5. At the top, pins on M5 could be reached only through vias into the
-abstract above them, so M3 carries them all (2,400 tracks at two pitches for
-559 pins).
+Channels are sized from the wires at their mouths. In run M the busiest
+mouth carried 300 nets (148 on M3, 152 on M5). A micron of channel has 27.8
+M3 and 20.8 M5 tracks, less about 1.1 for the M5 straps, so 300 nets need
+6.3 um at full use. The channels are 7.1 um wide, about 89% used at the
+busiest mouth, which gives a width of 162.6 um. That is the widest
+partition that stands on the top's 2.304 um grid with channels of at least
+10 um between neighbours, and it keeps the aspect at 1.15.
+
+The query buffer (33.25 x 46.8 um) stands upright in the south-east corner
+with its pins facing west, so the south band is open from edge to edge for
+the wires between its halves. Pair 3's channel opens onto the buffer, and
+9 um of rows between the two keep-outs let its 300 nets turn west (43 M2 and
+M4 tracks a micron, 80% used). The dot-product array sits south of the
+band, under the rest of the select tree, and ``cq_topk`` along the south
+edge. All partition pins are on the south edge on M3, 0.3 um long, west of
+the buffer, with the list port and the clock in the middle third. The
+partition routes on M1 to M5. At the top, pins on M5 could be reached only
+through vias into the abstract above them, so M3 carries them all.
 
 Utilization is counted as standard-cell area over the core area outside the
-macros, their halos and the pin channels. The specification starts it at
-53%, which with the planned 27,000 cells gave a core of about 175 x 140 um.
-That outline does not route. Above the SRAMs only M5 is free, so across the
-south band the only horizontal layers are M2 and M4, and with the query
-buffer 46.8 um tall in a 56 um band the router counted 1,214 nets against
-323 tracks at the buffer's west edge. The buffer therefore stands 16 um
-below the band with 16 um of rows under it, and the partition is 174.2 x
-162.8 um (aspect 1.07). At ``ROWS`` = 2 the partition has about 22,000 cells,
-so its starting utilization is about 26%, set by the routing floor and not by
-the 53% target, which stays open. The runs table records each step.
+macros, their halos and the pin channels. The partition is 162.6 x 141.5 um
+(23,004 um2) and starts at 39%, against the 53% of the specification and
+an outline goal of 22,400 um2. Neither is met. At 53% the south band would
+be about 45 um tall, less than the upright buffer with its keep-outs, so
+the buffer would close pair 3's mouth or the corridor, while a buffer
+turned a quarter faces its 523 pins into the strip above it, which then
+overflows. The floorplan attempts record these cases (runs P1 to P6), and
+the two targets stay open.
 
 Top
 ~~~
 
 The partitions stand in a row along the north edge, ``u_partition0`` to
-``u_partition3`` from west to east, 184.32 um apart, which leaves 10.12 um
+``u_partition3`` from west to east, 172.8 um apart, which leaves 10.2 um
 channels (the specification allows 12). The pitch is a whole number of M3
 and M5 pitches, so the partitions' pins lie on the top's tracks, and of four
-M7 pitches, so the blocked M7 tracks line up. The east end holds two macro columns: the
-descriptor SRAM (20.33 x 166.6 um) and, beside it, the two mask tables
-stacked (2 x 84 um). Four partitions of 174.2 um, three channels and the two
-columns give 778.8 um, and the partition height plus a south band for the
-top's logic gives 262.2 um, a ratio of 3:1. The south band holds
-``cq_ingress`` (west), ``cq_merge`` (centre, under the channel between P1
-and P2), ``cq_scheduler`` (east of centre) and the register port (east).
-Ports are on the south edge on M5 and M7, west to east: ingress, ``clk`` and
-``rst_n``, descriptors, register port with ``reg_clk`` and ``reg_rst_n``,
-scan. The write bus runs along the band on M4 to M6 with one pipeline
-register under each partition, and the list ports converge on the merge
-network through one band register each. The top routes on M1 to M7.
+M7 pitches, so the blocked M7 tracks line up. The east end holds two macro
+columns: the descriptor SRAM (20.33 x 166.6 um) and, beside it, the two mask
+tables stacked (2 x 84 um). Four partitions of 162.6 um, three channels and
+the two columns give 732.7 um, and the height is a third of that, 244.4 um,
+which leaves a south band of 102.9 um for the top's logic. The south band
+holds ``cq_ingress`` (west), ``cq_merge`` (centre), ``cq_scheduler`` (east)
+and the register port (east).
+
+The mask tables belong beside the scheduler's marker and walker, which are
+their only users: each probe is a read and a write of one table word, and
+the walker reads the tables and then the descriptor SRAM before the output
+registers. The merge network's probes reach the scheduler through the probe
+queue, which can take the distance. The tables therefore stay in the east
+column beside the descriptor SRAM, and the descriptor ports move next to that
+column, so that the walker and the output registers settle there too. Ports
+are on the south edge on M5 and M7, west to east: ingress, ``clk`` and
+``rst_n``, scan, descriptors, register port with ``reg_clk`` and
+``reg_rst_n``. The write bus runs along the band on M4 to M6 with one
+pipeline register under each partition, and the list ports converge on the
+merge network through one band register each. The top routes on M1 to M7.
 
 Power
 -----
 
 The top's grid is an M8 and M9 mesh, fed over the footprints of a bump
 pattern of at most 50 um per rail, with stacked vias down to each partition's
-supply pins and to M5 straps over the top's own rows. Each partition's grid
+supply pins and to M5 straps over the top's own rows. The pattern assumed for
+the drop analysis has a bump of each rail every 50 um in x and y, the two
+rails staggered by 25 um in both, each bump on an M9 strap of its own net
+with a 16 um pad, which the analysis feeds at five points along the strap.
+The points are generated from the final DEF and kept in the top's sign-off
+settings, and the flow checks that they still match. Each partition's grid
 is M1 and M2 rails with M5 and M6 straps, and its supply pins are its M6
 straps. M5 straps also reach the SRAMs' M4 supply stripes.
 

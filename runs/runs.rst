@@ -223,6 +223,96 @@ count.
      - 0 (7 trunk rule violations)
      - 778.8 x 262.2
      - 31,981
+   * - P1
+     - partition
+     - global route (stopped), floorplan attempt
+     - +18.1 tree
+     - 0
+     - +5.7 tree
+     - 854 nets over 540 tracks
+     - not run
+     - 163.0 x 130.7
+     - 18,854 placed
+   * - P2
+     - partition
+     - global route (stopped), floorplan attempt
+     - +28.2 tree
+     - 0
+     - +5.1 tree
+     - 875 nets over 555 tracks
+     - not run
+     - 158.2 x 131.2
+     - 19,239 placed
+   * - P3
+     - partition
+     - global route, floorplan attempt
+     - -736.3 global route
+     - -39,008.6
+     - +1.5
+     - 0
+     - not run
+     - 158.2 x 138.5
+     - 18,598 placed
+   * - P4
+     - partition
+     - global route, floorplan attempt
+     - -707.1 global route
+     - -44,513.3
+     - -0.4
+     - 0
+     - not run
+     - 163.0 x 138.5
+     - 18,547 placed
+   * - P5
+     - partition
+     - final, floorplan attempt
+     - +32.4
+     - 0
+     - +11.0
+     - 78 (after repair)
+     - 0
+     - 163.0 x 141.5
+     - 21,836
+   * - P6
+     - partition
+     - final, floorplan attempt on the top's grid
+     - +18.7
+     - 0
+     - +9.0
+     - 418 (after repair)
+     - 0
+     - 162.6 x 141.5
+     - 21,180
+   * - T10
+     - top
+     - final on run P6, trunk study
+     - +0.9
+     - 0
+     - +8.4
+     - 17
+     - 0
+     - 732.7 x 244.4
+     - 31,557
+   * - R
+     - partition
+     - final, floorplan P6 with ports buffered at placement
+     - +33.5
+     - 0
+     - +10.8
+     - 
+     - 0
+     - 162.6 x 141.5
+     - 21,235
+   * - T11
+     - top
+     - final on run R, ports buffered at placement
+     - +35.8
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 732.7 x 244.4
+     - 31,776
 
 The flat timing of the top with the four partitions' own netlists and parasitics (run T7 with M)
 gives +9.7 ps of setup at SS and +8.3 ps of hold at FF in function mode, and +277.6 ps and +8.3 ps
@@ -231,7 +321,13 @@ router's database of an earlier top build on partition run M, before the ECO, ha
 trunk 3.8 um long on M4), which the ECO stage exists to mend. Cells are counted without taps and
 fill.
 
-Records: the partition's routing runs A to H (partition_routing.rst), the checks seen to fail
+Run C1 is ``make signoff`` from a clean clone of commit a5820c7 with an empty build (runs M and
+T7 rebuilt): every step passed except the two sign-off runs, each SIGNOFF OPEN on its listed items
+alone (the partition's outline goal, the top's levels item), and the target check (utilization
+28.1%). Its figures equal those of the runs it rebuilt (sign-off.rst).
+
+Records: the partition's floorplan attempts P1 to P6 (partition_floorplan.rst), the partition's
+routing runs A to H (partition_routing.rst), the checks seen to fail
 (checks.rst), the top's first clock tree (top_clock.rst), the choice of ``ROWS`` and the SRAM hold
 buffers (sizing.rst), and the top's routing runs T3 to T7 with partition runs J to M
 (top_routing.rst).
