@@ -132,8 +132,16 @@ proc bare_ports {} {
 
 proc buffer_bare_ports {stage} {
   foreach bterm [bare_ports] {
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
-      -buffer_name port_buffer -net_name port_net]
+    # An output's buffer drives the port alone, so that loads inside stay on the net before it
+    set net [get_nets [[$bterm getNet] getName]]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins [get_ports [$bterm getName]] \
+        -buffer_name port_buffer -net_name port_net]
+    } else {
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -buffer_name port_buffer -net_name port_net]
+    }
+    # Timing repair would otherwise take the buffer out again as one that only adds delay
+    [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
     puts "$stage: port [$bterm getName] buffered by [get_full_name $buffer]"
   }
 }
