@@ -313,6 +313,26 @@ count.
      - 0
      - 732.7 x 244.4
      - 31,776
+   * - R2
+     - partition
+     - final, port buffers kept through repair, ECO slew repair
+     - +38.0
+     - 0
+     - +10.6
+     - 
+     - 0
+     - 162.6 x 141.5
+     - 21,403
+   * - T12
+     - top
+     - final on run R2, port buffers kept through repair, ECO slew repair
+     - +32.3
+     - 0
+     - +7.8
+     - 
+     - 0
+     - 732.7 x 244.4
+     - 32,132
 
 The flat timing of the top with the four partitions' own netlists and parasitics (run T7 with M)
 gives +9.7 ps of setup at SS and +8.3 ps of hold at FF in function mode, and +277.6 ps and +8.3 ps
@@ -320,6 +340,13 @@ in shift mode. Rule checks: zero violations on the ECO and final databases of ru
 router's database of an earlier top build on partition run M, before the ECO, had one (a clock
 trunk 3.8 um long on M4), which the ECO stage exists to mend. Cells are counted without taps and
 fill.
+
+Runs R and T11 buffer the ports that meet logic at placement. The whole sign-off run of R failed
+one slew limit (``rebuffer3211``, 361 ps against 320 ps at SS, on routed wires), so the ECO now
+repairs slew and load with a 10% margin. In between, a top built with that ECO fell to +2.8 ps,
+because timing repair had taken out 99 of the placement's port buffers as delay and the ECO put
+them back: since R2 and T12 the port buffers stay through repair, an output's buffer drives the
+port alone, and the ECO finds no port left.
 
 Run C1 is ``make signoff`` from a clean clone of commit a5820c7 with an empty build (runs M and
 T7 rebuilt): every step passed except the two sign-off runs, each SIGNOFF OPEN on its listed items
