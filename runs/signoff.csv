@@ -1,28 +1,28 @@
 name,figure,value
 arad_cq,bench_batch_cycles,16384
-arad_cq,cell_area_um2,4975.79
-arad_cq,core_area_um2,204161
-arad_cq,die_area_um2,204165
+arad_cq,cell_area_um2,4988.17
+arad_cq,core_area_um2,179028
+arad_cq,die_area_um2,179028
 arad_cq,excepted_endpoints,1056
 arad_cq,exceptions,14
-arad_cq,hold_slack_ns,0.008173
+arad_cq,hold_slack_ns,0.007885
 arad_cq,max_delays_ns,0.909
 arad_cq,period_ns,0.909
-arad_cq,power_mw,214.309
-arad_cq,setup_slack_ns,0.018366
-arad_cq,synth_cells,25244
+arad_cq,power_mw,213.064
+arad_cq,setup_slack_ns,0.035667
+arad_cq,synth_cells,25205
 arad_cq,timed_endpoints,31680
-arad_cq,wire_length_um,585187
+arad_cq,wire_length_um,544252
 cq_partition,bench_batch_cycles,16384
-cq_partition,cell_area_um2,3364.26
-cq_partition,core_area_um2,28362.2
-cq_partition,die_area_um2,28362.2
+cq_partition,cell_area_um2,3252.99
+cq_partition,core_area_um2,23003.8
+cq_partition,die_area_um2,23003.8
 cq_partition,excepted_endpoints,0
 cq_partition,exceptions,2
-cq_partition,hold_slack_ns,0.000628
+cq_partition,hold_slack_ns,0.007706
 cq_partition,period_ns,0.909
-cq_partition,power_mw,45.395
-cq_partition,setup_slack_ns,0.017243
+cq_partition,power_mw,45.1123
+cq_partition,setup_slack_ns,0.041111
 cq_partition,synth_cells,17261
 cq_partition,timed_endpoints,20044
-cq_partition,wire_length_um,251728
+cq_partition,wire_length_um,222102

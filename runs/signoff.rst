@@ -107,3 +107,26 @@ The run ended::
      - 32,135 placed
 
 The run took 81 minutes on 8 threads, most of it in the routing, DRC and timing audits.
+
+Clean-build runs
+----------------
+
+Run C1 was ``make signoff`` from a clean clone of commit a5820c7 (runs M and T7) with an empty
+build. It rebuilt both levels to the same figures and gave SIGNOFF OPEN at both levels, each on its
+listed item alone (the partition's outline goal, the top's levels item).
+
+Run C2 was ``make signoff`` from a clean clone of commit 2ae93a6 (floorplan P6, runs R2 and T12),
+whose figures now stand in ``runs/signoff.csv``. Every step of the flow, the hand-off read-back,
+the bump check, flat timing, scan shift, latency and the four-state run passed. The verdicts::
+
+    SIGNOFF OPEN cq_partition (not signed off): 26 passed; open: goals
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 2.0476 % (at most 2), 14.3 mV at u_partition1 (211.604, 144.32)
+            fail drop/VSS: 3.6894 % (at most 2), 25.8 mV at u_scheduler.g_mask_table[0].u_mask_table.u_macro
+    SIGNOFF FAIL arad_cq (not signed off): 26 passed; failed: ir; open: levels
+
+The partition: setup +41.1 ps and hold +14.7 ps at SS (+7.7 ps at FF), drop 0.31%, 45.1 mW, no
+DRC marker. The top: setup +35.7 ps, hold +7.9 ps, 213.1 mW. Its drop was fed for the first time at
+the bump pattern of the plan instead of over every M9 strap, and misses the top's 2.0% share on
+both rails; the item is listed open. Flat timing of C2: +24.8 ps setup at SS and +7.8 ps hold at
+FF in function mode.

@@ -1,0 +1,380 @@
+ARAD-CQ integration
+===================
+
+``arad_cq`` is the IVF coarse quantizer of the vector-search accelerator, and
+the chip places eight of them, each next to its own list-scan engines. Each
+block is one hard macro with one supply (``VDD`` and ``VSS``), two clocks
+(``clk`` at 1.1 GHz and ``reg_clk`` at 200 MHz, asynchronous to each other),
+two asynchronous resets and 17 scan chains. Inside it are four hardened
+``cq_partition`` blocks and 39 SRAMs. What the ports do is specified in
+ARAD-CQ interface, and this note gives what the parent needs to place,
+power, clock, time and test the block.
+
+The figures come from the final database of top run T12, built on partition
+run R2, as the runs table names them, unless a section says otherwise. The
+figures that only the whole sign-off runs of these databases give (static IR
+drop, power, sign-off setup and hold) are those of the record Sign-off runs.
+The block is not yet signed off (see Open items below).
+
+Outline
+-------
+
+The die is a rectangle of 732.672 x 244.350 um (732.7 x 244.4 um, an aspect
+of 3.0) with its origin at the south-west corner, as the ``DIEAREA`` of the
+final DEF of run T12 states. The four partitions stand in a row along the
+north edge, flush with it, at x = 2.304 + 172.8k um (``u_partition0`` to
+``u_partition3`` from west to east), so the channels between them are
+10.2 um wide. Each partition is 162.6 x 141.5 um, on floorplan P6 with its
+query buffer upright in its south-east corner and a 7.1 um pin channel
+in each SRAM pair (run R2, see Partition floorplan at the starting
+utilization). The east end holds the descriptor SRAM and, beside it, the two
+mask tables stacked. The top's own logic fills the south band, 102.9 um tall.
+
+Every signal pin is on the south edge, on M5 or M7, in the order of the NoC
+neighbour from west to east: ingress (``s_axis_*``), ``clk`` and ``rst_n``,
+scan, descriptors (``desc_*``), and the register port (``reg_*``) with
+``reg_clk`` and ``reg_rst_n``. Signals and clock trunks route on M1 to M7,
+and M8 and M9 carry only the supply grid. The block was routed on the kit's
+track grids (M7 tracks at x = 0.016 + 0.064n um, for example), so the parent
+must place it where these grids meet its own.
+
+Pin map
+-------
+
+The table below is generated from the final DEF of run T12 and is not edited
+by hand. The pins of a bus are spread over M5 and M7, so each bus row gives
+the count on each layer.
+
+.. include:: pin_map.rst
+
+Supply
+------
+
+The supply pins are the block's M9 straps, which run the full height of the
+die. Each rail has one 1.6 um strap every 25 um: ``VSS`` centred at
+x = 2.0 + 25k um and ``VDD`` at x = 5.2 + 25k um, for k = 0 to 29 (30 straps
+each). The grid is made with M9 as its pin layer. Below M9 it is an M8 mesh
+at the same pitch, narrow M7 straps between the blocked M7 tracks, M5 and M6
+straps at 5.4 um, and M1 and M2 rails. The M9 straps reach 9 nm beyond the
+north and south edges. The DEF also lists the ends of the M1, M2, M6 and M8
+supply wires at the west and east edges as pin shapes. The parent should not
+connect to them, because the drop analysis feeds the grid on M9 only.
+
+The parent connects its supply onto the M9 straps from above, and routes no
+signal on M8 or M9 over the block. The plan (ARAD-CQ plan, Power) feeds the
+grid at a bump pattern of at most 50 um per rail, and the drop analysis
+assumes one bump of each rail every 50 um in x and y, the two rails
+staggered by 25 um in both, each on an M9 strap of its own net with a 16 um
+pad. The analysis represents each pad by five points along its strap, 4 um
+apart. On the final DEF of run T12 that gives the following bumps.
+
+.. list-table:: Bumps assumed by the drop analysis, run T12
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Rail
+     - Bumps
+     - Columns (strap centres)
+     - Rows (pad centres)
+   * - ``VDD``
+     - 75
+     - 15, at x = 5.2 + 50k um
+     - 5, at y = 12.5 + 50j um
+   * - ``VSS``
+     - 70
+     - 14, at x = 27.0 + 50k um
+     - 5, at y = 25.0 + 50j um
+
+The feed points are generated from the final DEF by
+``scripts/bump_sources.py`` and kept in the top's sign-off settings, and
+the check that ``make check-bumps`` runs fails when they no longer match the
+DEF. It passed on the final DEF of run T12. Note that the easternmost
+``VSS`` column stands at x = 677.0 um, 55.7 um from the east edge, so no
+``VSS`` bump lies over the mask tables (from x = 714.7 um), and the next
+column of the pattern would fall outside the die. A parent whose bumps stand
+elsewhere gets other drop figures than the analysis.
+
+Static IR drop and power
+------------------------
+
+Static IR drop is limited to 2.5% per rail in all, shared as 0.5% inside a
+partition (from its M6 supply pins) and 2.0% on the top's grid (from the
+bumps down to the partitions' pins), since the drops of the two levels add.
+The drop of the parent's grid and bumps comes on top of these. At the top,
+each partition is a load of its own total power on the sustained workload,
+from the partition's own sign-off run.
+
+The sign-off runs of this design give the drop of each rail at both levels
+and the block's power on the sustained workload (Sign-off runs, figures of
+runs R2 and T12).
+
+Clocks
+------
+
+``clk`` enters at x = 298.384 um and ``reg_clk`` at x = 663.696 um, both on
+M7 on the south edge. Each has its own tree inside the block, and each
+partition has its own tree below its clock pin. The insertion delays below
+were measured on the final database of run T12 with its extracted
+parasitics and the partitions' views of run R2, at the registers that sit
+behind the ports, by the clock report (``scripts/clock_report.tcl``) as
+``make signoff`` runs it. The report times each mode at SS and FF, and the
+two modes give the same figures. The SDC drives both clock pins from a
+``BUFx4_ASAP7_75t_R``.
+
+.. list-table:: Insertion delay at the port registers, run T12, both modes
+   :header-rows: 1
+   :widths: 12 10 12 26 22 18
+
+   * - Clock
+     - Corner
+     - Registers
+     - Late (mean)
+     - Early
+     - Skew
+   * - ``clk``
+     - SS
+     - 573
+     - 414.9 to 439.8 ps (429.2)
+     - 362.4 to 382.0 ps
+     - 24.9 ps
+   * - ``clk``
+     - FF
+     - 573
+     - 248.0 to 264.3 ps (257.0)
+     - 217.3 to 230.7 ps
+     - 16.3 ps
+   * - ``reg_clk``
+     - SS
+     - 76
+     - 59.9 to 61.1 ps (60.5)
+     - 49.5 to 50.4 ps
+     - 1.1 ps
+   * - ``reg_clk``
+     - FF
+     - 76
+     - 34.9 to 36.3 ps (35.6)
+     - 29.5 to 30.6 ps
+     - 1.4 ps
+
+The ``clk`` tree has 7,835 pins, 792 of them on buffers, and the ``reg_clk``
+tree 98. The worst slew in the trees is 50.5 ps on ``clk`` and 22.7 ps on
+``reg_clk`` at SS, and 39.6 ps and 15.5 ps at FF. Neither SDC sets a
+clock-path slew limit. Insertion at TT, and the spread of the tree over
+every register rather than the port registers, were not measured.
+
+Resets
+------
+
+``rst_n`` enters at x = 321.324 um and ``reg_rst_n`` at x = 671.052 um, both
+on M5. Both are active low and asynchronous at the pin. Each drives one port
+buffer and is then synchronized by two flops in its own domain, so it may be
+released at any phase of its clock. The SDC bounds the wire from each pin to
+its first synchronizer flop to 909 ps and checks no hold on it. The minimum
+lengths are those of ARAD-CQ interface, Resets.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 32 ``clk`` cycles, which covers 5 ``reg_clk`` cycles
+     - the core: passes, batches, probes, walks, descriptors, registers and counters
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles, which covers 40 ``clk`` cycles
+     - the register-port front end only
+
+While the core is in reset, ``s_axis_tready`` and ``desc_valid`` are low and
+the register port acknowledges nothing. The interface specification gives
+the cycle in which each reset takes effect and the outcome of a register
+access that meets a reset.
+
+Port budgets
+------------
+
+The budgets are the same in both modes. Input and output delays are counted
+from the clock as it arrives at the block's registers, at a reference
+register near the mean arrival of the clock, and not from the clock pin. A
+parent register that talks to these ports should therefore be clocked about
+one insertion delay (table above) after the parent's clock at the block's
+pin, or the difference comes out of the parent's share. Every input is
+driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
+
+.. list-table:: Port budgets, ``func`` (``clk`` 909 ps, ``reg_clk`` 5.0 ns) and ``shift`` (both 10 ns)
+   :header-rows: 1
+   :widths: 42 12 23 23
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser`` in, ``s_axis_tready`` out
+     - ``clk``
+     - 410 and 0 ps
+     - 410 and 0 ps
+   * - ``desc_ready`` in, ``desc_data``, ``desc_valid`` out
+     - ``clk``
+     - 455 and 0 ps
+     - 455 and 0 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out
+     - ``reg_clk``
+     - 2.0 ns and 0
+     - 2.0 ns and 0
+   * - ``scan_in[15:0]`` in, ``scan_out[15:0]`` out
+     - ``clk``
+     - 100 and 0 ps
+     - 100 and 0 ps
+   * - ``scan_in[16]`` in, ``scan_out[16]`` out
+     - ``reg_clk``
+     - 2.0 ns and 0
+     - 2.0 ns and 0
+   * - ``rst_n``, ``reg_rst_n``
+     - none
+     - 909 ps from pin to first synchronizer flop, no hold check
+     -
+   * - ``scan_en``
+     - none
+     - held at 0 in ``func`` and at 1 in ``shift``, not timed
+     -
+
+The scan ports get only 100 ps of the core period outside the block because
+they sit in the middle of the south edge, up to 450 um from the partition
+chains that they serve. The clocks carry 27 ps of setup and 8 ps of hold
+uncertainty and 5% OCV. The final stage's own report of run T12, on the
+router's extraction, gives +32.3 ps of setup at SS and +7.8 ps of hold at
+FF. The
+sign-off run of this design gives the setup and hold slack at every corner
+with the port budgets applied (Sign-off runs, figures of run T12).
+
+Scan
+----
+
+Scan is full, with 23,866 scan flops on 17 chains from ``scan_in[k]`` to
+``scan_out[k]``. Chain 4p + c runs through chain c of partition p and then
+through a share of the top's ``clk`` flops. Chain 16 holds the ``reg_clk``
+flops, so no chain changes clock. The flops have only an inverted output,
+so some chains invert. The lengths and polarities below are those of the
+scan shift simulation (``tests/scan_shift.sh``) on the final netlists of runs
+T12 and R2.
+
+.. list-table:: Scan chains, runs T12 and R2
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Chains
+     - Clock
+     - Flops
+     - Inverting (``scan_out`` is the complement of the bit shifted in)
+   * - 0, 4
+     - ``clk``
+     - 1,485
+     - yes
+   * - 1, 3, 5, 6, 7, 10, 14
+     - ``clk``
+     - 1,487
+     - yes
+   * - 2, 8, 9, 11, 12, 13
+     - ``clk``
+     - 1,486
+     - no
+   * - 15
+     - ``clk``
+     - 1,488
+     - no
+   * - 16
+     - ``reg_clk``
+     - 83
+     - yes
+
+To shift, hold ``scan_en`` at 1 and run ``clk`` and ``reg_clk`` at 100 MHz.
+``scan_en`` also forces every clock gate open, and it is the only test
+control: the block has no other test-mode pin. In the simulation both clocks
+were driven by one 100 MHz source, the scan inputs changed and the outputs
+were sampled at the falling edge, and every other input, the two resets
+included, was held at 0. Each chain shifted a flush and a random pattern with
+no wrong bit. In function mode ``scan_en`` must be held at 0.
+
+Shift mode is timed at 10 ns, and the sign-off run of this design gives its
+slack. Only shift is checked. No test patterns were generated, and no capture
+cycle is timed, because neither mode times ``scan_en`` itself. The time the
+tester must leave between a change of ``scan_en`` and the next clock edge
+was therefore not measured.
+
+Routing over the block
+----------------------
+
+The specification's M7 rule keeps one M7 track in four empty over the whole
+outline. In the block, routing blockages cover those tracks over the whole
+die, and the top's grid and pins avoid them. In the final DEF of run T12
+these are 2,862 blockages 0.032 um wide, each the full height of the die,
+centred at x = 0.016 + 0.256k um for k = 0 to 2,861. The rule check of run
+T12 found none of the block's 33,245 M7 shapes on a blocked track. It reads
+only the block's own database.
+
+The block's abstract (see Hand-off below) closes the block's area on every
+layer, M1 to M9, apart from a window at each signal pin. A parent router
+that reads it therefore sees none of the empty M7 tracks. This is listed
+under Open items.
+
+Hand-off
+--------
+
+``make handoff``, which ``make signoff`` includes, collects the top's views in
+``build/handoff/arad_cq`` and reads each one back once. It takes the final
+database as it stands and rebuilds no stage.
+
+.. list-table:: Files in ``build/handoff/arad_cq``
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``arad_cq.gds``
+     - The layout with the cells' and the partition's layouts. The SRAMs have no layout in the kit and stay empty cells.
+   * - ``arad_cq.v``
+     - The routed netlist, without fill and tap cells
+   * - ``arad_cq.spef``
+     - Extracted parasitics, one file for every corner
+   * - ``arad_cq.func.sdc``, ``arad_cq.shift.sdc``
+     - The constraints of each mode
+   * - ``arad_cq.lef``
+     - The abstract
+   * - ``arad_cq_ss.lib``, ``arad_cq_tt.lib``, ``arad_cq_ff.lib``
+     - One timing view per corner
+   * - ``arad_cq.rules.log``, ``arad_cq.route_drc.rpt``
+     - The check of the three manufacturability rules, and the router's last DRC report
+   * - ``SHA256SUMS``, ``readback.log``
+     - Checksums of the files above, and the read-back's summary
+
+The top's abstract and timing views are written from its final database
+(``make views-top``), as the partition's are. The abstract comes from the
+router. Each timing view comes from a session of its own for its corner,
+from the function-mode constraints without driving cells, with each
+partition timed by its own view of the same corner. The views model
+function mode only, and ``scan_en`` has no arcs. The partition's views stand
+in ``build/handoff/cq_partition`` in the same form. The read-back and its
+comparison of view and flat port timing are recorded in Hand-off views, on
+the databases of runs M and T7.
+
+Estimates
+---------
+
+The SRAMs have a typical view only. Their timing carries a 10% derate at
+every corner, and their power is the specification's figure per macro
+(2.5 mW per 256x128, 2.0 mW per 64x256, 3.0 mW per 2048x39). Every figure
+that rests on them is an estimate: the block's power and IR drop, the slack
+of every path into or out of an SRAM, and the timing views of both levels.
+
+Open items
+----------
+
+- The partition's starting utilization is 39.2% at placement (floorplan P6) against the specification's 53%. At 53% the south band is lower than the upright query buffer with its keep-outs, so the buffer closes a channel mouth or the corridor, and a turned buffer overflows the strip above it (floorplan attempts P1 to P6).
+- The partition's outline is 23,004 um2 (162.6 x 141.5 um, floorplan P6) against a goal of at most 22,400 um2. At this width the goal leaves 4.9 um between the query buffer and the bank band, where pair 3's 300 channel nets must turn west and need at least 7 um at full use.
+- The top's levels item stays open while the partition's outline goal is unmet.
+- The top's static IR drop, with the grid fed at the 50 um bump pattern, misses the top's 2.0% share (Sign-off runs, figures of run T12). The worst ``VSS`` drop is at the mask tables in the east column, where the staggered ``VSS`` bumps end short of the east edge. The grid and the pattern are not yet reworked.
+- The clock-trunk rule holds on every routed database, and the rule check of run T12 passed with 22 trunk pieces of a micron or more off M6 and M7 at pins (the longest 5.6 um). Its margin, however, rests on where the tree builder puts sibling leaf buffers, which the detailed router joins on M4 or M5 when they stand a few microns apart (Top routing: reaching the partitions' pins). No fix at the cause is in place.
+- The top's abstract closes the block's area on every layer apart from its pins, so a parent router that reads it sees none of the empty M7 tracks that the M7 rule keeps.
+- The port timing of the hand-off views differs from flat timing, as Hand-off views records for runs M and T7. The input arcs carry no derate and are optimistic. The outputs hold the late clock tree for both edges, which makes hold optimistic, and appear to count the 4 fF port load twice, which makes setup pessimistic. A parent that times the block by its views should keep the margins of that record or time it flat.
+- Not measured: insertion delay at TT, the tree's insertion over every register, the timing of ``scan_en``, and the drop with bumps at positions other than those assumed.

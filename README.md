@@ -10,48 +10,55 @@ as one top level, `arad_cq`, with four copies of a hardened partition,
 
 ![top level, routed](runs/arad_cq_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS at full size with
-`ROWS` = 2, and the last whole `signoff` run of each level gives SIGNOFF
-PASS, the partition's first and then the top's, as
-[runs/signoff.rst](runs/signoff.rst) records. The design is not signed off
-because the project's own target check still misses the partition's
-starting utilization, and because `make signoff` has not yet run end to end
-from an empty build; each of its steps was run on the current build.
-The open items are listed in `signoff/pending` and in the table below. The RTL
-is frozen at commit cc4d7d8. The figures below come from the runs named in
-the table, on the flow as committed with this README.
+**Status: not signed off.** `make signoff` ran end to end from a clean clone
+of commit 2ae93a6 with an empty build (run C2). The partition's whole
+`signoff` run gives SIGNOFF OPEN: every check passes except its outline
+goal, which is listed open. The top's run gives SIGNOFF FAIL on its static IR drop alone (VDD 2.05%, VSS 3.69% against 2.0%, fed at the bump pattern for the first time). The
+project's target check misses the partition's starting utilization (39%
+against 53%). These items, the top's IR drop and the open work on the clock-trunk rule's
+margin, are listed in `signoff/pending` and below. The RTL is frozen at
+commit cc4d7d8. The figures below come from run C2 and the runs it
+rebuilt (partition R2, top T12), on the flow as committed with this README.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and the
-specification's uncertainty, and hold also at FF. Figures that rest on the
-SRAMs' typical-only views are estimates. Runs are named as in
-[runs/runs.rst](runs/runs.rst).
+specification's uncertainty, and hold at every corner. Figures that rest on
+the SRAMs' typical-only views are estimates. Runs are named as in
+[runs/runs.rst](runs/runs.rst), and sign-off figures are in
+[runs/signoff.csv](runs/signoff.csv), written by the sign-off runs of C2.
 
-| Target | Specification | Measured | Run | State |
+| Target | Specification | Measured | Run (commit 2ae93a6) | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 909 ps, WNS >= 0 | partition +17.2 ps (sign-off), top +11.0 ps, flat +9.7 ps | M, T7, flat timing | met |
-| Hold | WNS >= 0 at every corner | partition +0.6 ps (sign-off, at SS), top +8.3 ps at FF, flat +8.3 ps at FF | M, T7, flat timing | met |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | last whole run on M ([runs/signoff.rst](runs/signoff.rst)) | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (setup +18.4 ps, hold +8.2 ps) | second whole run on T7 | met |
-| Port budgets | ingress 410 ps, descriptors 455 ps, register port 2.0 ns | set as the top's port delays; slack checks passed at every corner | second whole run on T7 | met |
-| SLVT share | at most 25% of cells | partition 6.2%, top 16.6%, all levels 8.9% | M, T7 | met |
-| Partition starting utilization | 53% | 25.2% placed (28.1% final) | M | missed, see below |
-| Channels between partitions | at most 12 um | 10.12 um | T7 | met |
-| Top aspect | about 3:1 | 778.8 x 262.2 um, 2.97 | T7 | met |
-| Static IR drop | at most 2.5% per rail (0.5% partition, 2.0% top) | partition 0.46% (VDD), 0.45% (VSS); top 1.19% (VDD), 1.20% (VSS) with each partition at 45.4 mW | whole runs on M and T7 | met |
-| Manufacturability rules | zero violations on every routed database | 0 on the ECO and final databases of both levels | M, T7 | met |
+| Core clock, setup at SS | 909 ps, WNS >= 0 | partition +41.1 ps, top +35.7 ps (sign-off); flat +24.8 ps | C2 (R2, T12) | met |
+| Hold | WNS >= 0 at every corner | partition +7.7 ps, top +7.9 ps (sign-off); flat +7.8 ps at FF | C2 | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, outline goal open | C2 | open |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on its static IR drop alone (VDD 2.05%, VSS 3.69% against 2.0%, fed at the bump pattern for the first time) | C2 | failed (IR drop) |
+| Port budgets | ingress 410 ps, descriptors 455 ps, register port 2.0 ns | set as the top's port delays; slack checks at every corner | C2 | met |
+| SLVT share | at most 25% of cells | partition 9.3%, top 18.7% | R2, T12 | met |
+| Partition starting utilization | 53% | 39.2% placed | R2 (floorplan P6) | missed, see below |
+| Partition outline goal | at most 22,400 um2 | 23,004 um2 (162.6 x 141.5 um, aspect 1.15) | R2 | missed, see below |
+| Partition aspect | near square (at most 1.25) | 1.15 | R2 | met |
+| Channels between partitions | at most 12 um | 10.2 um | T12 | met |
+| Top outline | about 3:1, at most 205,000 um2 | 732.7 x 244.4 um (179,030 um2), 3.0 | T12 | met |
+| Static IR drop | at most 2.5% per rail (0.5% partition, 2.0% top) | partition 0.31%; top VDD 2.05%, VSS 3.69% (worst at the mask tables in the east column) fed at a 50 um bump pattern | C2 | missed at the top |
+| Manufacturability rules | zero violations on every routed database | 0 on the router's, ECO and final databases of both levels | R2, T12 | met |
 | Latency, last centroid word to merged probes | at most 21 cycles | 15 cycles | `tests/latency.sh` | met |
 | Batch time | at most 16,384 cycles | 16,384 cycles | bench run workload | met |
-| Placed cells, all levels | about 122,000 (estimate) | 124,607 (+2.1%) | M, T7 | as planned |
-| Mutants caught | at least 85% | 28 of 30 at each level | whole sign-off runs on M and T7, and CI | met |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels, one reasoned exclusion | whole sign-off runs on M and T7, and CI | met |
+| Placed cells, all levels | about 122,000 (estimate) | 117,744 (4 x 21,403 + 32,132, -3.5%) | R2, T12 | as planned |
+| Mutants caught | at least 85% | 28 of 30 at each level | C2 | met |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels, one reasoned exclusion | C2 | met |
 
-The partition's starting utilization is 25% because its height is set by
-routing, not by cell area. Above the SRAM band only M5 is free, and the
-wires that cross the south band need the strips above and below the query
-buffer (see the plan's floorplan section and runs A to H). The target stays
-open in `signoff/pending`.
+The partition's starting utilization and its outline goal are missed. At
+53% the south band would be lower than the upright query buffer with its
+keep-outs, so the buffer would close a channel mouth or the corridor, and a
+buffer turned on its side faces its 523 pins into a strip that overflows.
+Six floorplan attempts record this
+([runs/partition_floorplan.rst](runs/partition_floorplan.rst)), and P6, the
+best routable one, starts at 39% (run M was at 25%). The clock-trunk rule
+holds on every routed database, but sibling leaf buffers that stand a few
+microns apart are joined on M4 or M5 beside their pins, so its margin rests
+on placement ([runs/top_routing.rst](runs/top_routing.rst)).
 
 ## Running it
 
@@ -83,12 +90,14 @@ the scan shift simulation.
 
 ## Hand-off
 
-`make signoff` leaves, for each level, `build/LEVEL/6_final.gds`, the
-routed netlist `6_final.v`, `6_final.spef`, `6_final.sdc` and `6_final.def`,
-and for the partition its abstract `build/cq_partition/views/cq_partition.lef`
-and one Liberty view per corner (`cq_partition_ss.lib`, `_tt`, `_ff`). The
-rule-check reports are `build/LEVEL/6_final.rules.log`. The kit has no
-layout of its fakeram SRAMs, so they stay empty cells in the GDS.
+`make handoff` (part of `make signoff`) puts the views of each level into
+`build/handoff/cq_partition` and `build/handoff/arad_cq`: the GDS, the routed
+netlist, the parasitics, the SDC of each mode, the LEF abstract, one Liberty
+view per corner (SS, TT, FF) and the rule-check report, and reads each view
+back once ([runs/handoff.rst](runs/handoff.rst)). The kit has no layout of its
+fakeram SRAMs, so they stay empty cells in the GDS. The notes for the chip
+team are in [doc/integration.rst](doc/integration.rst), and the tools that
+build each view in [tools/README.rst](tools/README.rst).
 
 ## Layout of the repository
 
