@@ -49,7 +49,7 @@ if {!$north_rows} {
   set die_height [expr {$die_height + $north_strip}]
 }
 set die_height [expr {max($die_height, $die_width / $aspect_limit)}]
-set die_height [expr {max($die_height, $band_height + $north_strip + $buffer_height + 2 * $halo + 0.048 + $buffer_turn)}]
+set die_height [expr {max($die_height, $band_height + $north_strip + $buffer_height + 2 * $halo + 0.048 + $buffer_turn - $buffer_drop)}]
 set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
 puts [format "floorplan: %.3f x %.3f um for %.0f um2 of cells (%.0f um2 at the first placement)" \
   $die_width $die_height $cell_area [expr {$cell_area * $placement_growth}]]
@@ -94,6 +94,21 @@ foreach net [$block getNets] {
   }
 }
 
+# No cells under the channels' mouths, where the channel's wires turn into the band
+set mouth_boxes {}
+if {[llength $mouth_keepout] == 2} {
+  lassign $mouth_keepout mouth_side mouth_depth
+  foreach pair {0 1 2 3} {
+    set mouth_left [expr {$edge_gap + $pair * ($pair_width + $back_gap) + $bank_width - $mouth_side}]
+    set mouth_right [expr {$mouth_left + $channel_width + 2 * $mouth_side}]
+    set mouth_top [expr {$band_bottom - $halo}]
+    set box [lmap value [list $mouth_left [expr {$mouth_top - $mouth_depth}] $mouth_right $mouth_top] { ord::microns_to_dbu $value }]
+    odb::dbBlockage_create $block {*}$box
+    lappend mouth_boxes $box
+  }
+  puts "floorplan: no cells $mouth_side um beyond each side of the channels' mouths and $mouth_depth um down"
+}
+
 foreach region $channel_regions {
   puts "floorplan: [llength [$region getRegionInsts]] select cells in [$region getName]"
 }
@@ -108,8 +123,9 @@ foreach inst [$block getInsts] {
   set buffer_inst $inst
   set buffer_left [expr {$die_width - $edge_gap - $halo - $buffer_width}]
   set buffer_left [expr {floor($buffer_left / $site_width + 1e-6) * $site_width}]
-  # Upright, it stands one keep-out above the edge, on a multiple of the M4 pitch so its pins lie on tracks
-  set buffer_bottom [expr {$buffer_orientation eq "R0" ? 0.576 : 0.0}]
+  # Upright, it stands one keep-out above the edge (P7 and later: on the edge), on a multiple of the
+  # M4 pitch so its pins lie on tracks
+  set buffer_bottom [expr {$buffer_orientation eq "R0" ? 0.576 - $buffer_drop : 0.0}]
   place_macro -macro_name [$inst getName] -location [list $buffer_left $buffer_bottom] -orientation $buffer_orientation
   if {$buffer_orientation eq "R270"} {
     set pin_box [[$inst findITerm {rd_out[0]}] getBBox]
@@ -139,6 +155,24 @@ if {$north_strip > 0 && !$north_rows} {
 # Rows are cut round the macros, with taps and end caps in what remains
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
+
+# Taps and end caps of the rows under the mouths' keep-outs go, since no cell stands there
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_L"} continue
+  set bbox [$inst getBBox]
+  foreach box $mouth_boxes {
+    lassign $box x1 y1 x2 y2
+    if {[$bbox xMax] > $x1 && [$bbox xMin] < $x2 && [$bbox yMax] > $y1 && [$bbox yMin] < $y2} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+if {[llength $mouth_boxes]} {
+  puts "floorplan: $removed taps and end caps taken out from under the mouths' keep-outs"
+}
 
 # Power grid: M1 and M2 rails, M5 and M6 straps with the supply pins on M6, and M5 straps over the
 # SRAMs joined to their M4 supply stripes

@@ -21,8 +21,8 @@ set utilization 0.53
 set aspect_limit 1.25
 set channel_width 10.0
 
-# Floorplan P6, the best routable one of the attempts; FLOORPLAN=M gives run M
-set floorplan_variant [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "P6"}]
+# Floorplan P9, the routable attempt within the outline goal; FLOORPLAN=M gives run M
+set floorplan_variant [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "P9"}]
 
 # Routing room beside the query buffer for the wires across the south band, half above it and half
 # below. With 30 um in all, detailed routing left violations above the buffer.
