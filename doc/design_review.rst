@@ -123,7 +123,14 @@ Floorplan review
 
 The partition's floorplan moved the query buffer to the south-east corner and
 narrowed the pin channels (runs P5 and P6). The change was reviewed from the
-requirements and the plan before it was adopted.
+requirements and the plan before it was adopted. Floorplan P9, which stands
+the buffer on the south edge, narrows the channels to 6.5 um and keeps cells
+out from under the channels' mouths (runs P7 to P10), was reviewed the same
+way against its routed databases and draft records before its clean run
+(rows F5 to F7). That review also measured the tap distance once the taps
+under the keep-outs were gone: the farthest cell is 24.8 um from a tap of
+either of its wells, within the 30 um rule, and every row segment that holds
+cells keeps an end cap at both ends.
 
 .. list-table::
    :header-rows: 1
@@ -137,13 +144,13 @@ requirements and the plan before it was adopted.
    * - F1
      - The starting utilization is 39% against the 53% of the requirements.
      - serious
-     - None found. At 53% the south band is about 45 um tall, less than the upright buffer with its keep-outs, and a turned buffer faces its 523 pins into a 12 um strip. Listed as open with P6's figure and cause.
-     - target check (utilization); runs P1 to P6
+     - None found. At 53% the south band is about 45 um tall, less than the upright buffer with its keep-outs, and a turned buffer faces its 523 pins into a 12 um strip. Listed as open with the figure and cause of the floorplan in use (41.5%, P9).
+     - target check (utilization); runs P1 to P10
    * - F2
      - The outline (23,004 um2 in P6) is over the goal of 22,400 um2. At a width of 162.6 um the goal leaves 4.9 um for the strip where pair 3's 300 nets turn, which need at least 7 um at full use.
      - moderate
-     - None found; listed as open with its figure and cause.
-     - sign-off goal ``die_area_um2``; runs P5 and P6
+     - Fixed by floorplan P9: 160.2 x 139.6 um (22,365 um2), with 6.5 um channels, the buffer on the south edge and 7.7 um to turn.
+     - sign-off goal ``die_area_um2`` (passes in clean run C5); runs P5 to P10
    * - F3
      - The floorplan check in CI fails on P5: a channel opens onto the buffer, and the utilization is under target with no height floor that explains it.
      - serious
@@ -154,6 +161,21 @@ requirements and the plan before it was adopted.
      - minor
      - Comments corrected. 6 um is close to the full-use width of the busiest mouth (6.3 um) and is the narrowest any attempt uses.
      - floorplan check (channel widths)
+   * - F5
+     - The pending list still carries P6's outline row (23,004 um2), though P9's 22,365 um2 meets the goal, and the top's levels row gives the unmet goal as its reason.
+     - moderate
+     - Both rows removed, and the utilization row carries P9's 41.5%.
+     - sign-off runs of clean run C5 (no failed item left under a row)
+   * - F6
+     - The integration notes give T13's outline, partition pitch, strap count, bump positions and clock and reset pin positions, while the committed pin map and bump feed points are T15's (for example ``clk`` at 298.384 um on M7 against 295.980 um on M5 in the DEF).
+     - moderate
+     - The notes are rewritten from T15 and the sign-off runs of C5.
+     - ``make check-bumps``; pin map generated from the same DEF
+   * - F7
+     - The P8 record quotes the router's first pass (38 violations, 31.6 minutes) where its second pass left 20, over 44 minutes in all, and places every short within the band's edge where one stands 3.3 um up a channel.
+     - minor
+     - Record corrected from the route log and its DRC report.
+     - runs/partition_floorplan.rst against P8's route log
 
 Mutants left standing
 ---------------------

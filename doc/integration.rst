@@ -10,25 +10,25 @@ two asynchronous resets and 17 scan chains. Inside it are four hardened
 ARAD-CQ interface, and this note gives what the parent needs to place,
 power, clock, time and test the block.
 
-The figures come from the final database of top run T13, built on partition
-run R2, as the runs table names them, unless a section says otherwise. The
+The figures come from the final database of top run T15, built on partition
+run P9, as clean run C5 rebuilt them, unless a section says otherwise. The
 figures that only the whole sign-off runs of these databases give (static IR
-drop, power, sign-off setup and hold) are those of the record Sign-off runs.
-The block is not yet signed off (see Open items below).
+drop, power, sign-off setup and hold) are those of C5 in the record Sign-off
+runs.
 
 Outline
 -------
 
-The die is a rectangle of 732.672 x 244.350 um (732.7 x 244.4 um, an aspect
+The die is a rectangle of 723.456 x 241.380 um (723.5 x 241.4 um, an aspect
 of 3.0) with its origin at the south-west corner, as the ``DIEAREA`` of the
-final DEF of run T13 states. The four partitions stand in a row along the
-north edge, flush with it, at x = 2.304 + 172.8k um (``u_partition0`` to
+final DEF of run T15 states. The four partitions stand in a row along the
+north edge, flush with it, at x = 2.304 + 170.496k um (``u_partition0`` to
 ``u_partition3`` from west to east), so the channels between them are
-10.2 um wide. Each partition is 162.6 x 141.5 um, on floorplan P6 with its
-query buffer upright in its south-east corner and a 7.1 um pin channel
-in each SRAM pair (run R2, see Partition floorplan at the starting
-utilization). The east end holds the descriptor SRAM and, beside it, the two
-mask tables stacked. The top's own logic fills the south band, 102.9 um tall.
+10.3 um wide. Each partition is 160.2 x 139.6 um, on floorplan P9 with its
+query buffer upright in its south-east corner and a 6.5 um pin channel
+in each SRAM pair (see Partition floorplan at the starting utilization).
+The east end holds the descriptor SRAM and, beside it, the two mask tables
+stacked. The top's own logic fills the south band, 101.8 um tall.
 
 Every signal pin is on the south edge, on M5 or M7, in the order of the NoC
 neighbour from west to east: ingress (``s_axis_*``), ``clk`` and ``rst_n``,
@@ -41,7 +41,7 @@ must place it where these grids meet its own.
 Pin map
 -------
 
-The table below is generated from the final DEF of run T13 and is not edited
+The table below is generated from the final DEF of run T15 and is not edited
 by hand. The pins of a bus are spread over M5 and M7, so each bus row gives
 the count on each layer.
 
@@ -52,8 +52,8 @@ Supply
 
 The supply pins are the block's M9 straps, which run the full height of the
 die. Each rail has one 1.8 um strap every 12 um: ``VSS`` centred at
-x = 2.0 + 12k um and ``VDD`` at x = 5.0 + 12k um, for k = 0 to 60 (61 straps
-each). The grid is made with M9 as its pin layer. Below M9 it is an M8 mesh
+x = 2.0 + 12k um for k = 0 to 60 (61 straps) and ``VDD`` at x = 5.0 + 12k um
+for k = 0 to 59 (60 straps). The grid is made with M9 as its pin layer. Below M9 it is an M8 mesh
 of the same straps, narrow M7 straps between the blocked M7 tracks, M5 and M6
 straps at 5.4 um, and M1 and M2 rails. The M9 straps reach 9 nm beyond the
 north and south edges. The DEF also lists the ends of the M1, M2, M6 and M8
@@ -79,12 +79,12 @@ block so that its bumps fall at these positions.
      - Rows (pad centres)
    * - ``VDD``
      - 75
-     - 15, at x = 16.336 + 50k um
-     - 5, at y = 9.675 + 50j um
+     - 15, at x = 11.728 + 50k um
+     - 5, at y = 8.190 + 50j um
    * - ``VSS``
      - 70
-     - 14, at x = 41.336 + 50k um
-     - 5, at y = 34.675 + 50j um
+     - 14, at x = 36.728 + 50k um
+     - 5, at y = 33.190 + 50j um
 
 The feed points are generated from the final DEF by
 ``scripts/bump_sources.py`` and kept in the top's sign-off settings, and
@@ -101,11 +101,11 @@ The drop of the parent's grid and bumps comes on top of these. At the top,
 each partition is a load of its own total power on the sustained workload,
 from the partition's own sign-off run.
 
-The sign-off runs of clean run C3 give the following figures (Sign-off
+The sign-off runs of clean run C5 give the following figures (Sign-off
 runs). The power is at TT on the sustained workload, and the SRAMs count with
 the specification's figures.
 
-.. list-table:: Static IR drop and power, run C3
+.. list-table:: Static IR drop and power, run C5
    :header-rows: 1
    :widths: 28 18 18 36
 
@@ -114,31 +114,32 @@ the specification's figures.
      - ``VSS`` drop
      - Power
    * - Partition, from its M6 supply pins
-     - 0.30% (2.1 mV)
      - 0.31% (2.2 mV)
+     - 0.29% (2.1 mV)
      - 45.1 mW each
    * - Top, from the bumps to the partitions' pins
-     - 1.38% (9.7 mV)
-     - 1.32% (9.2 mV)
-     - 213.1 mW, the partitions included
+     - 1.18% (8.3 mV)
+     - 1.36% (9.5 mV)
+     - 212.9 mW, the partitions included
 
-The worst point of both rails at the top is partition 1's supply pins, so
-the two levels give at most 1.7% in all against 2.5%.
+The worst point at the top is partition 1's supply pins on ``VDD`` and
+partition 0's on ``VSS``, so the two levels give at most 1.7% in all
+against 2.5%.
 
 Clocks
 ------
 
-``clk`` enters at x = 298.384 um and ``reg_clk`` at x = 663.696 um, both on
-M7 on the south edge. Each has its own tree inside the block, and each
+``clk`` enters at x = 295.980 um on M5 and ``reg_clk`` at x = 659.856 um on
+M7, both on the south edge. Each has its own tree inside the block, and each
 partition has its own tree below its clock pin. The insertion delays below
-were measured on the final database of run T13 (in clean run C3) with its extracted
-parasitics and the partitions' views of run R2, at the registers that sit
+were measured on the final database of run T15 (in clean run C5) with its extracted
+parasitics and the partitions' views of run P9, at the registers that sit
 behind the ports, by the clock report (``scripts/clock_report.tcl``) as
 ``make signoff`` runs it. The report times each mode at SS and FF, and the
 two modes give the same figures. The SDC drives both clock pins from a
 ``BUFx4_ASAP7_75t_R``.
 
-.. list-table:: Insertion delay at the port registers, run T13, both modes
+.. list-table:: Insertion delay at the port registers, run T15, both modes
    :header-rows: 1
    :widths: 12 10 12 26 22 18
 
@@ -151,45 +152,41 @@ two modes give the same figures. The SDC drives both clock pins from a
    * - ``clk``
      - SS
      - 573
-     - 418.0 to 441.7 ps (431.9)
-     - 365.3 to 383.8 ps
-     - 23.7 ps
+     - 434.9 to 455.9 ps (443.1)
+     - 379.3 to 396.4 ps
+     - 21.1 ps
    * - ``clk``
      - FF
      - 573
-     - 249.7 to 265.0 ps (258.4)
-     - 218.8 to 231.4 ps
-     - 15.3 ps
+     - 262.5 to 276.3 ps (268.8)
+     - 230.6 to 241.9 ps
+     - 13.8 ps
    * - ``reg_clk``
      - SS
      - 76
-     - 60.0 to 61.1 ps (60.6)
-     - 49.6 to 50.5 ps
-     - 1.1 ps
+     - 61.2 to 62.2 ps (61.7)
+     - 50.6 to 51.4 ps
+     - 1.0 ps
    * - ``reg_clk``
      - FF
      - 76
-     - 34.9 to 36.3 ps (35.6)
-     - 29.5 to 30.6 ps
-     - 1.4 ps
+     - 35.6 to 36.8 ps (36.2)
+     - 30.2 to 31.0 ps
+     - 1.1 ps
 
-Run T14, after release 1.0, gives the top's clock trunks wide spacing below
-M6 (Top routing: reaching the partitions' pins). Its tree is slower, so at
-the port registers ``clk`` arrives late at 444.6 to 480.5 ps (mean
-464.1 ps, skew 35.9 ps) at SS and 264.6 to 287.5 ps (mean 276.9 ps, skew
-23.0 ps) at FF, and ``reg_clk`` within 0.2 ps of the table.
-
-The ``clk`` tree has 7,835 pins, 792 of them on buffers, and the ``reg_clk``
-tree 98. The worst slew in the trees is 50.5 ps on ``clk`` and 22.7 ps on
-``reg_clk`` at SS, and 39.6 ps and 15.5 ps at FF. Neither SDC sets a
-clock-path slew limit. Insertion at TT, and the spread of the tree over
-every register rather than the port registers, were not measured.
+The top's clock trunks carry 0.1 um of spacing on M2 to M5, which keeps the
+detailed router on M6 and M7 for them (Top routing: reaching the partitions'
+pins). The ``clk`` tree has 7,771 pins, 728 of them on buffers, and the
+``reg_clk`` tree 98. The worst slew in the trees is 68.0 ps on ``clk`` and
+22.3 ps on ``reg_clk`` at SS, and 56.0 ps and 15.0 ps at FF. Neither SDC
+sets a clock-path slew limit. Insertion at TT, and the spread of the tree
+over every register rather than the port registers, were not measured.
 
 Resets
 ------
 
-``rst_n`` enters at x = 321.324 um and ``reg_rst_n`` at x = 671.052 um, both
-on M5. Both are active low and asynchronous at the pin. Each drives one port
+``rst_n`` enters at x = 317.292 um on M5 and ``reg_rst_n`` at x = 663.440 um
+on M7. Both are active low and asynchronous at the pin. Each drives one port
 buffer and is then synchronized by two flops in its own domain, so it may be
 released at any phase of its clock. The SDC bounds the wire from each pin to
 its first synchronizer flop to 909 ps and checks no hold on it. The minimum
@@ -265,11 +262,14 @@ driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
 The scan ports get only 100 ps of the core period outside the block because
 they sit in the middle of the south edge, up to 450 um from the partition
 chains that they serve. The clocks carry 27 ps of setup and 8 ps of hold
-uncertainty and 5% OCV. The final stage's own report of run T13, on the
-router's extraction, gives +31.9 ps of setup at SS and +7.8 ps of hold at
+uncertainty and 5% OCV. The final stage's own report of run T15, on the
+router's extraction, gives +27.9 ps of setup at SS and +7.1 ps of hold at
 FF. With the port budgets applied at every corner, the top's sign-off run
-in clean run C3 gives +39.0 ps of setup and +7.9 ps of hold, and flat
-timing with the partitions' own netlists gives +31.0 ps and +7.8 ps.
+in clean run C5 gives +34.9 ps of setup and +3.7 ps of hold, and flat
+timing with the partitions' own netlists gives +25.2 ps and +7.1 ps. The
+sign-off hold figure is an input path, from ``desc_ready`` to its register
+at FF with the minimum input delay of 0, so a parent that drives
+``desc_ready`` with any positive hold margin adds to it.
 
 Scan
 ----
@@ -280,9 +280,9 @@ through a share of the top's ``clk`` flops. Chain 16 holds the ``reg_clk``
 flops, so no chain changes clock. The flops have only an inverted output,
 so some chains invert. The lengths and polarities below are those of the
 scan shift simulation (``tests/scan_shift.sh``) on the final netlists of runs
-T13 and R2 in clean run C3.
+T15 and P9 in clean run C5.
 
-.. list-table:: Scan chains, runs T13 and R2
+.. list-table:: Scan chains, runs T15 and P9
    :header-rows: 1
    :widths: 20 16 16 48
 
@@ -294,11 +294,11 @@ T13 and R2 in clean run C3.
      - ``clk``
      - 1,485
      - yes
-   * - 1, 3, 5, 6, 7, 10, 14
+   * - 1, 3, 5, 7, 10, 12, 14
      - ``clk``
      - 1,487
      - yes
-   * - 2, 8, 9, 11, 12, 13
+   * - 2, 6, 8, 9, 11, 13
      - ``clk``
      - 1,486
      - no
@@ -330,15 +330,15 @@ Routing over the block
 
 The specification's M7 rule keeps one M7 track in four empty over the whole
 outline. In the block, routing blockages cover those tracks over the whole
-die, and the top's grid and pins avoid them. In the final DEF of run T13
-these are 2,862 blockages 0.032 um wide, each the full height of the die,
-centred at x = 0.016 + 0.256k um for k = 0 to 2,861. The rule check of run
-T13 found none of the block's 36,261 M7 shapes on a blocked track. It reads
+die, and the top's grid and pins avoid them. In the final DEF of run T15
+these are 2,826 blockages 0.032 um wide, each the full height of the die,
+centred at x = 0.016 + 0.256k um for k = 0 to 2,825. The rule check of run
+T15 found none of the block's 35,057 M7 shapes on a blocked track. It reads
 only the block's own database.
 
 The block's abstract (see Hand-off below) closes the block's area on every
 layer, M1 to M9, apart from a window at each signal pin and one along each
-of the 2,862 empty M7 tracks. A track's window is 0.096 um wide, the track's
+of the 2,826 empty M7 tracks. A track's window is 0.096 um wide, the track's
 wire with one spacing on each side, and runs the full height of the die, so
 a parent router that reads the abstract may route on those tracks and on no
 other M7 track over the block.
@@ -395,9 +395,6 @@ of every path into or out of an SRAM, and the timing views of both levels.
 Open items
 ----------
 
-- The partition's starting utilization is 39.2% at placement (floorplan P6) against the specification's 53%. At 53% the south band is lower than the upright query buffer with its keep-outs, so the buffer closes a channel mouth or the corridor, and a turned buffer overflows the strip above it (floorplan attempts P1 to P6).
-- The partition's outline is 23,004 um2 (162.6 x 141.5 um, floorplan P6) against a goal of at most 22,400 um2. At this width the goal leaves 4.9 um between the query buffer and the bank band, where pair 3's 300 channel nets must turn west and need at least 7 um at full use.
-- The top's levels item stays open while the partition's outline goal is unmet.
-- In release 1.0 (run T13) the clock-trunk rule holds on every routed database with 22 trunk pieces of a micron or more off M6 and M7 at pins (the longest 5.6 um), because the detailed router joins sibling leaf buffers on M4 or M5 when they stand a few microns apart. Run T14, after the release, leaves one piece of 1.6 um by spacing the trunks on M2 to M5 (Top routing: reaching the partitions' pins). It has not been tried on a top built on another partition run.
+- The partition's starting utilization is 41.5% at placement (floorplan P9) against the specification's 53%. At 53% the south band is lower than the upright query buffer with its keep-outs, so the buffer closes a channel mouth or the corridor, and a turned buffer overflows the strip above it (floorplan attempts P1 to P10).
 - The port timing of the hand-off views differs from flat timing, as Hand-off views records for runs M and T7. The input arcs carry no derate and are optimistic. The outputs hold the late clock tree for both edges, which makes hold optimistic, and appear to count the 4 fF port load twice, which makes setup pessimistic. A parent that times the block by its views should keep the margins of that record or time it flat.
 - Not measured: insertion delay at TT, the tree's insertion over every register, the timing of ``scan_en``, and the drop with bumps at positions other than those assumed.

@@ -284,44 +284,50 @@ Backs of neighbouring pairs keep two sites apart.
 Channels are sized from the wires at their mouths. In run M the busiest
 mouth carried 300 nets (148 on M3, 152 on M5). A micron of channel has 27.8
 M3 and 20.8 M5 tracks, less about 1.1 for the M5 straps, so 300 nets need
-6.3 um at full use. The channels are 7.1 um wide, about 89% used at the
-busiest mouth, which gives a width of 162.6 um. That is the widest
-partition that stands on the top's 2.304 um grid with channels of at least
-10 um between neighbours, and it keeps the aspect at 1.15.
+6.3 um at full use in the channel alone; M5 also runs free over the banks,
+so some wires climb there and drop onto their pins at the bank's edge. The
+channels are 6.5 um wide, which gives a width of 160.2 um: the partitions
+then stand on the top's 2.304 um grid 10.3 um apart, and the aspect is
+1.15. Channels of 6.0 um overflowed at the mouths in global route, and
+6.5 um ones left router violations at the mouths' corners until no cells
+stood right under the mouths: a keep-out 2 um beyond each side of a channel
+and eight rows (2.16 um) deep below the band's halo gives the wires that
+leave the channel M2 and M4 to spread on, clear of cell pins.
 
 The query buffer (33.25 x 46.8 um) stands upright in the south-east corner
-with its pins facing west, so the south band is open from edge to edge for
-the wires between its halves. Pair 3's channel opens onto the buffer, and
-9 um of rows between the two keep-outs let its 300 nets turn west (43 M2 and
-M4 tracks a micron, 80% used). The dot-product array sits south of the
-band, under the rest of the select tree, and ``cq_topk`` along the south
-edge. All partition pins are on the south edge on M3, 0.3 um long, west of
-the buffer, with the list port and the clock in the middle third. The
-partition routes on M1 to M5. At the top, pins on M5 could be reached only
-through vias into the abstract above them, so M3 carries them all.
+on the south edge, with its pins facing west, so the south band is open
+from edge to edge for the wires between its halves. Pair 3's channel opens
+onto the buffer, and 7.7 um of rows between the two keep-outs let its 300
+nets turn west (43 M2 and M4 tracks a micron, about 90% used). The
+dot-product array sits south of the band, under the rest of the select
+tree, and ``cq_topk`` along the south edge. All partition pins are on the
+south edge on M3, 0.3 um long, west of the buffer, with the list port and
+the clock in the middle third. The partition routes on M1 to M5. At the
+top, pins on M5 could be reached only through vias into the abstract above
+them, so M3 carries them all.
 
 Utilization is counted as standard-cell area over the core area outside the
-macros, their halos and the pin channels. The partition is 162.6 x 141.5 um
-(23,004 um2) and starts at 39%, against the 53% of the specification and
-an outline goal of 22,400 um2. Neither is met. At 53% the south band would
-be about 45 um tall, less than the upright buffer with its keep-outs, so
-the buffer would close pair 3's mouth or the corridor, while a buffer
-turned a quarter faces its 523 pins into the strip above it, which then
-overflows. The floorplan attempts record these cases (runs P1 to P6), and
-the two targets stay open.
+macros, their halos and the pin channels. The partition is 160.2 x 139.6 um
+(22,365 um2, within the outline goal of 22,400 um2) and starts at 41.5%,
+against the 53% of the specification, which is not met. At 53% the south
+band would be about 45 um tall, less than the upright buffer with its
+keep-outs, so the buffer would close pair 3's mouth or the corridor, while a
+buffer turned a quarter faces its 523 pins into the strip above it, which
+then overflows. The floorplan attempts record these cases (runs P1 to P10),
+and the utilization target stays open.
 
 Top
 ~~~
 
 The partitions stand in a row along the north edge, ``u_partition0`` to
-``u_partition3`` from west to east, 172.8 um apart, which leaves 10.2 um
+``u_partition3`` from west to east, 170.5 um apart, which leaves 10.3 um
 channels (the specification allows 12). The pitch is a whole number of M3
 and M5 pitches, so the partitions' pins lie on the top's tracks, and of four
 M7 pitches, so the blocked M7 tracks line up. The east end holds two macro
 columns: the descriptor SRAM (20.33 x 166.6 um) and, beside it, the two mask
-tables stacked (2 x 84 um). Four partitions of 162.6 um, three channels and
-the two columns give 732.7 um, and the height is a third of that, 244.4 um,
-which leaves a south band of 102.9 um for the top's logic. The south band
+tables stacked (2 x 84 um). Four partitions of 160.2 um, three channels and
+the two columns give 723.5 um, and the height is a third of that, 241.4 um,
+which leaves a south band of 101.8 um for the top's logic. The south band
 holds ``cq_ingress`` (west), ``cq_merge`` (centre), ``cq_scheduler`` (east)
 and the register port (east).
 
@@ -403,6 +409,9 @@ Budgets
    * - cells
      - partition 22,000, top 31,000, 122,000 in all
      - measured at ``ROWS`` = 2 (routed partition, top after its clock tree); the plan's estimates were 27,000 and 14,000, and ``ROWS`` = 3 would give about 153,000
+   * - outline
+     - partition 160.2 x 139.6 um, top 723.5 x 241.4 um
+     - partition 22,365 um2 against the goal of 22,400 (floorplan P9: banks, 6.5 um channels, the buffer and 7.7 um to turn), top 174,630 um2 against 205,000 (four partitions 10.3 um apart, the macro columns, 3:1)
    * - latency
      - 21 cycles
      - 13 planned

@@ -3,10 +3,11 @@ Partition floorplan at the starting utilization
 
 Run M, the partition that both sign-off runs stand on, is 174.2 x 162.8 um and starts at 25.2%
 utilization against the 53% of the requirements, and its 28,362 um2 is over the outline goal of
-22,400 um2. We looked at why before trying anything, then made five floorplan attempts, each
-judged at placement and global route with the judging stage (``make global-route-partition`` with
-``FLOORPLAN=P1`` to ``P6``, from the same netlist as run M). P5 and P6 were routed, and P6 is now
-the partition's floorplan (``FLOORPLAN=M`` still builds run M).
+22,400 um2. We looked at why before trying anything, then made floorplan attempts, each judged at
+placement and global route from the same netlist as run M (``FLOORPLAN=P1`` to ``P10``; P1 to P6
+with the judging stage ``make global-route-partition``, P7 to P10 also through the route stage).
+P5, P6, P9 and P10 routed without violations. P9, the one of them within the outline goal, is now
+the partition's floorplan; P6 was until commit 11e24e9 (``FLOORPLAN=M`` still builds run M).
 
 Why run M is so large
 ---------------------
@@ -83,9 +84,35 @@ Attempts
      - 39.2%
      - +39.2, +19.1
      - no overflow, setup +5.3 ps before repair
+   * - P7
+     - 6.0 um, none, upright on the south edge with 9.5 um of rows above it
+     - 158.2 x 141.5, 1.12
+     - 40.5%
+     - +44.8, +23.2
+     - stops with congestion: 137% at the mouth of channel 1
+   * - P8
+     - 6.5 um, none, upright on the south edge with 7.7 um of rows above it
+     - 160.2 x 139.6, 1.15
+     - 41.5%
+     - +39.9, +17.0
+     - 79 tracks over after repair, setup -17.7 ps before repair; 38 router violations left
+   * - P9
+     - as P8, no cells 2 um beyond each side of a channel's mouth and eight rows down
+     - 160.2 x 139.6, 1.15
+     - 41.5%
+     - +41.2, +37.9
+     - 16 tracks over after repair, setup -44.3 ps before repair; routed clean
+   * - P10
+     - as P8, no cells 4 um beyond each side of a mouth and twelve rows down
+     - 160.2 x 139.6, 1.15
+     - 41.5%
+     - +44.3, +19.5
+     - no overflow after repair, setup +16.0 ps before repair; routed clean
 
-Setup is at SS and, at global route, before any repair on the global-route wires. Utilization is
-counted as the target check counts it, on the placed database.
+Setup is at SS and, at global route, before any repair on the global-route wires (for P8 to P10,
+the first row of the route stage's repair table, which for P8 equals the judging stage's figure).
+Utilization is counted as the floorplan check counts it, on the placed database: the keep-outs
+under the mouths of P9 and P10 are placement blockages and are not taken out of the row area.
 
 P1 and P2: buffer turned
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,11 +193,77 @@ P6's global route after repair overflowed by 418 tracks just below the band (y =
 20 to 90 um), at the mouths of channels 0 to 2, against 78 for P5; the detailed router cleared it.
 Its setup margin is smaller than P5's, but like run M's.
 
+P7 to P10: within the outline goal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+P6's outline is 23,004 um2. The goal of 22,400 um2 takes 600 um2 from it, which at this shape is
+3.7 um of height or 3.8 um of width. Two things give room that P6 left: the query buffer stood one
+keep-out (0.576 um) above the south edge, where nothing needs it, and M5 runs free over every bank
+(the SRAMs block M1 to M4 alone), so the wires of a pair need not all climb in its channel. P7 to
+P10 stand the buffer on the edge and trade channel width against the height of the strip where
+pair 3's wires turn west.
+
+P7 kept 9.5 um to turn and cut the channels to 6.0 um. Global route stopped with congestion at
+the mouths::
+
+    [WARNING GRT-9012] 4% of the die asks for more than detailed routing can fill, up to 137% near
+    (60.4, 57.0) um. With 2303 tracks over 115% and 12 gcell edges short of free tracks ...
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+(60.4, 57.0) um is the mouth of channel 1, half a micron below the band. Dropped.
+
+P8 splits the difference: 6.5 um channels, which put the partitions on the top's grid 10.3 um
+apart, and 7.7 um to turn. Global route finished (79 tracks over after repair) and repair met
+setup (+14.1 ps), but the detailed router left 38 violations after 13 rounds and 20 after a second
+pass, and extraction then stopped on the shorts, so the stage kept no database. All 20 stood at
+the channels' edges, at x = 17.1 and 23.0 um (channel 0), 57.1 to 63.3 um (channel 1) and 97.1
+to 103.3 um (channel 2), and all but one within 0.9 um of the band's lower edge (55.59 um); the
+last was a short on M5 3.3 um up channel 0's west edge::
+
+    Violations left: 6 Short on M3, 5 Short on M5, 4 Short on M4, 3 Short on M2,
+    1 Corner Spacing on M3, 1 Cut Spacing on V4.
+    Why: more wires than tracks want through passages beside blocks (one at 60.1 55.6 um)
+
+There the channel's wires on M3 and M5 turn onto M2 and M4 to spread along the band, and the rows
+right under the mouth hold cells whose pins take the same M2 tracks (the nets in the shorts are
+first-level select outputs, ``pair_data``, and repair buffers' nets). P9 keeps cells out of a box under each mouth, 2 um
+beyond each side of the channel and eight rows (2.16 um) deep under the band's keep-out, and takes
+out the 17 taps and end caps that stood in those boxes. P10 does the same with 4 um and twelve
+rows, to see whether more room pays.
+
+Both routed with no violation. P9's detailed routing took 8.7 minutes of processor time, P10's
+15.2 and P8's 44.0 over its two passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup, routed and final (ps)
+     - Hold, routed and final (ps)
+     - Cells, routed and final
+     - Router violations
+     - Rule check
+   * - P9
+     - +25.2, +25.2
+     - +5.5, +10.9
+     - 21,231, 21,926
+     - 0
+     - passed
+   * - P10
+     - +23.0, not run
+     - +7.9, not run
+     - 21,137
+     - 0
+     - not run
+
+P9 is kept: it routed in less time and with more setup margin than P10, with a smaller keep-out. Its top (run T15) is 723.5 x 241.4 um with
+channels of 10.3 um between partitions.
+
 Result
 ------
 
-No attempt reaches 53% within two points with a routable floorplan under the aspect limit. The
-attempts that reach it (P1 to P3) either overflow or miss setup by 700 ps, for the reasons above.
-P5 is the best routable outline found, at 39.1% and 23,065 um2, against run M's 25.2% and
-28,362 um2. The partition's utilization and outline stay open in the pending list, with run M's
-figures until a partition on P5 has passed its own sign-off run.
+P9 meets the outline goal (22,365 um2 against 22,400 um2) at an aspect of 1.15. No attempt reaches
+53% within two points with a routable floorplan: P9 starts at 41.5%. The attempts that come closer
+(P1 to P3, at 50 to 55%) either overflow or miss setup by 700 ps, for the reasons above: at 53%
+the south band is lower than the upright query buffer with its keep-outs. The partition's
+utilization stays open in the pending list with P9's figure.

@@ -363,6 +363,56 @@ count.
      - 0
      - 732.7 x 244.4
      - 32,354
+   * - P7
+     - partition
+     - global route (stopped), floorplan attempt within the outline goal
+     - +23.2 tree
+     - 0
+     - 
+     - congestion, 137% at a channel mouth
+     - not run
+     - 158.2 x 141.5
+     - 
+   * - P8
+     - partition
+     - detailed route (stopped), floorplan attempt
+     - +14.1 global route after repair
+     - 0
+     - 
+     - 79 (after repair)
+     - 20
+     - 160.2 x 139.6
+     - 
+   * - P9
+     - partition
+     - final, floorplan P9 (mouth keep-outs of 2 um and eight rows)
+     - +25.2
+     - 0
+     - +10.9
+     - 16 (after repair)
+     - 0
+     - 160.2 x 139.6
+     - 21,926
+   * - P10
+     - partition
+     - detailed route, floorplan attempt (keep-outs of 4 um and twelve rows)
+     - +23.0
+     - 0
+     - +7.9
+     - 0 (after repair)
+     - 0
+     - 160.2 x 139.6
+     - 21,137
+   * - T15
+     - top
+     - final on run P9, trunk spacing as T14
+     - +27.9
+     - 0
+     - +7.1
+     - 5 (after repair)
+     - 0
+     - 723.5 x 241.4
+     - 31,506
 
 The flat timing of the top with the four partitions' own netlists and parasitics (run T7 with M)
 gives +9.7 ps of setup at SS and +8.3 ps of hold at FF in function mode, and +277.6 ps and +8.3 ps
@@ -388,7 +438,19 @@ Runs C2 and C3 are ``make signoff`` from clean clones of commits 2ae93a6 (runs R
 C3, with the new top grid, gives SIGNOFF OPEN at both levels on their listed items alone, and the
 target check misses the partition's utilization alone (sign-off.rst).
 
-Records: the partition's floorplan attempts P1 to P6 (partition_floorplan.rst), the partition's
+Run C4 is ``make signoff`` from a clean clone of commit e513419 (runs R2 and T14), which measured
+T14's drop with the partitions loaded (1.38% and 1.32%, as C3). Run C5 is ``make signoff`` from a
+clean clone of commit abd39ae (runs P9 and T15): SIGNOFF PASS at both levels, and the target check
+misses the partition's utilization alone (sign-off.rst).
+
+Run T15 is the top refitted to P9: its width follows from the partition's (partitions 170.496 um
+apart, channels of 10.3 um) and its height from 3:1. The router's own database keeps the trunk
+rule as T14 did on run R2: one trunk piece of 1.572 um on M4 at a pin, every other trunk wire on
+M6 and M7 (5_route.findings.log). Flat timing on T15 with P9's netlist and parasitics: +25.2 ps
+of setup at SS and +7.1 ps of hold at FF in function mode. P9 and T15 were built again, to the
+same figures, by clean run C5, whose sign-off runs give their drop and power (sign-off.rst).
+
+Records: the partition's floorplan attempts P1 to P10 (partition_floorplan.rst), the partition's
 routing runs A to H (partition_routing.rst), the checks seen to fail
 (checks.rst), the top's first clock tree (top_clock.rst), the choice of ``ROWS`` and the SRAM hold
 buffers (sizing.rst), and the top's routing runs T3 to T7 with partition runs J to M

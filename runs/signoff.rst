@@ -1,7 +1,7 @@
 Sign-off runs
 =============
 
-Each level's figures of its last whole run, that of clean run C3, stand in ``runs/signoff.csv``,
+Each level's figures of its last whole run, that of clean run C5, stand in ``runs/signoff.csv``,
 written by the run itself (``--record``). The sections below record the first whole runs, which
 found most of the faults, and then the clean-build runs.
 
@@ -163,5 +163,63 @@ working build with the partition of C3, ended::
 Setup +29.4 ps and hold +8.2 ps at the worst corners. Its power and drop checks ran without the
 partitions' loads (32.6 mW in all, 0.81% and 0.97% of drop), because the partition's report in that
 build was copied from C3 and not counted, so T14's drop with the partitions loaded is not measured.
-Its grid is that of T13. ``runs/signoff.csv`` keeps the figures of C3, so the top's figures there
-are those of release 1.0, not of T14.
+Its grid is that of T13.
+
+Run C4 was ``make signoff`` from a clean clone of commit e513419 (floorplan P6, runs R2 and T14),
+112 minutes on 8 threads, so that T14's drop was measured with the partitions' loads. Every step
+passed but the two sign-off runs and the target check (utilization 42.9% final), as in C3. The
+partition's figures equal C3's. The top gave SIGNOFF OPEN on its levels item alone, with setup
++29.4 ps and hold +8.2 ps, 213.1 mW, and a static drop of 1.38% on ``VDD`` and 1.32% on ``VSS``
+at partition 1's supply pins: the trunk spacing left the drop as it was. Flat timing: +18.0 ps of
+setup at SS and +8.3 ps of hold at FF in function mode.
+
+Run C5 was ``make signoff`` from a clean clone of commit abd39ae (floorplan P9, runs P9 and T15),
+102 minutes on 7 threads, 79 of them in the top's sign-off. The clone was taken at 11e24e9 and
+brought to abd39ae, which changes only ``signoff/pending``, before either sign-off run started.
+Every step of the flow, the hand-off read-back, the bump check, flat timing, scan shift, latency
+and the four-state run passed; the target check missed the partition's starting utilization alone
+(45.9% of the free area on the final database, 41.5% at placement). The verdicts::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS cq_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+    PASS  ir           2 of 2 items passed, 4516 s
+            note: static, with ideal supplies: VDD at the 500 points of power.sources; VSS at the 450 points of power.sources
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS arad_cq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Run C5
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Setup, worst corner (SS)
+     - +29.3 ps
+     - +34.9 ps
+   * - Hold, worst corner (FF)
+     - +6.0 ps
+     - +3.7 ps, ``desc_ready`` to ``u_registers.desc_stalled``
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 0.31% and 0.29%
+     - 1.18% and 1.36% (partitions 1 and 0)
+   * - Power on the workload at TT
+     - 45.1 mW
+     - 212.9 mW, each partition at 45.07 mW
+   * - Outline
+     - 22,365 um2 (goal 22,400)
+     - 174,628 um2 (goal 205,000)
+   * - Placed cells
+     - 21,926
+     - 31,506
+   * - Mutants caught
+     - 28 of 30
+     - 28 of 30
+   * - Deck markers in rules that stock blocks also break (not judged)
+     - 15,432 on 48 of 238 windows
+     - 164,005 on 365 of 1,825 windows
+
+The top's sign-off times the partitions by their Liberty views. Flat timing of C5 with the
+partitions' own netlists and parasitics gives +25.2 ps of setup at SS and +7.1 ps of hold at FF
+in function mode. No ``--release`` run was made on this build.

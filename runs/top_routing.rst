@@ -198,5 +198,15 @@ more off them, gets no such rule. Judged on the route stage of T13's clock datab
 
 The cost is in the tree: the upper trunk stages take 3 to 6 ps more each (``clkbuf_1_0_0_clk``
 to ``clkbuf_4_2_0_clk``, 26 ps more insertion at the leaf), and the worst setup path moves to the
-merge network's pair registers. The one piece left is 1.6 um long, at a pin. Not tried: the rule
-on a top built on another partition run, so whether the margin holds there is not shown.
+merge network's pair registers. The one piece left is 1.6 um long, at a pin.
+
+Run T15 is the top refitted to partition floorplan P9, with a new outline, new partition pins and a
+new tree (64 trunk nets against 92). The router's own database there gives the same result with
+the same rule and no other change::
+
+    clock: clknet_5_2_0_clk runs 1.572 um on M4 at (592.125, 100.992) beside a pin
+    clock: 64 trunk nets and 309 leaf nets, trunks on M6-M7
+    clock: 1 trunk pieces of a micron or more off the trunk layers at pins, longest 1.572 um
+    clock: trunk wire M2 11.9 um, M3 18.8 um, M4 39.7 um, M5 50.3 um, M6 2411.3 um, M7 1626.0 um
+
+and the ECO found no trunk net to route again. Setup after route is +28.0 ps at SS.

@@ -10,26 +10,22 @@ as one top level, `arad_cq`, with four copies of a hardened partition,
 
 ![top level, routed](runs/arad_cq_final.png)
 
-**Status: not signed off; release 1.0 is commit 59053c1.** `make signoff`
-ran end to end from a clean clone of that commit with an empty build (run
-C3), and `signoff run --release` then ran at each level
-([runs/release.rst](runs/release.rst)). The partition's whole `signoff` run
-gives SIGNOFF OPEN: every check passes except its outline goal, which is
-listed open. The top's run gives SIGNOFF OPEN on its levels item alone,
-which stays open while the partition is open. Under `--release` both are
-SIGNOFF FAIL on those same items. The project's target check misses the
-partition's starting utilization (39% against 53%). These items are listed
-in `signoff/pending` and below. The RTL is frozen at commit cc4d7d8. The
-table gives release 1.0, from run C3 and the runs it rebuilt (partition R2,
-top T13).
+**Status: both levels signed off (SIGNOFF PASS) from a clean build, with
+one target of the project missed.** `make signoff` ran end to end from a
+clean clone of commit abd39ae with an empty build (run C5, 102 minutes on 7
+threads). The whole `signoff` run of the partition gives SIGNOFF PASS with
+27 checks passed, and the top's gives SIGNOFF PASS with 28 passed, its
+levels item included. The project's target check misses the partition's
+starting utilization (41.5% at placement against 53%), which is listed in
+`signoff/pending` and below. The RTL is frozen at commit cc4d7d8. The table
+gives C5 and the runs it rebuilt (partition P9, top T15).
 
-After release 1.0 the top's clock trunks get wide spacing below their layer
-pair (run T14, see below), which changes only the top's layout. Its whole
-top sign-off gave SIGNOFF OPEN on the levels item alone (setup +29.4 ps,
-hold +8.2 ps), but ran its drop check without the partitions' loads, so its
-loaded drop is not measured ([runs/signoff.rst](runs/signoff.rst)). No clean
-`make signoff` has run on it yet, and `runs/signoff.csv` keeps release 1.0's
-figures.
+Release 1.0 (commit 59053c1, run C3) was not signed off: the partition
+missed its outline goal and the top's levels item waited on it
+([runs/release.rst](runs/release.rst)). Since then the top's clock trunks
+carry wide spacing below their layer pair (run T14), and the partition's
+floorplan P9 meets the outline goal (runs P7 to P10). No `--release` run
+has been made on commit abd39ae.
 
 ## Targets and results
 
@@ -37,41 +33,42 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and the
 specification's uncertainty, and hold at every corner. Figures that rest on
 the SRAMs' typical-only views are estimates. Runs are named as in
 [runs/runs.rst](runs/runs.rst), and sign-off figures are in
-[runs/signoff.csv](runs/signoff.csv), written by the sign-off runs of C3.
+[runs/signoff.csv](runs/signoff.csv), written by the sign-off runs of C5.
 
-| Target | Specification | Measured, release 1.0 | Run (commit 59053c1) | State |
+| Target | Specification | Measured | Run (commit abd39ae) | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 909 ps, WNS >= 0 | partition +41.1 ps, top +39.0 ps (sign-off); flat +31.0 ps | C3 (R2, T13) | met |
-| Hold | WNS >= 0 at every corner | partition +7.7 ps, top +7.9 ps (sign-off); flat +7.8 ps at FF | C3 | met |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, outline goal open | C3 | open |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, levels item open while the partition is open | C3 | open |
-| Port budgets | ingress 410 ps, descriptors 455 ps, register port 2.0 ns | set as the top's port delays; slack checks at every corner | C3 | met |
-| SLVT share | at most 25% of cells | partition 9.3%, top 18.7% | R2, T13 | met |
-| Partition starting utilization | 53% | 39.2% placed | R2 (floorplan P6) | missed, see below |
-| Partition outline goal | at most 22,400 um2 | 23,004 um2 (162.6 x 141.5 um, aspect 1.15) | R2 | missed, see below |
-| Partition aspect | near square (at most 1.25) | 1.15 | R2 | met |
-| Channels between partitions | at most 12 um | 10.2 um | T13 | met |
-| Top outline | about 3:1, at most 205,000 um2 | 732.7 x 244.4 um (179,030 um2), 3.0 | T13 | met |
-| Static IR drop | at most 2.5% per rail (0.5% partition, 2.0% top) | partition 0.31%; top VDD 1.38%, VSS 1.32%, fed at a 50 um bump pattern | C3 | met |
-| Manufacturability rules | zero violations on every routed database | 0 on the router's, ECO and final databases of both levels | R2, T13 | met |
-| Latency, last centroid word to merged probes | at most 21 cycles | 15 cycles | `tests/latency.sh` in C3 | met |
+| Core clock, setup at SS | 909 ps, WNS >= 0 | partition +29.3 ps, top +34.9 ps (sign-off); flat +25.2 ps | C5 (P9, T15) | met |
+| Hold | WNS >= 0 at every corner | partition +6.0 ps, top +3.7 ps at FF (sign-off); flat +7.1 ps at FF | C5 | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | C5 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, levels included | C5 | met |
+| Port budgets | ingress 410 ps, descriptors 455 ps, register port 2.0 ns | set as the top's port delays; slack checks at every corner | C5 | met |
+| SLVT share | at most 25% of cells | partition 5.6%, top 18.7% | P9, T15 | met |
+| Partition starting utilization | 53% | 41.5% placed (45.9% final) | P9 | missed, see below |
+| Partition outline goal | at most 22,400 um2 | 22,365 um2 (160.2 x 139.6 um) | P9 | met |
+| Partition aspect | near square (at most 1.25) | 1.15 | P9 | met |
+| Channels between partitions | at most 12 um | 10.3 um | T15 | met |
+| Top outline | about 3:1, at most 205,000 um2 | 723.5 x 241.4 um (174,628 um2), 3.0 | T15 | met |
+| Static IR drop | at most 2.5% per rail (0.5% partition, 2.0% top) | partition 0.31%; top VDD 1.18%, VSS 1.36%, fed at a 50 um bump pattern | C5 | met |
+| Manufacturability rules | zero violations on every routed database | 0 on the router's, ECO and final databases of both levels | P9, T15 | met |
+| Latency, last centroid word to merged probes | at most 21 cycles | 15 cycles | `tests/latency.sh` in C5 | met |
 | Batch time | at most 16,384 cycles | 16,384 cycles | bench run workload | met |
-| Placed cells, all levels | about 122,000 (estimate) | 117,752 (4 x 21,403 + 32,140, -3.5%) | R2, T13 | as planned |
-| Mutants caught | at least 85% | 28 of 30 at each level | C3 | met |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels, one reasoned exclusion | C3 | met |
+| Placed cells, all levels | about 122,000 (estimate) | 119,210 (4 x 21,926 + 31,506, -2.3%) | P9, T15 | as planned |
+| Mutants caught | at least 85% | 28 of 30 at each level | C5 | met |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels, one reasoned exclusion | C5 | met |
 
-The partition's starting utilization and its outline goal are missed. At
-53% the south band would be lower than the upright query buffer with its
-keep-outs, so the buffer would close a channel mouth or the corridor, and a
-buffer turned on its side faces its 523 pins into a strip that overflows.
-Six floorplan attempts record this
-([runs/partition_floorplan.rst](runs/partition_floorplan.rst)), and P6, the
-best routable one, starts at 39% (run M was at 25%). In release 1.0 the
-clock-trunk rule holds on every routed database, but sibling leaf buffers
-that stand a few microns apart are joined on M4 or M5 beside their pins (22
-pieces up to 5.6 um in T13), so its margin rests on placement. Since run
-T14 the top's trunk nets carry 0.1 um of spacing on M2 to M5, which leaves
-one 1.6 um piece at a pin, for 14 ps of setup at the route stage
+The partition's starting utilization is missed. At 53% the south band
+would be lower than the upright query buffer with its keep-outs, so the
+buffer would close a channel mouth or the corridor, and a buffer turned on
+its side faces its 523 pins into a strip that overflows. Ten floorplan
+attempts record this
+([runs/partition_floorplan.rst](runs/partition_floorplan.rst)). P9, the one
+in use, starts at 41.5% (run M was at 25%) and meets the outline goal with
+6.5 um pin channels, the query buffer on the south edge and no cells right
+under the channels' mouths. The top's hold margin is smallest at an input:
++3.7 ps at FF from `desc_ready` to its register, with the specification's
+minimum input delay of 0. The top's clock trunks carry 0.1 um of spacing on
+M2 to M5, so the router's own database keeps one 1.6 um trunk piece at a
+pin and every other trunk wire on M6 and M7, on T14 and again on T15
 ([runs/top_routing.rst](runs/top_routing.rst)).
 
 ## Running it
