@@ -1,5 +1,41 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit a006ded, whose design and flow files equal those of commit abd39ae. It
+is signed off: both levels give SIGNOFF PASS, and under ``--release`` too.
+
+``make signoff`` ran once from a clean clone of abd39ae with an empty build (run C5, 102 minutes on
+7 threads). The clone was then brought to a006ded, which adds the records and the sign-off figures
+of C5 (``runs/signoff.csv``), and ``signoff run --release`` ran at each level on the same build,
+each into a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff`` (C5)
+     - ``--release``
+   * - ``cq_partition``
+     - SIGNOFF PASS: 27 passed
+     - SIGNOFF PASS: 28 passed
+   * - ``arad_cq``
+     - SIGNOFF PASS: 28 passed
+     - SIGNOFF PASS: 29 passed
+
+The release runs passed ``record`` (15 of 15 items at the partition), so the committed figures
+equal those the release build gives. ``lock`` was not applicable in the clean clone, which has no
+copy of the locked limits beside it; ``signoff lock`` in the working tree gives LOCK PASS.
+
+The project's own steps of C5 all passed except the target check, which misses the partition's
+starting utilization (41.5% at placement, 45.9% of the free area on the final database, against
+53%), the one row of ``signoff/pending``. Hand-off views of both levels were built and read back
+(Hand-off views).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 59053c1. It is not signed off: neither level reaches SIGNOFF PASS, because
 the partition misses its outline goal and the top's levels item waits on the partition.

@@ -222,4 +222,4 @@ and the four-state run passed; the target check missed the partition's starting 
 
 The top's sign-off times the partitions by their Liberty views. Flat timing of C5 with the
 partitions' own netlists and parasitics gives +25.2 ps of setup at SS and +7.1 ps of hold at FF
-in function mode. No ``--release`` run was made on this build.
+in function mode. ``--release`` on the same build gave SIGNOFF PASS at both levels (Releases).

@@ -20,12 +20,13 @@ starting utilization (41.5% at placement against 53%), which is listed in
 `signoff/pending` and below. The RTL is frozen at commit cc4d7d8. The table
 gives C5 and the runs it rebuilt (partition P9, top T15).
 
-Release 1.0 (commit 59053c1, run C3) was not signed off: the partition
-missed its outline goal and the top's levels item waited on it
-([runs/release.rst](runs/release.rst)). Since then the top's clock trunks
-carry wide spacing below their layer pair (run T14), and the partition's
-floorplan P9 meets the outline goal (runs P7 to P10). No `--release` run
-has been made on commit abd39ae.
+Release 1.1 is commit a006ded, whose layout equals abd39ae's: `signoff run
+--release` on C5's build gives SIGNOFF PASS at both levels
+([runs/release.rst](runs/release.rst)). Release 1.0 (commit 59053c1, run
+C3) was not signed off: the partition missed its outline goal and the top's
+levels item waited on it. Since then the top's clock trunks carry wide
+spacing below their layer pair (run T14), and the partition's floorplan P9
+meets the outline goal (runs P7 to P10).
 
 ## Targets and results
 
