@@ -165,6 +165,26 @@ rules-top: $(TOP)/5_eco.rules.log $(TOP)/6_final.rules.log
 check-floorplan-top: $(TOP)/check_floorplan.log
 picture-top: runs/arad_cq_final.png
 
+# Cells per unit of the top: a second synthesis that keeps each unit's hierarchy, for counting only
+# (the layout takes the flat netlist above). scripts/unit_table.py turns its report into the table of the
+# plan's budgets.
+TOP_UNITS := cq_ingress cq_write_bus cq_sequencer cq_merge cq_scheduler cq_probe_queue cq_marker \
+  cq_mask_flags cq_walker cq_descriptor_buffer cq_register_port cq_registers
+UNITS := $(BUILD)/arad_cq_units
+
+.PHONY: units-top
+units-top: $(UNITS)/unit_table.txt
+
+$(UNITS)/1_synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PARTITION_VIEWS)/cq_partition.lef
+	mkdir -p $(UNITS)
+	SYNTH_BLOCKS="$(TOP_BLOCKS)" $(call synthesize,arad_cq,$(TOP_RTL),$(TOP_SDC),$(UNITS),$(TOP_MACROS),$(TOP_UNITS))
+	grep -E '^(cells|registers|area|worst slack)' $(UNITS)/1_synth.log
+
+$(UNITS)/unit_table.txt: $(UNITS)/1_synth.v scripts/unit_table.py
+	python3 scripts/unit_table.py $(UNITS)/1_synth.cells.txt > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
 $(TOP)/1_synth.settings: FORCE
 	mkdir -p $(TOP)
 	echo "$(TOP_MACROS) / $(TOP_BLOCKS)" | cmp -s - $@ || echo "$(TOP_MACROS) / $(TOP_BLOCKS)" > $@
