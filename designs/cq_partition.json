@@ -37,7 +37,7 @@
       "rtl/cq_write_bus.sv",
       "rtl/cq_sequencer.sv",
       "rtl/cq_compare_exchange.sv",
-      "rtl/cq_merge_top8.sv",
+      "rtl/cq_bitonic_sort8.sv",
       "rtl/cq_merge.sv",
       "rtl/cq_probe_queue.sv",
       "rtl/cq_marker.sv",
