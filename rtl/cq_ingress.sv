@@ -262,25 +262,13 @@ module cq_ingress
   assign write_centroid = advance && !drop_beat && kind == KIND_CENTROID;
   assign write_query = advance && !drop_beat && kind_query;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bus_valid <= 1'b0;
-    end else begin
-      bus_valid <= write_centroid || write_query;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    bus_centroid <= kind == KIND_CENTROID;
-    bus_partition <= beat_index[11:10];
-    if (kind == KIND_CENTROID) begin
-      bus_addr <= {beat_index[9:0], phase[0]};
-    end else begin
-      bus_addr <= {5'd0, write_half, beat_index[4:0]};
-    end
-    bus_data[255:128] <= beat[255:128];
-    bus_data[127:0] <= phase[0] ? beat[255:128] : beat[127:0];
-  end
+  // The write bus registers these in its first stage
+  assign bus_valid = write_centroid || write_query;
+  assign bus_centroid = kind == KIND_CENTROID;
+  assign bus_partition = beat_index[11:10];
+  assign bus_addr = (kind == KIND_CENTROID) ? {beat_index[9:0], phase[0]} : {5'd0, write_half, beat_index[4:0]};
+  assign bus_data[255:128] = beat[255:128];
+  assign bus_data[127:0] = phase[0] ? beat[255:128] : beat[127:0];
 
   // Descriptor table: lane l of beat i is list 4i + l
   always_ff @(posedge clk) begin

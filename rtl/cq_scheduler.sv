@@ -68,9 +68,6 @@ module cq_scheduler
   logic [1:0] batch_filled;
   logic [1:0][BATCH_BITS-1:0] batches;
   logic batch_remains;
-  logic write_pending;
-  logic [LIST_ID_BITS-1:0] write_address;
-  logic [DESCRIPTOR_BITS-1:0] write_data;
 
   // Probe queue
   cq_probe_queue u_probe_queue (
@@ -219,26 +216,13 @@ module cq_scheduler
     .entry_number       (entry_number)
   );
 
-  // Descriptor table writes, registered beside the macro
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_pending <= 1'b0;
-    end else begin
-      write_pending <= table_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    write_address <= table_addr;
-    write_data <= table_data;
-  end
-
+  // Descriptor table, written from the ingress's table register
   cq_sram_2048x39 u_descriptor_table (
     .clk        (clk),
-    .enable     (write_pending | descriptor_read),
-    .write      (write_pending),
-    .address    (write_pending ? write_address : descriptor_address),
-    .write_data (write_data),
+    .enable     (table_write | descriptor_read),
+    .write      (table_write),
+    .address    (table_write ? table_addr : descriptor_address),
+    .write_data (table_data),
     .read_data  (descriptor)
   );
 

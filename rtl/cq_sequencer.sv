@@ -39,10 +39,10 @@ module cq_sequencer
   localparam int PASS_CYCLES = WORDS;
   localparam logic [3:0] LAST_PASS = 4'(PASSES - 1);
 
-  // The last query row of a batch reaches partition 3 four cycles after the
-  // commit and lands in its SRAM within three more. The batch's first
-  // load_start reaches the partitions eight cycles after the commit.
-  localparam int COMMIT_DELAY = 6;
+  // The last query row of a batch reaches partitions 2 and 3 one cycle after
+  // the commit and lands in their SRAMs within three more. The batch's first
+  // load_start reaches the partitions five cycles after the commit.
+  localparam int COMMIT_DELAY = 3;
 
   // Batch store, one batch for each query-buffer half
   logic [1:0]          settled;
@@ -252,9 +252,8 @@ module cq_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    batch_start_tag <= half_tag[next_half];
-    batch_start_number <= half_number[next_half];
-  end
+  // Both hold from the first pass's start until the half is freed at its last
+  assign batch_start_tag = half_tag[next_half];
+  assign batch_start_number = half_number[next_half];
 
 endmodule

@@ -1,7 +1,6 @@
-// Write bus along the band, one register stage under each partition. Stage p
-// drives partition p, so partition p sees a write p + 1 cycles after the
-// ingress drives it. Centroid writes are decoded for their own partition one
-// stage ahead, so every partition input comes straight from a register.
+// Write bus along the band in two register stages. Stage 0 drives partitions 0 and 1, and stage 1
+// drives partitions 2 and 3 a cycle later. Centroid writes are decoded for their partition as they enter
+// a stage, so every partition input comes straight from a register.
 module cq_write_bus
   import cq_pkg::*;
 (
@@ -22,59 +21,74 @@ module cq_write_bus
   output logic [PARTITIONS-1:0][255:0] wr_data
 );
 
-  // Centroid target carried to the later stages
-  logic [PARTITIONS-2:0]      carry_centroid;
-  logic [PARTITIONS-2:0][1:0] carry_partition;
+  localparam int STAGES = 2;
+  localparam int SERVED = PARTITIONS / STAGES;
 
-  for (genvar p = 0; p < PARTITIONS; p++) begin : g_stage
-    logic       in_centroid;
-    logic [1:0] in_partition;
-    logic       in_query;
+  logic [STAGES-1:0]             stage_query;
+  logic [STAGES-1:0][10:0]       stage_addr;
+  logic [STAGES-1:0][255:0]      stage_data;
+  logic [STAGES-1:0][SERVED-1:0] stage_centroid;
+
+  // Centroid target carried to the next stage
+  logic       carry_centroid;
+  logic [1:0] carry_partition;
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    logic         in_centroid;
+    logic [1:0]   in_partition;
+    logic         in_query;
     logic [10:0]  in_addr;
     logic [255:0] in_data;
 
-    if (p == 0) begin : g_first
+    if (s == 0) begin : g_first
       assign in_centroid = bus_valid && bus_centroid;
       assign in_partition = bus_partition;
       assign in_query = bus_valid && !bus_centroid;
       assign in_addr = bus_addr;
       assign in_data = bus_data;
     end else begin : g_next
-      assign in_centroid = carry_centroid[p-1];
-      assign in_partition = carry_partition[p-1];
-      assign in_query = wr_query[p-1];
-      assign in_addr = wr_addr[p-1];
-      assign in_data = wr_data[p-1];
+      assign in_centroid = carry_centroid;
+      assign in_partition = carry_partition;
+      assign in_query = stage_query[s-1];
+      assign in_addr = stage_addr[s-1];
+      assign in_data = stage_data[s-1];
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        wr_centroid[p] <= 1'b0;
-        wr_query[p] <= 1'b0;
+        stage_centroid[s] <= '0;
+        stage_query[s] <= 1'b0;
       end else begin
-        wr_centroid[p] <= in_centroid && in_partition == 2'(p);
-        wr_query[p] <= in_query;
+        for (int i = 0; i < SERVED; i++) begin
+          stage_centroid[s][i] <= in_centroid && in_partition == 2'(SERVED * s + i);
+        end
+        stage_query[s] <= in_query;
       end
     end
 
     always_ff @(posedge clk) begin
-      wr_addr[p] <= in_addr;
-      wr_data[p] <= in_data;
+      stage_addr[s] <= in_addr;
+      stage_data[s] <= in_data;
     end
 
-    if (p < PARTITIONS - 1) begin : g_carry
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          carry_centroid[p] <= 1'b0;
-        end else begin
-          carry_centroid[p] <= in_centroid;
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        carry_partition[p] <= in_partition;
-      end
+    for (genvar i = 0; i < SERVED; i++) begin : g_partition
+      assign wr_centroid[SERVED*s+i] = stage_centroid[s][i];
+      assign wr_query[SERVED*s+i] = stage_query[s];
+      assign wr_addr[SERVED*s+i] = stage_addr[s];
+      assign wr_data[SERVED*s+i] = stage_data[s];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      carry_centroid <= 1'b0;
+    end else begin
+      carry_centroid <= bus_valid && bus_centroid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    carry_partition <= bus_partition;
   end
 
 endmodule
