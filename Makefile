@@ -32,7 +32,7 @@ PARTITION_MACROS := fakeram_256x128 fakeram7_64x256
 PARTITION_KEEP := cq_dot_array
 PARTITION_KEEP_NETS := u_centroid_store.pair_data*
 FLOW_LIB := flow/lib/kit.tcl flow/lib/rules.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/lib/report.tcl flow/lib/sram_clock.tcl
-PARTITION_SETUP := flow/cq_partition/setup.tcl flow/cq_partition/attempts.tcl $(FLOW_LIB)
+PARTITION_SETUP := flow/cq_partition/setup.tcl $(FLOW_LIB)
 
 .PHONY: synth-partition floorplan-partition global-place-partition place-partition clock-partition route-partition
 .PHONY: finish-partition gds-partition picture-partition views-partition rules-partition eco-partition
@@ -61,8 +61,7 @@ $(PARTITION)/1_synth.v: $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl $(PART
 	$(call synthesize,cq_partition,$(PARTITION_RTL),$(PARTITION_SDC),$(PARTITION),$(PARTITION_MACROS),$(PARTITION_KEEP),$(PARTITION_KEEP_NETS))
 	grep -E '^(cells|registers|area|worst slack)' $(PARTITION)/1_synth.log
 
-$(PARTITION)/2_floorplan.odb: $(PARTITION)/1_synth.v flow/lib/floorplan.tcl flow/cq_partition/floorplan.tcl \
-  flow/cq_partition/floorplan_attempts.tcl $(PARTITION_SETUP)
+$(PARTITION)/2_floorplan.odb: $(PARTITION)/1_synth.v flow/lib/floorplan.tcl flow/cq_partition/floorplan.tcl $(PARTITION_SETUP)
 	$(call layout_stage,cq_partition,flow/lib/floorplan.tcl,$(PARTITION)/2_floorplan.log)
 
 $(PARTITION)/3_global_place.odb: $(PARTITION)/2_floorplan.odb flow/lib/global_place.tcl $(PARTITION_SETUP)
@@ -77,7 +76,7 @@ $(PARTITION)/4_clock.odb: $(PARTITION)/3_place.odb flow/lib/clock.tcl flow/cq_pa
 $(PARTITION)/5_route.odb: $(PARTITION)/4_clock.odb flow/lib/route.tcl $(PARTITION_SETUP)
 	$(call layout_stage,cq_partition,flow/lib/route.tcl,$(PARTITION)/5_route.log)
 
-# Judging stage for floorplan attempts: global route on the clock stage's database, no database out
+# Global route alone on the clock stage's database, for its congestion and timing, with no database out
 global-route-partition: $(PARTITION)/4_global_route.log
 $(PARTITION)/4_global_route.log: $(PARTITION)/4_clock.odb flow/lib/global_route.tcl $(PARTITION_SETUP)
 	$(call layout_stage,cq_partition,flow/lib/global_route.tcl,$@.tmp)

@@ -171,15 +171,8 @@ foreach row [$block getRows] {
 set used [expr {$cell_area / $row_area}]
 set floor_height [expr {ceil($width / $aspect_limit / $row_height - 1e-6) * $row_height}]
 
-# The second floor of the height: the strips beside the lowest macro for the wires that cross the
-# south band, where the level sets one
-if {[info exists crossing_height]} {
-  set lowest [tcl::mathfunc::min {*}[lmap inst $macros { expr {[[$inst getBBox] yMin] / double($micron)} }]]
-  set crossing_floor [expr {$height - $lowest + $crossing_height - $buffer_gap}]
-  set floor_height [expr {max($floor_height, ceil($crossing_floor / $row_height - 1e-6) * $row_height)}]
-}
-
-# Or the macro below the band with its keep-outs and the strip where a channel's wires turn
+# The second floor of the height: the macro below the band with its keep-outs and the strip where a
+# channel's wires turn
 if {[info exists buffer_turn]} {
   foreach inst $macros {
     if {[lsearch -exact $banded $inst] >= 0} continue
@@ -194,7 +187,7 @@ if {[info exists utilization]} {
     fault [format "utilization %.1f%% is over the target of %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
   }
   if {$used < $utilization - 0.02 && $height > $floor_height + $row_height / 2} {
-    fault [format "utilization %.1f%% is under the target of %.0f%%, and neither the aspect limit nor the strips beside the macros set the height" \
+    fault [format "utilization %.1f%% is under the target of %.0f%%, and neither the aspect limit nor the macro below the band sets the height" \
       [expr {100 * $used}] [expr {100 * $utilization}]]
   }
 }

@@ -58,9 +58,9 @@ result slvt [format "%s %.1f%% of %d cells, limit %.0f%%" [$block getName] [expr
   [expr {100 * $slvt_limit}]] [expr {$share <= $slvt_limit}]
 
 # Starting utilization, counted as the floorplan check counts it: standard cells over the rows outside
-# the pin channels between facing macros. Unlike the floorplan check, it grants no exemption where the
-# routing strips set the height. On a final database the tree and repair buffers count too, so the
-# figure lies a few points above the placed one.
+# the pin channels between facing macros. Unlike the floorplan check, it grants no exemption where a
+# macro below the band sets the height. On a final database the tree and repair buffers count too, so
+# the figure lies a few points above the placed one.
 if {[info exists utilization]} {
   set macros {}
   foreach inst [$block getInsts] {

@@ -1,11 +1,4 @@
-# Partition floorplan: bank pairs along the north edge, query buffer under the middle of the band,
-# logic and pins in the south band
-
-# The attempts at the starting utilization have a script of their own
-if {$floorplan_variant ne "M"} {
-  source flow/cq_partition/floorplan_attempts.tcl
-  return
-}
+# Partition floorplan: bank pairs along the north edge, query buffer in the south-east corner
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -19,8 +12,9 @@ set buffer_height [ord::dbu_to_microns [$buffer_master getHeight]]
 # Keep-out round every macro, ten sites wide and two rows high
 set halo [expr {10 * $site_width}]
 
-# Width: four pairs of banks with their pin channels, two sites between the backs of neighbouring
-# pairs and one site at each side edge
+# Width: four bank pairs with their pin channels, two sites between the backs of neighbouring pairs
+# and one site at each side edge
+set channel_width 6.5
 set back_gap [expr {2 * $site_width}]
 set edge_gap $site_width
 set pair_width [expr {2 * $bank_width + $channel_width}]
@@ -38,24 +32,26 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# Height: the bank band with its halo, and below it the cells at the starting utilization beside
-# the query buffer and its halo. Two floors: the aspect limit, and strips above and below the query
-# buffer wide enough for the wires between the west and east halves of the south band, which can
-# cross the middle only on M2 and M4 beside the buffer.
+# Height: the bank band with its keep-out, and rows for the cells of the first placement at the
+# starting utilization beside the query buffer's keep-out. Taps, end caps and repair buffers add
+# 6.4% to the netlist's cells by then. At 53% the south band is lower than the buffer, so the
+# buffer with its keep-out and the turning rows above it set the height.
+set placement_growth 1.064
 set band_height [expr {$bank_height + $halo}]
 set buffer_keepout [expr {($buffer_width + 2 * $halo) * ($buffer_height + 2 * $halo)}]
-set die_height [expr {($cell_area / $utilization + $buffer_keepout) / $die_width + $band_height}]
+set row_area [expr {$cell_area * $placement_growth / $utilization}]
+set die_height [expr {($row_area + $buffer_keepout) / $die_width + $band_height}]
 set die_height [expr {max($die_height, $die_width / $aspect_limit)}]
-set die_height [expr {max($die_height, $bank_height + $buffer_height + $crossing_height)}]
+set die_height [expr {max($die_height, $buffer_height + $halo + $buffer_turn + $band_height)}]
 set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
-puts [format "floorplan: %.3f x %.3f um for %.0f um2 of cells" $die_width $die_height $cell_area]
+puts [format "floorplan: %.3f x %.3f um for %.0f um2 of cells (%.0f um2 at the first placement)" \
+  $die_width $die_height $cell_area [expr {$cell_area * $placement_growth}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# Bank pairs, west to east by bank group: the even bank mirrored (MY) so that the pins of both
-# banks face the pair's channel
+# Bank pairs, west to east by bank group, the even bank mirrored so that both face the channel
 set band_bottom [expr {$die_height - $bank_height}]
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $bank_master} continue
@@ -69,7 +65,7 @@ foreach inst [$block getInsts] {
 }
 
 # The pin channels hold the first bank-select level, whose outputs synthesis keeps by name, and
-# nothing else: the rest of each channel is left to the SRAM wires that leave through its mouth
+# nothing else, so the rest of each channel is left to the SRAM wires
 set channel_regions {}
 foreach pair {0 1 2 3} {
   set channel_left [expr {$edge_gap + $pair * ($pair_width + $back_gap) + $bank_width + $halo + 4 * $site_width}]
@@ -88,34 +84,54 @@ foreach net [$block getNets] {
     }
   }
 }
-
 foreach region $channel_regions {
   puts "floorplan: [llength [$region getRegionInsts]] select cells in [$region getName]"
 }
 
-# Query buffer centred under the backs of the two middle pairs, where no channel opens, with its
-# pins facing west into the array. It stands apart from the band, so that the wires from the two
-# middle channels can turn above it and its own pins are clear of their mouths.
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $buffer_master} continue
-  set buffer_left [expr {($die_width - $buffer_width) / 2}]
-  set buffer_bottom [expr {$band_bottom - $buffer_gap - $buffer_height}]
-  place_macro -macro_name [$inst getName] -location [list $buffer_left $buffer_bottom] -orientation R0
+# No cells 2 um beyond each side of a channel's mouth and eight rows down. The channel's wires turn
+# onto M2 and M4 there, and cells under the mouth, whose pins take the same tracks, left the router
+# with shorts at the mouths' corners.
+set mouth_side 2.0
+set mouth_depth 2.16
+set mouth_boxes {}
+foreach pair {0 1 2 3} {
+  set mouth_left [expr {$edge_gap + $pair * ($pair_width + $back_gap) + $bank_width - $mouth_side}]
+  set mouth_right [expr {$mouth_left + $channel_width + 2 * $mouth_side}]
+  set mouth_top [expr {$band_bottom - $halo}]
+  set box [lmap value [list $mouth_left [expr {$mouth_top - $mouth_depth}] $mouth_right $mouth_top] { ord::microns_to_dbu $value }]
+  odb::dbBlockage_create $block {*}$box
+  lappend mouth_boxes $box
 }
 
-# Over the buffer the rows' horizontal layers are closed, so the wires of the middle channels and of
-# the array cross it in the gap below the band. The placer filled that gap, and global routing then
-# ran out of horizontal tracks there (run L). A soft blockage keeps global placement to a third of
-# the gap, and legalization may still use it.
-set gap_blockage [odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$buffer_left - $halo}]] \
-  [ord::microns_to_dbu [expr {$buffer_bottom + $buffer_height}]] [ord::microns_to_dbu [expr {$buffer_left + $buffer_width + $halo}]] \
-  [ord::microns_to_dbu [expr {$band_bottom - $halo}]]]
-$gap_blockage setMaxDensity 33
-$gap_blockage setSoft
+# Query buffer upright on the south edge in the south-east corner, its pins facing west, so that
+# the south band stays open from edge to edge west of it
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $buffer_master} continue
+  set buffer $inst
+  set buffer_left [expr {$die_width - $edge_gap - $halo - $buffer_width}]
+  set buffer_left [expr {floor($buffer_left / $site_width + 1e-6) * $site_width}]
+  place_macro -macro_name [$inst getName] -location [list $buffer_left 0.0] -orientation R0
+}
 
 # Rows are cut round the macros, with taps and end caps in what remains
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
+
+# Taps and end caps under the mouths' keep-outs go too, since no cell stands there
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_L"} continue
+  set bbox [$inst getBBox]
+  foreach box $mouth_boxes {
+    lassign $box x1 y1 x2 y2
+    if {[$bbox xMax] > $x1 && [$bbox xMin] < $x2 && [$bbox yMax] > $y1 && [$bbox yMin] < $y2} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+puts "floorplan: $removed taps and end caps taken out from under the mouths"
 
 # Power grid: M1 and M2 rails, M5 and M6 straps with the supply pins on M6, and M5 straps over the
 # SRAMs joined to their M4 supply stripes
@@ -133,29 +149,34 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-define_pdn_grid -name sram -macro -cells $sram_masters -halo [list $halo $halo $halo $halo]
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+foreach {grid master} {sram fakeram_256x128 buffer fakeram7_64x256} {
+  define_pdn_grid -name $grid -macro -cells $master -halo [list $halo $halo $halo $halo]
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
 pdngen
 
 # Manufacturability: the M7 tracks that stay empty, blocked before the pins are placed
 block_m7_tracks
 
-# Pins on the south edge only, placed after the grid so that they keep clear of its straps. The
-# list port and the clock take the middle third, and each scan chain's pins its own quarter, since
-# the chains are cut by x.
+# Pins on the south edge west of the query buffer, placed after the grid so that they keep clear of
+# its straps. The list port and the clock take the middle third, and each scan chain's pins its own
+# quarter of the free edge, since the chains are cut by x.
+set pin_right [expr {[ord::dbu_to_microns [[$buffer getBBox] xMin]] - $halo}]
 set middle_left [expr {$die_width / 3}]
 set middle_right [expr {2 * $die_width / 3}]
 set_io_pin_constraint -pin_names [get_ports {list_* next_ready}] -region bottom:$middle_left-$middle_right
 set_io_pin_constraint -pin_names [get_ports clk] -region bottom:[expr {$die_width / 2 - 2}]-[expr {$die_width / 2 + 2}]
 foreach chain {0 1 2 3} {
-  set quarter_left [expr {$chain * $die_width / 4}]
-  set quarter_right [expr {($chain + 1) * $die_width / 4}]
+  set quarter_left [expr {$chain * $pin_right / 4}]
+  set quarter_right [expr {($chain + 1) * $pin_right / 4}]
   set_io_pin_constraint -pin_names [get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]] \
     -region bottom:$quarter_left-$quarter_right
 }
+
 # Pins reach 0.3 um into the block, so that the level above can end a wire on a pin clear of the
 # obstruction of its abstract above the pin
 set_pin_length -ver_length 0.3
-place_pins -hor_layers M4 -ver_layers $pin_layers -exclude top:* -exclude left:* -exclude right:*
+place_pins -hor_layers M4 -ver_layers $pin_layers -exclude top:* -exclude left:* -exclude right:* \
+  -exclude bottom:$pin_right-$die_width

@@ -19,16 +19,11 @@ set supply_nets {VDD VSS}
 # Floorplan targets
 set utilization 0.53
 set aspect_limit 1.25
-set channel_width 10.0
-
-# Floorplan P9, the routable attempt within the outline goal; FLOORPLAN=M gives run M
-set floorplan_variant [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "P9"}]
-
-# Routing room beside the query buffer for the wires across the south band, half above it and half
-# below. With 30 um in all, detailed routing left violations above the buffer.
-set crossing_height 32.0
-set buffer_gap 16.0
 set macro_orientations {R0 MY}
+
+# Rows between the query buffer's keep-out and the band's, where the 300 wires from the channel
+# above the buffer turn west on M2 and M4
+set buffer_turn 7.69
 
 # Scan: four chains on clk, each from its scan_in to its scan_out
 set scan_enable scan_en
@@ -41,14 +36,10 @@ foreach chain {0 1 2 3} {
 set place_density 0.60
 set_thread_count $::env(THREADS)
 
-# Floorplan check: macros whose facing pin edges form channels, edges and layers of the pins,
-# sites of padding round macros, and the highest routing layer
+# Floorplan check: macros whose facing pin edges form channels and the channels' widths, edges and
+# layers of the pins, sites of padding round macros, and the highest routing layer
 set channel_masters {fakeram_256x128}
-set channel_limits {10.0 1000.0}
+set channel_limits {6.0 12.0}
 set pin_edge bottom
 set macro_keepout_sites 1
 set top_routing_layer M5
-
-if {$floorplan_variant ne "M"} {
-  source flow/cq_partition/attempts.tcl
-}

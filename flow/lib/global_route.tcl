@@ -1,6 +1,6 @@
-# Judging stage, on the clock stage's database: clock trunks on their layers, global route with its
-# congestion report, and setup and hold on the global-route wires. Writes no database for the
-# stages after it; floorplan attempts are compared here before any detailed routing.
+# Global route alone, on the clock stage's database: clock trunks on their layers, global route with
+# its congestion report, and setup and hold on the global-route wires. Writes no database for the
+# stages after it.
 
 source flow/$::env(BLOCK)/setup.tcl
 source flow/lib/kit.tcl
