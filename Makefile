@@ -110,22 +110,13 @@ eco-partition: $(PARTITION)/5_eco.odb
 
 # Views for the top from the finished partition: the abstract from the router, and one timing view
 # per corner from the open timer, each in a session of its own and timed without the driving cells,
-# which a timing model would count into every arc. The stage of the last views is kept in a file of
-# its own, so that a change of stage rebuilds them and the top. The stage must have a netlist and
-# parasitics, which the finish stage writes.
-PARTITION_VIEW_STAGE ?= 6_final
-
-$(PARTITION)/views/stage: FORCE
+# which a timing model would count into every arc
+$(PARTITION)/views/cq_partition.lef: $(PARTITION)/6_final.odb flow/lib/views.tcl flow/lib/timing_view.tcl $(PARTITION_SDC)
 	mkdir -p $(PARTITION)/views
-	echo $(PARTITION_VIEW_STAGE) | cmp -s - $@ || echo $(PARTITION_VIEW_STAGE) > $@
-
-$(PARTITION)/views/cq_partition.lef: $(PARTITION)/$(PARTITION_VIEW_STAGE).odb $(PARTITION)/views/stage flow/lib/views.tcl \
-  flow/lib/timing_view.tcl $(PARTITION_SDC)
 	grep -v set_driving_cell $(PARTITION_SDC) > $(PARTITION)/views/cq_partition.sdc
-	VIEW_CORNER=ss VIEW_STAGE=$(PARTITION_VIEW_STAGE) \
-	  $(call layout_stage,cq_partition,flow/lib/views.tcl,$(PARTITION)/views/abstract.log)
+	VIEW_CORNER=ss $(call layout_stage,cq_partition,flow/lib/views.tcl,$(PARTITION)/views/abstract.log)
 	for corner in ff tt ss; do \
-	  VIEW_CORNER=$$corner VIEW_STAGE=$(PARTITION_VIEW_STAGE) VIEW_MACROS="$(PARTITION_MACROS)" \
+	  VIEW_CORNER=$$corner VIEW_MACROS="$(PARTITION_MACROS)" \
 	    $(call timing_view,cq_partition,flow/lib/timing_view.tcl,$(PARTITION)/views/$$corner.log) || exit 1; \
 	done
 

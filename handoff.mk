@@ -51,9 +51,9 @@ $(TOP)/views/arad_cq.lef: $(HANDOFF_WORK)/arad_cq.inputs flow/lib/views.tcl flow
   flow/lib/top_timing_view.tcl $(TOP_SDC) $(TOP_SETUP)
 	mkdir -p $(TOP)/views
 	grep -v set_driving_cell $(TOP_SDC) > $(TOP)/views/arad_cq.sdc
-	VIEW_CORNER=ss VIEW_STAGE=6_final $(call layout_stage,arad_cq,flow/lib/views.tcl,$(TOP)/views/abstract.log)
+	VIEW_CORNER=ss $(call layout_stage,arad_cq,flow/lib/views.tcl,$(TOP)/views/abstract.log)
 	for corner in $(HANDOFF_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_MACROS="$(TOP_MACROS)" \
+	  VIEW_CORNER=$$corner VIEW_MACROS="$(TOP_MACROS)" \
 	    VIEW_BLOCK_LIBS=$(PARTITION_VIEWS)/cq_partition_$$corner.lib \
 	    $(call timing_view,arad_cq,flow/lib/top_timing_view.tcl,$(TOP)/views/$$corner.log) || exit 1; \
 	done

@@ -5,7 +5,6 @@
 
 set design $::env(BLOCK)
 set build $::env(BUILD_DIR)
-set stage $::env(VIEW_STAGE)
 set corner $::env(VIEW_CORNER)
 set code [string toupper $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -23,11 +22,11 @@ foreach macro $::env(VIEW_MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
 
-read_verilog $build/$stage.v
+read_verilog $build/6_final.v
 link_design $design
 read_sdc $build/views/$design.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/$stage.spef
+read_spef $build/6_final.spef
 
 report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5

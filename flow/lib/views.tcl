@@ -105,7 +105,7 @@ proc open_pin_windows {lef_file reserved_tracks} {
 }
 
 set views $build/views
-read_db $build/$::env(VIEW_STAGE).odb
+read_db $build/6_final.odb
 
 # The abstract closes every layer that the block uses, but the M7 tracks that it keeps empty stay
 # open for the level above
