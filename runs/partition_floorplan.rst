@@ -3,11 +3,11 @@ Partition floorplan at the starting utilization
 
 Run M, the partition that both sign-off runs stand on, is 174.2 x 162.8 um and starts at 25.2%
 utilization against the 53% of the requirements, and its 28,362 um2 is over the outline goal of
-22,400 um2. We looked at why before trying anything, then made floorplan attempts, each judged at
-placement and global route from the same netlist as run M (``FLOORPLAN=P1`` to ``P10``; P1 to P6
-with the judging stage ``make global-route-partition``, P7 to P10 also through the route stage).
-P5, P6, P9 and P10 routed without violations. P9, the one of them within the outline goal, is now
-the partition's floorplan; P6 was until commit 11e24e9 (``FLOORPLAN=M`` still builds run M).
+22,400 um2. We looked at why before trying anything, then made floorplan attempts P1 to P10, each
+judged at placement and global route from the same netlist as run M (P1 to P6 with the judging
+stage ``make global-route-partition``, P7 to P10 also through the route stage). P5, P6, P9 and P10
+routed without violations. P9, the one of them within the outline goal, is the partition's
+floorplan and the only one that the flow now builds. P6 was the floorplan until commit 11e24e9.
 
 Why run M is so large
 ---------------------
@@ -267,3 +267,46 @@ P9 meets the outline goal (22,365 um2 against 22,400 um2) at an aspect of 1.15. 
 (P1 to P3, at 50 to 55%) either overflow or miss setup by 700 ps, for the reasons above: at 53%
 the south band is lower than the upright query buffer with its keep-outs. The partition's
 utilization stays open in the pending list with P9's figure.
+
+Rebuilding these runs
+---------------------
+
+The flow keeps P9 alone. The runs above rebuild at the commits below, where the environment
+variable ``FLOORPLAN`` chose the partition's floorplan, for example::
+
+    git checkout 2220f3a
+    make FLOORPLAN=P3 global-route-partition
+
+The RTL and synthesis settings are the same at all of these commits, so every run starts from the
+same netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+   * - M
+     - fb4398a
+     - ``make FLOORPLAN=M gds-partition``
+   * - P1 to P4
+     - 2220f3a
+     - ``make FLOORPLAN=P1 global-route-partition`` (P2 to P4 alike)
+   * - P5
+     - 2220f3a
+     - ``make FLOORPLAN=P5 finish-partition``
+   * - P6
+     - f7af136
+     - ``make FLOORPLAN=P6 finish-partition`` (P6 is the default there)
+   * - P7, P8, P10
+     - 11e24e9
+     - ``make FLOORPLAN=P7 route-partition`` (P8 and P10 alike)
+   * - P9
+     - 11e24e9
+     - ``make finish-partition`` (P9 is the default there)
+
+The floorplan stage at these commits gives DEFs identical to the floorplan DEFs kept from the
+runs, with one exception. P3 and P4 were run before the grid over the upright query buffer took its M5 straps,
+and their grid joined the buffer's M4 stripes to M6 through via arrays instead. At 2220f3a they
+rebuild with the straps, and the rest of the floorplan is unchanged. At fb4398a the stages after
+run M's floorplan are those that built P9, not the earlier ones that routed run M.
