@@ -58,6 +58,25 @@ $(TOP)/views/arad_cq.lef: $(HANDOFF_WORK)/arad_cq.inputs flow/lib/views.tcl flow
 	    $(call timing_view,arad_cq,flow/lib/top_timing_view.tcl,$(TOP)/views/$$corner.log) || exit 1; \
 	done
 
+# Each mode's constraints as the final database's timer resolves them at the slow corner, so that the
+# hand-off SDC stands alone. The port budgets of constraints/ count from the mean clock arrival
+# through a procedure of the sign-off installation, and the written file names the reference pin
+# that it chose. The project SDC's timing at that corner goes beside each file for the read-back.
+HANDOFF_SDC := $(HANDOFF_WORK)/sdc
+HANDOFF_MACROS_cq_partition := $(PARTITION_MACROS)
+HANDOFF_MACROS_arad_cq := $(sort $(TOP_MACROS) $(PARTITION_MACROS))
+HANDOFF_BLOCK_LIBS_arad_cq := $(PARTITION_VIEWS)/cq_partition_ss.lib
+
+$(HANDOFF_SDC)/%.log: $(HANDOFF_WORK)/%.inputs scripts/handoff_sdc.tcl scripts/timing_figures.tcl \
+  $(foreach mode,$(HANDOFF_MODES),constraints/%.$(mode).sdc)
+	mkdir -p $(HANDOFF_SDC)
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF_SDC)/$*.$$mode HANDOFF_MACROS="$(HANDOFF_MACROS_$*)" \
+	    HANDOFF_BLOCK_LIBS="$(HANDOFF_BLOCK_LIBS_$*)" \
+	    $(call layout_stage,$*,scripts/handoff_sdc.tcl,$(HANDOFF_SDC)/$*.$$mode.log) || exit 1; \
+	done
+	grep -h '^handoff sdc' $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$*.$(mode).log) > $@
+
 # A level's folder: $(call handoff_install,LEVEL,SOURCE:NAME ...). The files are copied into a new
 # folder, which replaces the old one whole.
 handoff_install = rm -rf $(HANDOFF)/$(1).new && mkdir -p $(HANDOFF)/$(1).new && \
@@ -68,30 +87,28 @@ handoff_install = rm -rf $(HANDOFF)/$(1).new && mkdir -p $(HANDOFF)/$(1).new && 
 # One parasitics file, since the finish stage extracts with one set of RC rules for every corner.
 # The router's report is that of the ECO's detailed route; the finish stage adds only fill.
 handoff_files = $(1)/6_final.gds:$(2).gds $(1)/6_final.v:$(2).v $(1)/6_final.spef:$(2).spef \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(2).$(mode).sdc:$(2).$(mode).sdc) $(3)/$(2).lef:$(2).lef \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$(2).$(mode).sdc:$(2).$(mode).sdc) $(3)/$(2).lef:$(2).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(2)_$(corner).lib:$(2)_$(corner).lib) \
   $(1)/6_final.rules.log:$(2).rules.log $(1)/5_eco.drc.rpt:$(2).route_drc.rpt
 
-$(HANDOFF)/cq_partition/SHA256SUMS: $(HANDOFF_WORK)/cq_partition.inputs \
-  $(foreach mode,$(HANDOFF_MODES),constraints/cq_partition.$(mode).sdc)
+$(HANDOFF)/cq_partition/SHA256SUMS: $(HANDOFF_WORK)/cq_partition.inputs $(HANDOFF_SDC)/cq_partition.log
 	$(call handoff_install,cq_partition,$(call handoff_files,$(PARTITION),cq_partition,$(PARTITION_VIEWS)))
 
-$(HANDOFF)/arad_cq/SHA256SUMS: $(HANDOFF_WORK)/arad_cq.inputs $(TOP)/views/arad_cq.lef \
-  $(foreach mode,$(HANDOFF_MODES),constraints/arad_cq.$(mode).sdc)
+$(HANDOFF)/arad_cq/SHA256SUMS: $(HANDOFF_WORK)/arad_cq.inputs $(TOP)/views/arad_cq.lef $(HANDOFF_SDC)/arad_cq.log
 	$(call handoff_install,arad_cq,$(call handoff_files,$(TOP),arad_cq,$(TOP)/views))
 
 # Read-back of a level's folder: the files on their own, each mode's SDC with the parasitics on the
-# netlist, and at each corner the slack through every port on the abstract and timing view beside
-# the flat slack on the netlists. Every run goes ahead; the log keeps their summary lines and any
-# miss, and the target fails on a miss.
-HANDOFF_MACROS_cq_partition := $(PARTITION_MACROS)
-HANDOFF_MACROS_arad_cq := $(sort $(TOP_MACROS) $(PARTITION_MACROS))
+# netlist, read from an empty folder without the sign-off installation and timed against the project
+# SDC, and at each corner the slack through every port on the abstract and timing view beside the
+# flat slack on the netlists. Every run goes ahead; the log keeps their summary lines and any miss,
+# and the target fails on a miss.
 HANDOFF_BLOCK_arad_cq := READBACK_BLOCK=cq_partition READBACK_BLOCK_FILES=$(HANDOFF)/cq_partition
-readback_env = READBACK_FILES=$(HANDOFF)/$(1) READBACK_WORK=$(HANDOFF_WORK)/$(1) \
+readback_env = READBACK_FILES=$(HANDOFF)/$(1) READBACK_WORK=$(HANDOFF_WORK)/$(1) READBACK_PROJECT=$(HANDOFF_SDC) \
   READBACK_MACROS="$(HANDOFF_MACROS_$(1))" $(HANDOFF_BLOCK_$(1))
 readback_miss = { status=1; echo "MISS $(1): see $(2)"; \
   tools/check_log.sh $(2) | head -n 5 | sed "s/^/MISS $(1): /"; } >> $$work/misses.log
-READBACK_SCRIPTS := scripts/readback_files.py scripts/readback_sdc.tcl scripts/readback_ports.tcl scripts/readback_compare.py
+READBACK_SCRIPTS := scripts/readback_files.py scripts/readback_sdc.tcl scripts/timing_figures.tcl scripts/readback_ports.tcl \
+  scripts/readback_compare.py
 
 $(HANDOFF)/arad_cq/readback.log: $(HANDOFF)/cq_partition/SHA256SUMS
 

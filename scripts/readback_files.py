@@ -333,12 +333,14 @@ def write_wrapper(level, declarations, path):
         wrapper.write("\n".join(lines) + "\n")
 
 
-# The function mode's constraints as the timing views were written, without the driving cells. On the
-# views they go as the level above applies them: the derate of every cell and wire stays, and that of
-# the level's own SRAMs, which lie inside the view, goes.
+# The function mode's constraints as the timing views were written, without the driving cells, and
+# with the port delays counted from the clock edge at the port, since a view has no register pin to
+# refer to. On the views they go as the level above applies them: the derate of every cell and wire
+# stays, and that of the level's own SRAMs, which lie inside the view, goes.
 def write_constraints(level, folder, work):
     with open(os.path.join(folder, f"{level}.func.sdc")) as source:
-        lines = [line for line in source if "set_driving_cell" not in line]
+        lines = [re.sub(r" -reference_pin \[get_pins (\{[^}]*\}|\S+)\]", "", line) for line in source
+                 if "set_driving_cell" not in line]
     with open(os.path.join(work, "ports.flat.sdc"), "w") as flat:
         flat.writelines(lines)
     with open(os.path.join(work, "ports.view.sdc"), "w") as view:
