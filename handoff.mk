@@ -137,4 +137,4 @@ $(HANDOFF)/%/readback.log: $(HANDOFF)/%/SHA256SUMS $(READBACK_SCRIPTS)
 	grep '^MISS' $@.tmp; \
 	if [ $$status -ne 0 ]; then echo "handoff: $* read-back failed, see $@.tmp"; exit 1; fi
 	mv $@.tmp $@
-	grep -E '^readback (files|ports|sdc [a-z]+):' $@
+	grep -E '^readback (files|ports|margin|sdc [a-z]+):' $@
