@@ -45,16 +45,17 @@ puts [format "readback spef %s: %d nets, %d loaded drivers without parasitics, %
 # procedures that its helper defines
 set sdc $files/$design.$mode.sdc
 set file [open $sdc]
-set text [read $file]
+set lines [split [read $file] \n]
 close $file
 set faults {}
 foreach {pattern what} {
-  {(^|[\n;\[])[ \t]*source[ \t]} "sources a file"
+  {(^|[;\[])[ \t]*source[ \t]} "sources a file"
   {/opt/signoff} "names the sign-off installation"
   {\m(at_mean_arrival|mean_clock_arrival|clock_arrival)\M} "calls a procedure of the sign-off's helper"
 } {
-  if {[regexp -line -- $pattern $text line]} {
-    lappend faults "$design.$mode.sdc $what: [string trim $line]"
+  set index [lsearch -regexp $lines $pattern]
+  if {$index >= 0} {
+    lappend faults "$design.$mode.sdc $what at line [expr {$index + 1}]: [string trim [lindex $lines $index]]"
   }
 }
 if {[llength [info commands *mean_arrival*]]} {
