@@ -6,10 +6,11 @@ Hand-off views
 the final databases as they stand and rebuilds no stage. It fails where an input is missing, where
 a stage output or view is older than the final database, where that database is older than the
 partition's views or the function-mode constraints that the stages read, and where a read-back
-finds a miss. In each of those cases ``make`` would rebuild the level. The run recorded here used
-the final databases of runs M and T7, the ones that passed sign-off, copied with their times into a
-build folder of their own, and the constraints as committed, which those databases were built
-with. Both levels passed. The top's views took 100 s, and the rest of the target 43 s.
+finds a miss. In each of those cases ``make`` would rebuild the level.
+
+The figures below come from the build of run T15 with partition P9, with the constraints as
+committed. Both levels passed. From an empty work folder the target took 2 minutes 7 seconds on
+three cores, the top's timing views included.
 
 What each folder holds
 ----------------------
@@ -27,7 +28,8 @@ What each folder holds
      - ``6_final.spef``. The finish stage extracts with one set of RC rules for every corner, so
        there is one parasitics file, not one per corner.
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - ``constraints/``, as written. Both source the sign-off's ``sdc.tcl`` for the port budgets.
+     - Written from the final database by ``scripts/handoff_sdc.tcl`` (below), with every port
+       budget's reference pin named, so that no file of the sign-off installation is needed
    * - ``LEVEL.lef``
      - The abstract, written by ``flow/lib/views.tcl`` for both levels
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
@@ -40,6 +42,20 @@ What each folder holds
        none.
    * - ``SHA256SUMS``, ``readback.log``
      - Checksums of the files above, and the read-back's summary
+
+The constraints in ``constraints/`` count each port budget from the mean clock arrival at the
+registers, through ``at_mean_arrival`` in the sign-off installation's ``sdc.tcl``, so a timer
+without that installation can't read them. The hand-off therefore writes each mode again. A session
+of the router's timer reads the slow-corner libraries (and at the top the partition's slow view),
+the final database and its parasitics, marks the clock tree as built and reads the mode's
+constraints from ``constraints/``. ``write_sdc -no_timestamp`` then writes them out, one line per
+port, with the clock pin of the register that the procedure chose at SS as ``-reference_pin`` of
+every input and output delay, and with ``set_propagated_clock`` on each clock. The SRAMs' libraries
+keep their own names in that session, so the derates name ``fakeram_256x128/fakeram_256x128`` and
+the like, as a chip team that loads the kit's views finds them. Every value in the constraints is a
+whole picosecond or a derate of two places, so the default four digits lose nothing. A copy written
+with ``-digits 8`` held the same values. The same session records the timing of the project's
+constraints at SS in ``build/handoff/work/sdc/LEVEL.MODE.timing`` for the read-back.
 
 How each view is read back
 --------------------------
@@ -70,17 +86,23 @@ How each view is read back
      - A parser, and the router on the netlist
      - The design name, one end per net, and every driver with a load annotated
    * - SDC, each mode
-     - The router on the netlist and parasitics, with the clock tree built
-     - Every command matches an object, ``check_setup`` is clean, and there is a clock
+     - The router's timer on the netlist and parasitics at SS, started in an empty folder, with
+       ``source`` refused while the SDC is read
+     - No ``source`` line, no path of the sign-off installation and no call of its procedures,
+       every command matches an object, ``check_setup`` is clean, there is a clock, and the worst
+       setup and hold slack of each pair of launch and capture clocks, the number of setup and hold
+       endpoints and the list of unconstrained endpoints equal those of the project's constraints
+       on the final database
    * - Rule check and DRC reports
      - A parser
      - The verdict line ``rule check: passed``, and no violation in the router's report
 
-The port timing uses the function mode's constraints without driving cells, as the views are
-written. On the view, the derate of the level's own SRAMs is left out, since those SRAMs lie inside
-it, and the derate of every cell and wire stays, as the level above applies it. The flat run of the
-top reads both levels' netlists and each partition instance's own parasitics. The port delays then
-count from the ideal clock edge, so the slacks themselves are not the sign-off's, and only the
+The port timing uses the function mode's hand-off SDC without driving cells and without the
+reference pins, as the views are written, since a view has no register pin to refer to. On the
+view, the derate of the level's own SRAMs is left out, since those SRAMs lie inside it, and the
+derate of every cell and wire stays, as the level above applies it. The flat run of the top reads
+both levels' netlists and each partition instance's own parasitics. The port delays then count
+from the clock edge at the port, so the slacks themselves are not the sign-off's, and only the
 difference between view and flat says something about the view.
 
 Results
@@ -88,103 +110,167 @@ Results
 
 From ``build/handoff/arad_cq/readback.log``::
 
-    readback lef: arad_cq.lef macro arad_cq 778.752 x 262.17 um, shapes within (0.0 -0.023) to (778.752 262.193) um,
-      489 signal pins against 489 netlist ports (0 missing, 0 extra, 0 turned), supplies VDD VSS, 993 obstruction rectangles
+    readback lef: arad_cq.lef macro arad_cq 723.456 x 241.38 um, shapes within (0.0 -0.023) to (723.456 241.403) um,
+      489 signal pins against 489 netlist ports (0 missing, 0 extra, 0 turned), supplies VDD VSS, 3818 obstruction rectangles
     readback liberty ss: arad_cq_ss.lib cell arad_cq, 489 pins (0 missing, 0 extra, 0 turned), clocks clk reg_clk,
       0.63 V 100.0 C, arcs 336 hold_rising, 2 max_clock_tree_path, 2 min_clock_tree_path, 148 rising_edge,
       338 setup_rising; 1 pins without arcs: scan_en
-    readback liberty corners: clock to output of all 148 outputs faster at ff than at tt, closest scan_out[13] 422.2 ps
-      against 539.5 ps
-    readback gds: arad_cq.gds top cell arad_cq, 260 cells, 467117 shapes of its own on 24 layers, extent (0.000 -0.023)
-      to (778.752 262.193) um; 32142 netlist instances of 205 masters, 0 masters placed otherwise; empty masters, as the
+    readback liberty corners: clock to output of all 148 outputs faster at ff than at tt, closest scan_out[15] 425.6 ps
+      against 547.5 ps
+    readback gds: arad_cq.gds top cell arad_cq, 259 cells, 450540 shapes of its own on 24 layers, extent (0.000 -0.023)
+      to (723.456 241.403) um; 31513 netlist instances of 191 masters, 0 masters placed otherwise; empty masters, as the
       SRAMs have no layout: fakeram7_2048x39 fakeram_256x128
-    readback spef func: 33888 nets, 0 loaded drivers without parasitics, 20 unloaded ones without, 0 in part
-    readback sdc func: arad_cq.func.sdc, clocks clk 909 ps, reg_clk 5000 ps; check_setup clean; setup WNS 18.0 ps,
-      TNS 0.0 ps, hold WNS 26.1 ps at ss
-    readback sdc shift: arad_cq.shift.sdc, clocks clk 10000 ps, reg_clk 10000 ps; check_setup clean; setup WNS 277.8 ps,
-      TNS 0.0 ps, hold WNS 26.1 ps at ss
+    readback spef func: 33258 nets, 0 loaded drivers without parasitics, 21 unloaded ones without, 0 in part
+    readback sdc func: arad_cq.func.sdc, clocks clk 909 ps, reg_clk 5000 ps; check_setup clean; setup WNS 29.1 ps,
+      TNS 0.0 ps, hold WNS 23.5 ps at ss
+    readback sdc func: at ss setup clk to clk 29.074 ps, setup clk to reg_clk 741.142 ps, setup reg_clk to clk
+      300.164 ps, setup reg_clk to reg_clk 785.583 ps, hold clk to clk 23.506 ps, hold reg_clk to reg_clk 36.212 ps;
+      15840 setup and 15836 hold endpoints, 0 unconstrained; equal to the project SDC's on the final database
     readback abstract and view ff: 489 signal pins in the abstract, 489 in the timing view, 0 only in the abstract,
       0 only in the view
+    readback margin: arad_cq, ss setup 63 ps and hold 53 ps, tt setup 47 ps and hold 36 ps, ff setup 39 ps and hold 27 ps
     readback ports: arad_cq passed
 
 The partition's log has the same lines: 559 pins in the abstract, in each view and in the netlist,
-23,127 instances placed under their masters, every driver with a load annotated, and
-``check_setup`` clean in both modes (setup WNS 12.7 ps at ss in function mode, as the final stage's
-own report gives). Every port that has a path in the flat run has an arc in the view at each
-corner, and the reverse. The only port without arcs is ``scan_en``, which function mode holds at 0.
+21,935 instances placed under their masters, and every driver with a load annotated. Every port
+that has a path in the flat run has an arc in the view at each corner, and the reverse. The only
+port without arcs is ``scan_en``, which function mode holds at 0.
 
-The views and the flat runs differ as follows (view minus flat slack, so a positive figure means the
-view is optimistic).
+Hand-off SDC
+~~~~~~~~~~~~
 
-.. list-table:: Slack through the ports, view minus flat, setup at SS and hold at FF
+Each hand-off SDC was read in a session that started in an empty folder and refused ``source``, and
+it timed exactly as the project's constraints on the final database. The figures below are those of
+both sessions, which agree to the thousandth of a picosecond (``build/handoff/work/LEVEL/sdc.MODE.log`` against
+``build/handoff/work/sdc/LEVEL.MODE.timing``).
+
+.. list-table:: Timing at SS, project SDC and hand-off SDC alike
    :header-rows: 1
 
    * - Level
-     - Ports
-     - Setup, SS
-     - Hold, FF
+     - Mode
+     - Setup, clk to clk
+     - Hold, clk to clk
+     - Endpoints, setup and hold
+     - Unconstrained
    * - cq_partition
-     - inputs (282)
-     - +10.5 to +15.0 ps
-     - +6.5 to +8.5 ps
+     - func
+     - 25.186 ps
+     - 14.095 ps
+     - 10,022 and 10,022
+     - 0
    * - cq_partition
-     - outputs (275)
-     - -48.0 to -6.2 ps
-     - +8.9 to +27.2 ps
+     - shift
+     - 9,116.187 ps
+     - 14.095 ps
+     - 10,022 and 10,022
+     - 0
    * - arad_cq
-     - ingress and descriptor inputs (277)
-     - +27.9 to +36.8 ps
-     - +17.0 to +18.2 ps
+     - func
+     - 29.074 ps
+     - 23.506 ps
+     - 15,840 and 15,836
+     - 0
    * - arad_cq
-     - register port inputs (42)
-     - +6.7 to +8.0 ps
-     - +3.5 to +4.0 ps
-   * - arad_cq
-     - ``scan_in`` (17)
-     - +7.4 to +67.8 ps
-     - +3.3 to +17.3 ps
-   * - arad_cq
-     - outputs (148)
-     - -41.7 to -7.0 ps
-     - +5.8 to +27.7 ps
-   * - arad_cq
-     - ``rst_n``, ``reg_rst_n``
-     - +427.5 and +44.1 ps
-     - no hold check (false path)
+     - shift
+     - 295.251 ps
+     - 23.506 ps
+     - 15,840 and 15,836
+     - 0
 
-We traced the differences to the way the views are written, not to the read-back. With every
-derate taken out on both sides, ``pass_start`` of the partition has 659.08 ps of setup and
--101.72 ps of hold on the view and on the netlist alike, so the input arcs are exact but carry no
-derate. The level above derates cell and wire delays, not setup and hold arcs, so each input is
-optimistic by 5% of its internal data path and capture clock. Each output has one table per edge,
-so early and late clock to output are equal and both hold the late clock tree (224 ps against a
-137 ps early tree at ss in the partition). That makes hold at the outputs optimistic. The same
-tables also look as if they counted the SDC's 4 fF port load twice: ``next_ready``'s table gives
-402.8 ps at its first index, 0.72 fF, where the netlist takes 399.8 ps at 4 fF without derate.
-Setup at the outputs is therefore pessimistic. The resets have a 909 ps bound
-(``set_max_delay -ignore_clock_latency``), which the view's setup arc doesn't carry, so the two
-rows compare different checks. The top's ``scan_in`` ports run into the partitions' chains through
-the partitions' views, and collect their error as well.
+At the top both modes also give 741.142 ps of setup from ``clk`` to ``reg_clk``, 300.164 ps from
+``reg_clk`` to ``clk`` and 785.583 ps within ``reg_clk``, and 36.212 ps of hold within ``reg_clk``.
 
-The top's sign-off ran on the partition's views, and the flat timing of runs T7 with M is the check
-that covers their optimism (+8.3 ps of hold at FF overall, +9.9 ps across the partition boundary).
-A level above ``arad_cq`` that times it by these views should keep the same margins, or time it
-flat.
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's rule check, from ``build/arad_cq/6_final.rules.log`` (one line, the database read, left
+``compare.log`` in ``build/handoff/work/LEVEL`` gives, for each corner, the range of view minus
+flat slack through the ports, so a positive figure means the view is optimistic. The margin at a
+corner is the largest positive difference over every port with a path in both runs, rounded up to
+a whole picosecond. A chip team that times a level by its views should keep that much slack on
+every path through the level's ports at that corner, or time the level flat.
+
+.. list-table:: Slack through the ports, view minus flat, and the margin to keep
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Setup
+     - Hold
+     - Margin, setup
+     - Margin, hold
+   * - cq_partition
+     - SS
+     - -41.3 (``next_ready``) to +14.2 ps (``scan_in[0]``)
+     - +10.9 (``load_base[1]``) to +47.2 ps (``next_ready``)
+     - 15 ps
+     - 48 ps
+   * - cq_partition
+     - TT
+     - -26.5 to +10.0 ps
+     - +7.8 to +31.7 ps
+     - 10 ps
+     - 32 ps
+   * - cq_partition
+     - FF
+     - -18.6 to +7.8 ps
+     - +6.0 to +23.1 ps
+     - 8 ps
+     - 24 ps
+   * - arad_cq
+     - SS
+     - -40.8 (``desc_data[65]``) to +62.7 ps (``scan_in[6]``)
+     - +2.3 (``scan_in[7]``) to +52.4 ps (``desc_data[65]``)
+     - 63 ps
+     - 53 ps
+   * - arad_cq
+     - TT
+     - -26.1 to +46.6 ps
+     - -1.5 to +35.8 ps
+     - 47 ps
+     - 36 ps
+   * - arad_cq
+     - FF
+     - -18.3 to +38.4 ps
+     - -0.6 to +26.1 ps
+     - 39 ps
+     - 27 ps
+
+For setup at SS and hold at FF, as the levels are signed off, that is 15 ps and 24 ps at the
+partition and 63 ps and 27 ps at the top. The top's largest setup differences are at the scan
+inputs, which reach the partitions' chains through the partitions' views. Without them the top's
+largest at SS is +36.5 ps, at ``desc_ready``. Setup at ``rst_n`` and ``reg_rst_n`` is left out of
+the margin, because the flat run takes it from their 909 ps ``set_max_delay`` bound, which the
+view's setup arcs don't carry (+381.0 ps at SS for ``rst_n``).
+
+The differences follow from the way the views are written, not from the read-back. The causes were
+traced on the databases of run M, before floorplan P9, and the figures in this paragraph are from
+that run. With every derate taken out on both sides, ``pass_start`` of the partition had 659.08 ps
+of setup and -101.72 ps of hold on the view and on the netlist alike, so the input arcs are exact
+but carry no derate. The level above derates cell and wire delays, not setup and hold arcs, so
+each input is optimistic by 5% of its internal data path and capture clock. Each output has one
+table per edge, so early and late clock to output are equal and both hold the late clock tree
+(224 ps against a 137 ps early tree at SS in that partition). That makes hold at the outputs
+optimistic. The same tables also look as if they counted the SDC's 4 fF port load twice
+(``next_ready``'s table gave 402.8 ps at its first index, 0.72 fF, where the netlist took 399.8 ps
+at 4 fF without derate), so setup at the outputs is pessimistic. The table above shows the same
+pattern in the current build.
+
+The top's sign-off times the partitions by their views. Flat timing of run T15 with P9, with the
+partitions' own netlists and parasitics, is the check that covers the views' optimism inside this
+design (+25.2 ps of setup at SS and +7.1 ps of hold at FF, Runs). A level above ``arad_cq`` that
+times it by its views should keep the margins above.
+
+The top's rule check, from ``build/arad_cq/6_final.rules.log`` (the lines of the files read left
 out)::
 
-    read /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz generated-by: unknown
-    read /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib generated-by: unknown
-    read build/arad_cq/kit/fakeram_256x128_ff.lib generated-by: unknown
-    read build/arad_cq/kit/fakeram7_2048x39_ff.lib generated-by: unknown
-    read build/cq_partition/views/cq_partition_ff.lib generated-by: unknown
-    read constraints/arad_cq.func.sdc generated-by: unknown
-    padding: 8652 padded cells checked
+    padding: 8681 padded cells checked
     padding: 7 macros checked
-    m7: 35571 shapes checked against 3042 blocked tracks
-    clock: 70 trunk nets and 310 leaf nets, trunks on M6-M7
-    clock: trunk wire M2 18.9 um, M3 22.8 um, M4 55.0 um, M5 85.2 um, M6 3029.8 um, M7 1662.2 um
+    m7: 35069 shapes checked against 2826 blocked tracks
+    clock: clknet_5_2_0_clk runs 1.572 um on M4 at (592.125, 100.992) beside a pin
+    clock: 64 trunk nets and 309 leaf nets, trunks on M6-M7
+    clock: 1 trunk pieces of a micron or more off the trunk layers at pins, longest 1.572 um
+    clock: trunk wire M2 11.9 um, M3 18.8 um, M4 39.7 um, M5 50.3 um, M6 2411.3 um, M7 1626.0 um
     rule check: passed
 
 Checks seen to fail
@@ -194,7 +280,8 @@ Each check was run once on a broken file. Most were broken in the hand-off folde
 through ``make``, and the file was then restored and checked against ``SHA256SUMS``. The LEF's
 direction and outline, the arc's related pin, the SPEF's ends, the GDS's extent and the top's empty
 partition were broken in a copy of the folder and read by ``scripts/readback_files.py`` alone. The
-inputs checks were run on the build folder's copies.
+inputs checks were run on the build folder's copies. The four rows on the hand-off SDC come from the
+build recorded here, and the others from earlier builds.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +309,22 @@ inputs checks were run on the build folder's copies.
    * - SPEF without one net, without one end, or with another design name
      - ``MISS sdc func: 1 drivers without parasitics or with them in part: {write_data[162]$_DFF_P_/QN}``,
        ``MISS spef: 25964 nets and 25963 ends``, ``MISS spef: design other, not cq_partition``
+   * - Partition function SDC with ``source /opt/signoff/sdc.tcl`` as line 4
+     - ``MISS sdc func: cq_partition.func.sdc sources a file at line 4: source /opt/signoff/sdc.tcl``, the same line
+       for the installation's path, and ``MISS sdc func: cq_partition.func.sdc does not read alone: Error:
+       cq_partition.func.sdc, 4 read_sdc tried to source /opt/signoff/sdc.tcl``
+   * - Partition function SDC with a budget through ``at_mean_arrival`` as its last line
+     - ``MISS sdc func: cq_partition.func.sdc calls a procedure of the sign-off's helper at line 1702: ...``
+       and ``does not read alone: ... invalid command name "at_mean_arrival"``
+   * - Partition function SDC with every ``-reference_pin`` taken out, so that the budgets count from
+       the clock edge at the port and every command still reads
+     - ``MISS sdc func: timing differs from the project SDC's, project: {max clk clk 25.186} {min clk clk 14.095},
+       hand-off: {max clk clk -62.450} {min clk clk -173.805}``
+   * - Top function SDC without the ``create_clock`` of ``reg_clk``
+     - ``MISS sdc func: 26:[WARNING STA-0351] clock 'reg_clk' not found.``, ``check_setup: {Warning: There are 83
+       unclocked register/latch pins.} ...`` and ``timing differs from the project SDC's, ... hand-off:
+       {max none none 847.303} {max endpoints 15641} ... {unconstrained reg_ack} ...`` (199 new unconstrained
+       endpoints)
    * - Function SDC naming a port that does not exist
      - ``MISS sdc func: 24:[WARNING STA-0366] port 'no_such_port' not found.``
    * - Shift SDC without its clock, or function SDC without output delays
@@ -249,11 +352,40 @@ What was not compared
   abstract into the router and the timer, but no route of a level above was laid over it, so the
   windows are counted and not tried.
 - The timing views are compared in function mode only. No view models scan shift.
-- The differences between view and flat are reported, not bounded.
-- The SDC read-back reports the slack but does not compare it. The port budgets count from the
-  register nearest the mean clock arrival at the corners loaded, so the figure depends on them. At
-  the top, SS alone gives 18.0 ps of setup, SS and FF together give 18.4 ps as the sign-off did,
-  and the final stage's report, which reads the constraints before extraction, gives 11.0 ps.
+- The differences between view and flat give the margins, but no bound on them fails the read-back.
+- The hand-off SDC is compared with the project's constraints at SS alone, where its reference pins
+  were chosen. At TT and FF the procedure chooses other registers, so the project's constraints,
+  read afresh at those corners, time a little differently from the hand-off SDC. Sessions like the
+  read-back's at those corners, outside ``make``, gave the following worst slacks within ``clk``.
+  For hold the hand-off SDC is up to 2.4 ps pessimistic, and for setup it lies between 2.4 ps
+  pessimistic and 2.4 ps optimistic.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Level, corner
+       - Setup, project and hand-off
+       - Hold, project and hand-off
+     * - cq_partition, TT
+       - 215.230 and 212.864 ps
+       - 11.579 and 9.214 ps
+     * - cq_partition, FF
+       - 259.976 and 259.329 ps
+       - 6.518 and 5.872 ps
+     * - arad_cq, TT
+       - 144.324 and 145.504 ps
+       - 13.302 and 13.302 ps
+     * - arad_cq, FF
+       - 201.883 and 204.263 ps
+       - 7.054 and 5.653 ps
+
+- The sign-off reads the project's constraints on its own extraction and in its own timer, and may
+  choose other registers again. Its choice is not compared with the hand-off SDC's.
+- The open timer (``sta``) also reads the four hand-off SDCs without a warning, and in function mode
+  its slacks are within 5.3 ps of the router's timer's. In shift mode it passes only the falling
+  edge of ``clk`` through the partition's clock gates with ``scan_en`` held at 1, so thousands of the
+  partition's register inputs are left unconstrained there with either SDC (2,866 with the hand-off
+  SDC, 2,588 with the project's). This difference between the timers is not resolved.
 - The parasitics have one corner. Their values are not compared with another extraction.
 - The netlist is not compared with the RTL or simulated here. Equivalence and the netlist benches
   are the sign-off's.
