@@ -363,7 +363,7 @@ database as it stands and rebuilds no stage.
    * - ``arad_cq.spef``
      - Extracted parasitics, one file for every corner
    * - ``arad_cq.func.sdc``, ``arad_cq.shift.sdc``
-     - The constraints of each mode
+     - The constraints of each mode as the final database resolves them, with the register pin that each port budget counts from named. They need no file of the sign-off installation.
    * - ``arad_cq.lef``
      - The abstract
    * - ``arad_cq_ss.lib``, ``arad_cq_tt.lib``, ``arad_cq_ff.lib``
@@ -379,9 +379,82 @@ router. Each timing view comes from a session of its own for its corner,
 from the function-mode constraints without driving cells, with each
 partition timed by its own view of the same corner. The views model
 function mode only, and ``scan_en`` has no arcs. The partition's views stand
-in ``build/handoff/cq_partition`` in the same form. The read-back and its
-comparison of view and flat port timing are recorded in Hand-off views, on
-the databases of runs M and T7.
+in ``build/handoff/cq_partition`` in the same form.
+
+The constraints in ``constraints/`` take each port budget from the mean
+clock arrival through a procedure of the sign-off installation. The hand-off
+SDC is written from the final database after that procedure has run at SS,
+so each input and output delay names the clock pin of the register that it
+counts from. The read-back reads it in a session that starts in an empty
+folder and refuses ``source``, and fails unless its timing at SS (worst
+setup and hold slack of each pair of clocks, endpoints timed, unconstrained
+endpoints) equals that of the project's constraints. At TT and FF the
+procedure would choose other registers, and the hand-off SDC then differs
+from the project's constraints by up to 2.4 ps (Hand-off views).
+
+The timing views differ from flat timing. The read-back times every port at
+each corner on the views and flat on the netlists, and the table gives the
+largest amount by which the view's slack exceeds the flat slack. The margin
+is that figure rounded up to a whole picosecond. A parent that times a
+level by its views should keep that margin on every path through the
+level's ports at that corner, or time the level flat. The figures come from
+the build of run T15 with partition P9.
+
+.. list-table:: View optimism through the ports and margin to keep
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Setup
+     - Hold
+     - Margin, setup
+     - Margin, hold
+   * - ``arad_cq``
+     - SS
+     - +62.7 ps (``scan_in[6]``)
+     - +52.4 ps (``desc_data[65]``)
+     - 63 ps
+     - 53 ps
+   * - ``arad_cq``
+     - TT
+     - +46.6 ps (``scan_in[3]``)
+     - +35.8 ps (``desc_data[65]``)
+     - 47 ps
+     - 36 ps
+   * - ``arad_cq``
+     - FF
+     - +38.4 ps (``scan_in[3]``)
+     - +26.1 ps (``desc_data[65]``)
+     - 39 ps
+     - 27 ps
+   * - ``cq_partition``
+     - SS
+     - +14.2 ps (``scan_in[0]``)
+     - +47.2 ps (``next_ready``)
+     - 15 ps
+     - 48 ps
+   * - ``cq_partition``
+     - TT
+     - +10.0 ps (``scan_in[0]``)
+     - +31.7 ps (``next_ready``)
+     - 10 ps
+     - 32 ps
+   * - ``cq_partition``
+     - FF
+     - +7.8 ps (``scan_in[0]``)
+     - +23.1 ps (``next_ready``)
+     - 8 ps
+     - 24 ps
+
+The top's largest setup figures are at the scan inputs, which reach the
+partitions' chains through the partitions' views. Without them the top's
+largest at SS is +36.5 ps, at ``desc_ready``. Setup at ``rst_n`` and
+``reg_rst_n`` is left out, because flat timing takes it from their 909 ps
+``set_max_delay`` bound, which the view's setup arcs don't carry. The input
+arcs carry no derate and are optimistic for setup. The outputs hold the late
+clock tree for both edges, which makes hold optimistic, and appear to count
+the 4 fF port load twice, which makes setup pessimistic by up to 41.3 ps at
+SS.
 
 Estimates
 ---------
@@ -396,5 +469,5 @@ Open items
 ----------
 
 - The partition's starting utilization is 41.5% at placement (floorplan P9) against the specification's 53%. At 53% the south band is lower than the upright query buffer with its keep-outs, so the buffer closes a channel mouth or the corridor, and a turned buffer overflows the strip above it (floorplan attempts P1 to P10).
-- The port timing of the hand-off views differs from flat timing, as Hand-off views records for runs M and T7. The input arcs carry no derate and are optimistic. The outputs hold the late clock tree for both edges, which makes hold optimistic, and appear to count the 4 fF port load twice, which makes setup pessimistic. A parent that times the block by its views should keep the margins of that record or time it flat.
+- The port timing of the hand-off views differs from flat timing (Hand-off above). A parent that times the block by its views should keep 63 ps of setup margin at SS and 27 ps of hold margin at FF on the paths through its ports, or time it flat.
 - Not measured: insertion delay at TT, the tree's insertion over every register, the timing of ``scan_en``, and the drop with bumps at positions other than those assumed.
