@@ -322,9 +322,9 @@ build recorded here, and the others from earlier builds.
        hand-off: {max clk clk -62.450} {min clk clk -173.805}``
    * - Top function SDC without the ``create_clock`` of ``reg_clk``
      - ``MISS sdc func: 26:[WARNING STA-0351] clock 'reg_clk' not found.``, ``check_setup: {Warning: There are 83
-       unclocked register/latch pins.} ...`` and ``timing differs from the project SDC's, ... hand-off:
-       {max none none 847.303} {max endpoints 15641} ... {unconstrained reg_ack} ...`` (199 new unconstrained
-       endpoints)
+       unclocked register/latch pins.} ...`` and ``timing differs from the project SDC's, project: {max clk reg_clk
+       741.142} ... hand-off: {max endpoints 15641} {min endpoints 15639} {unconstrained reg_ack} ...`` (199 new
+       unconstrained endpoints)
    * - Function SDC naming a port that does not exist
      - ``MISS sdc func: 24:[WARNING STA-0366] port 'no_such_port' not found.``
    * - Shift SDC without its clock, or function SDC without output delays

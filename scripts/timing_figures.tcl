@@ -3,22 +3,18 @@
 proc timing_figures {} {
   set lines {}
   foreach side {max min} {
-    set worst {}
+    foreach launch [all_clocks] {
+      foreach capture [all_clocks] {
+        set paths [find_timing_paths -path_delay $side -from $launch -to $capture -group_path_count 1]
+        if {[llength $paths]} {
+          set slack [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+          lappend lines [format "%s %s %s %.3f" $side [get_name $launch] [get_name $capture] $slack]
+        }
+      }
+    }
     set endpoints {}
     foreach path [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
-      set group {}
-      foreach end {startpoint_clock endpoint_clock} {
-        set clock [get_property $path $end]
-        lappend group [expr {$clock eq "" ? "none" : [get_name $clock]}]
-      }
-      set slack [get_property $path slack]
-      if {![dict exists $worst $group] || $slack < [dict get $worst $group]} {
-        dict set worst $group $slack
-      }
       dict set endpoints [get_full_name [get_property $path endpoint]] 1
-    }
-    foreach group [lsort [dict keys $worst]] {
-      lappend lines [format "%s %s %s %.3f" $side {*}$group [dict get $worst $group]]
     }
     lappend lines "$side endpoints [dict size $endpoints]"
   }
