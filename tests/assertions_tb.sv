@@ -84,7 +84,7 @@ bind cq_scheduler cq_scheduler_checks u_checks (
   .mark_enable     (mark_enable),
   .batch_filled    (batch_filled),
   .batch_start     (batch_start),
-  .write_pending   (write_pending),
+  .table_write     (table_write),
   .descriptor_read (descriptor_read)
 );
 

@@ -10,7 +10,7 @@ module cq_scheduler_checks (
   input  logic       mark_enable,
   input  logic [1:0] batch_filled,
   input  logic       batch_start,
-  input  logic       write_pending,
+  input  logic       table_write,
   input  logic       descriptor_read
 );
 
@@ -30,6 +30,6 @@ module cq_scheduler_checks (
 
   // The ingress writes the descriptor table only while no walk reads it
   table_write_alone: assert property (@(posedge clk) disable iff (!enable || rst !== 1'b0)
-                                      !(write_pending && descriptor_read));
+                                      !(table_write && descriptor_read));
 
 endmodule
