@@ -34,11 +34,10 @@ module arad_cq
   output logic [16:0]  scan_out
 );
 
-  // Core reset: synchronizer, the top's own register, one more register for
-  // each partition
-  logic                  rst_n_sync;
-  logic                  rst;
-  logic [PARTITIONS-1:0] partition_rst;
+  // Core reset: synchronizer, then one register that drives every unit and
+  // the partitions, which register it again at their pins
+  logic rst_n_sync;
+  logic rst;
 
   cq_sync u_reset_sync (
     .clk (clk),
@@ -49,7 +48,6 @@ module arad_cq
 
   always_ff @(posedge clk) begin
     rst <= !rst_n_sync;
-    partition_rst <= {PARTITIONS{rst}};
   end
 
   // Register-port reset
@@ -178,7 +176,7 @@ module arad_cq
 
   cq_partition u_partition0 (
     .clk         (clk),
-    .rst         (partition_rst[0]),
+    .rst         (rst),
     .scan_en     (scan_en),
     .scan_in     (scan_in[3:0]),
     .scan_out    (scan_out[3:0]),
@@ -200,7 +198,7 @@ module arad_cq
 
   cq_partition u_partition1 (
     .clk         (clk),
-    .rst         (partition_rst[1]),
+    .rst         (rst),
     .scan_en     (scan_en),
     .scan_in     (scan_in[7:4]),
     .scan_out    (scan_out[7:4]),
@@ -222,7 +220,7 @@ module arad_cq
 
   cq_partition u_partition2 (
     .clk         (clk),
-    .rst         (partition_rst[2]),
+    .rst         (rst),
     .scan_en     (scan_en),
     .scan_in     (scan_in[11:8]),
     .scan_out    (scan_out[11:8]),
@@ -244,7 +242,7 @@ module arad_cq
 
   cq_partition u_partition3 (
     .clk         (clk),
-    .rst         (partition_rst[3]),
+    .rst         (rst),
     .scan_en     (scan_en),
     .scan_in     (scan_in[15:12]),
     .scan_out    (scan_out[15:12]),

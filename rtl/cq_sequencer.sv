@@ -240,8 +240,10 @@ module cq_sequencer
   always_ff @(posedge clk) begin
     load_half <= {PARTITIONS{cursor_half}};
     load_base <= {PARTITIONS{cursor_base}};
-    pass_last <= {PARTITIONS{next_last}};
   end
+
+  // next_last holds from the pass's load until the next load, past its pass_start
+  assign pass_last = {PARTITIONS{next_last}};
 
   // Batch start to the scheduler
   always_ff @(posedge clk) begin
