@@ -177,11 +177,80 @@ cells keeps an end cap at both ends.
      - Record corrected from the route log and its DRC report.
      - runs/partition_floorplan.rst against P8's route log
 
+Area review of the top
+----------------------
+
+The top had 31,506 placed cells of its own (run T15) against a first estimate
+of 14,000, and flat synthesis gives no count per unit. A synthesis that keeps
+each unit's hierarchy (``make units-top``) counted them, and each unit's
+registers and operators were set against what the interface specification
+makes it hold (plan, Budgets). A change found here passes the RTL freeze as
+a review finding. The locked bench is the bar for each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A1
+     - The final merge sorts each query's eight probes with three half-cleaner levels, 12 compare-exchanges on 35-bit keys and a 280-bit stage register. The probes are a set: the marker ORs each one into its list's mask and descriptors leave in list order, so no port shows their order.
+     - moderate
+     - The final merge keeps its first level alone, which leaves the eight best keys of the two sorted pair lists, and registers their ids. One cycle of latency goes with it.
+     - every run of the locked bench (``probes`` and ``ranks`` among them); ``tests/latency.sh``; run T16
+   * - A2
+     - Each list is registered as it leaves its partition and again, whole, in the merge band (1,056 bits), and the band's paths had 379 to 423 ps of placed slack (run S0). The band is still needed: without it the pair merges miss by 27.5 ps after the clock tree (run S4).
+     - moderate
+     - The first level of each pair merge, one 34-bit select per entry, moves ahead of the band, which then holds each pair's eight best (544 bits), and one of the pair merges' two stages goes. With A1 the merge network falls from 2,542 to 1,194 registers and from 11,131 to 7,321 cells at synthesis, and the latency from 15 to 13 cycles.
+     - as A1; run T16, whose worst setup paths (+16.4 ps at the finish stage) are two compare levels into the last stage
+   * - A3
+     - The write bus has a 269-bit stage for each partition (1,085 registers), while the placer puts the stages near the ingress and not under their partitions. With two stages every path keeps 91.6 ps on routed wires (run S1); with one the wires to partition 3 run 398 um and miss by 60.5 ps (run S2).
+     - moderate
+     - Two stages, the first driving partitions 0 and 1 and the second 2 and 3: 542 registers fewer. The sequencer's commit delay, which waits for a batch's last query row to land, follows the shorter bus from 6 cycles to 3.
+     - every run of the locked bench; run T16
+   * - A4
+     - The ingress registers its decoded beat (271 bits) right before write-bus stage 0, although the skid-buffer head, the decode and stage 0 lie within about 100 um of each other.
+     - minor
+     - The write bus takes the decoded beat from the head. 234 ps of slack after the clock tree without the register (run S3).
+     - every run of the locked bench; run T16
+   * - A5
+     - The scheduler registers descriptor-table writes again (51 bits) after the ingress's table register, and the placer keeps that copy 454 um from the descriptor SRAM, next to the ingress.
+     - minor
+     - The SRAM takes the ingress's table register. 120.5 ps of slack after the clock tree without the copy (run S5).
+     - every run of the locked bench (``malformed`` and ``back_to_back`` load descriptor tables); run T16
+   * - A6
+     - Pure delay registers: the sequencer's copy of the batch tag and number (24 bits), the top's reset register for each partition (4) and the sequencer's ``pass_last`` for each partition (4). Each partition registers its reset and ``pass_last`` again at its pins, and the tag, number and ``next_last`` hold across the cycle that they would delay.
+     - minor
+     - Removed: 32 registers. The slowest of these paths keeps 169 ps after the clock tree without them (run S5).
+     - every run of the locked bench, ``core_reset`` and ``reset_sweep`` among them; run T16
+   * - A7
+     - Stages that the placed slack keeps: the merge band (A2), two write-bus stages (A3), the registered descriptor-port events in the register block (3 bits, 36.2 ps after the clock tree from ``desc_ready`` without them, against 210.6 ps with them), the sequencer's registered ``next_ready`` of each partition (4 bits, 45.6 ps on routed wires without it), and the core reset's register after the synchronizer, whose last flop then drives that register alone.
+     - none
+     - Kept, each with its figure.
+     - runs S0 to S5 (Register stages of the top)
+   * - A8
+     - The top's paths into the partitions take far more than the 300 ps that the partition's SDC gives them: on run T16 at SS the write data reaches partition 0's pins 894 ps after the clock edge at its ``clk`` pin, and 855 ps in partition 3. This already held before the review (377 ps into partition 0 at placement in run S0), because the placer keeps the stages near the ingress.
+     - moderate
+     - None in this release: the partition stays as released. Each partition input is registered next to its pin, so the timing views ask for a setup of about -90 ps there and the top meets them, with 75.5 ps to spare at partition 0. The integration notes give the figures, and the budget no longer describes how the top uses the partition.
+     - the top's sign-off on the partition's views; flat timing of run T16
+   * - A9
+     - A mutant that inverts bit 3 of one compare operand in the sort of the west pair survives the locked bench. It shows only when two keys tie on score and partition and differ in the low bits of their local ids, at list positions that the bench's lists do not reach.
+     - minor
+     - A unit test of the merge network (``tests/merge.sh``) drives such ties and catches that mutant. The locked bench is not changed.
+     - ``tests/merge.sh``, its run on the mutant and on a second fault (Checks)
+
 Mutants left standing
 ---------------------
 
 The mutant draws of both levels leave survivors that no stimulus can
-expose, because they change nothing at the ports.
+expose, because they change nothing at the ports. The top's draw once left
+a score bit after level 2 of the final merge, whose levels 3 and 4 only
+sorted the probes. That mutant went with those levels (row A1). The top's
+draw now leaves one in the sort of the west pair, which a port can show and
+the locked bench does not reach (row A9).
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +268,3 @@ expose, because they change nothing at the ports.
      - partition
      - At ``ROWS`` = 2 the sequencer loads bases 0, 2, ..., 14 only, for which
        both sums stay below 16.
-   * - A score bit after level 2 of the final merge
-     - top
-     - Levels 3 and 4 only sort the eight probes. Their order is not seen,
-       since the marker ORs each probe into its list's mask.

@@ -63,13 +63,13 @@ the next batch is marked into the other table.
      - Port register, skid buffer, packet decode, beat routing
    * - top
      - ``cq_write_bus``
-     - Write bus along the band, one pipeline register under each partition
+     - Write bus along the band in two register stages, one for each pair of partitions
    * - top
      - ``cq_sequencer``
      - Query-buffer halves, batch order, pass schedule
    * - top
      - ``cq_merge``
-     - Band registers and two levels of bitonic merge, one query a cycle
+     - Eight best of each partition pair into the band register, a bitonic sort of each pair, and the eight best of both pairs, one query a cycle
    * - top
      - ``cq_scheduler``
      - Probe queue, two 256x128 mask tables with word flags, walker, 2048x39 descriptor SRAM, output skid buffer
@@ -146,24 +146,35 @@ the merge network together.
    * - snapshot and list port, one query a cycle
      - partition
      - 1 + (``ROWS`` - 1)
-   * - band register
+   * - eight best of P0+P1 and of P2+P3, band register
      - top
      - 1
-   * - bitonic merge of P0+P1 and P2+P3
+   * - bitonic sort of each pair
      - top
-     - 2
-   * - bitonic merge of the two results
+     - 1
+   * - eight best of the two pairs
      - top
-     - 2
+     - 1
    * - total
      -
-     - 13, against the specification's 21
+     - 11, against the specification's 21
 
 A query's list entry leaves the partition as {score, local id}, 33 bits. The
-band register adds the partition number, and every compare-exchange of the
-merge network compares the 35-bit key {score, inverted global id}. Every key
-is then distinct and ties go to the lower centroid id, so the result is the
-one exact list that the reference model predicts.
+merge network adds the partition number, and every compare of the merge
+network uses the 35-bit key {score, inverted global id}. Every key is then
+distinct and ties go to the lower centroid id, so the result is the one
+exact set of eight that the reference model predicts.
+
+Two lists sorted best first give their eight best in one step: entry ``j``
+of one list against entry ``7 - j`` of the other, keeping the better key.
+Each pair of partitions takes that step on the way into the band register,
+which then holds the pair's eight best as a bitonic sequence. A bitonic sort
+of three compare-exchange levels orders each pair's eight, two levels ahead
+of its register and one after it, and the same step across the two sorted
+pairs gives the eight best of all 32 in no set order. The probes of a query
+are a set, marked into the mask tables one by one, so their order is never
+seen at a port. Each stage holds two levels of 34-bit compares, except the
+band stage, which holds one level and the wires from the partitions.
 
 The merge network never stalls and delivers eight probes a cycle, so they
 enter a probe queue of 8 x ``ROWS`` entries. The mask tables are
@@ -340,9 +351,12 @@ column beside the descriptor SRAM, and the descriptor ports move next to that
 column, so that the walker and the output registers settle there too. Ports
 are on the south edge on M5 and M7, west to east: ingress, ``clk`` and
 ``rst_n``, scan, descriptors, register port with ``reg_clk`` and
-``reg_rst_n``. The write bus runs along the band on M4 to M6 with one
-pipeline register under each partition, and the list ports converge on the
-merge network through one band register each. The top routes on M1 to M7.
+``reg_rst_n``. The write bus runs along the band on M4 to M6 in two
+register stages, the first serving partitions 0 and 1 and the second 2 and
+3, and the list ports converge on the merge network, whose band register
+takes each pair's eight best. The placer puts these registers where their
+wires are shortest, which is not under the partitions (Register stages of
+the top). The top routes on M1 to M7.
 
 Power
 -----
@@ -407,8 +421,8 @@ Budgets
      - at most 25% of cells
      - LVT and RVT first, SLVT only on the paths that need it
    * - cells
-     - partition 22,000, top 31,000, 122,000 in all
-     - measured at ``ROWS`` = 2 (routed partition, top after its clock tree); the plan's estimates were 27,000 and 14,000, and ``ROWS`` = 3 would give about 153,000
+     - partition 22,000, top 26,600, 114,300 in all
+     - measured at ``ROWS`` = 2 on the final databases (partition P9, top T16); the plan's estimates were 27,000 and 14,000, the top had 31,500 before the area review, and ``ROWS`` = 3 would give about 149,000
    * - outline
      - partition 160.2 x 139.6 um, top 723.5 x 241.4 um
      - partition 22,365 um2 against the goal of 22,400 (floorplan P9: banks, 6.5 um channels, the buffer and 7.7 um to turn), top 174,630 um2 against 205,000 (four partitions 10.3 um apart, the macro columns, 3:1)
@@ -418,3 +432,99 @@ Budgets
    * - IR drop
      - 0.5% partition, 2.0% top
      - 2.5% per rail in all
+
+Cells of the top by unit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis flattens the top, so its cells are counted unit by unit in a second
+synthesis that keeps each unit's hierarchy (``make units-top``, which gives
+about 1% more cells than the flat netlist). The table gives each unit's own
+cells, registers and cell area before the area review (commit fb4398a, the
+RTL of run T15) and after it (the RTL of run T16), beside the state and the
+operators that the unit needs for its function. Rows A1 to A9 of the design
+review give each change and each stage kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 13 13 13 45
+
+   * - Unit
+     - Cells
+     - Registers
+     - Area (um2)
+     - What the function needs
+   * - ``cq_merge``
+     - 11,131 / 7,321
+     - 2,542 / 1,194
+     - 1,595 / 944
+     - Each pair's eight best (2 x 8 x 34 bits) at the band, one stage of the pair sorts (2 x 8 x 34), the eight probe ids (88), valid, last and query per stage. 16 selects and 24 compare-exchanges on 34-bit keys, 8 selects on 35 bits
+   * - ``cq_ingress``
+     - 4,363 / 3,875
+     - 1,483 / 1,212
+     - 695 / 604
+     - Port register (276), three-entry skid buffer (825), packet state and errors (about 40), batch commit (18), descriptor-table write (51)
+   * - ``cq_write_bus``
+     - 2,180 / 1,096
+     - 1,085 / 543
+     - 365 / 183
+     - Two stages of data, address and enables (2 x 270) for wires of up to 360 um, and the carried centroid target
+   * - ``cq_walker``
+     - 1,641 / 1,671
+     - 372 / 372
+     - 229 / 231
+     - Group register, a two-word queue for the SRAM's unheld read data (2 x 144), the descriptor read in flight (52)
+   * - ``cq_mask_flags``
+     - 1,634 / 1,635
+     - 512 / 512
+     - 240 / 240
+     - One flag per word of each mask table (2 x 256)
+   * - ``cq_registers``
+     - 1,084 / 1,115
+     - 231 / 231
+     - 149 / 150
+     - Seven 32-bit registers and counters, three error bits, three registered descriptor-port events
+   * - ``cq_descriptor_buffer``
+     - 970 / 995
+     - 292 / 292
+     - 147 / 149
+     - Three 96-bit entries, so that ``desc_ready`` reaches registers alone at one descriptor a cycle
+   * - ``cq_probe_queue``
+     - 709 / 713
+     - 193 / 193
+     - 104 / 104
+     - ``ROWS`` entries of eight list ids, query and last (2 x 93), pointers
+   * - ``cq_scheduler``
+     - 587 / 499
+     - 105 / 54
+     - 81 / 64
+     - Tag and number of two batches (48), table select and walk state
+   * - ``cq_sequencer``
+     - 515 / 456
+     - 159 / 128
+     - 75 / 64
+     - Both halves' tags and numbers, load and pass state, the 11-bit pass timer, the commit delay, the registered ready of each partition, the partitions' command registers
+   * - ``cq_marker``
+     - 375 / 381
+     - 18 / 18
+     - 47 / 47
+     - The probe between its read and its write
+   * - ``cq_register_port``
+     - 349 / 349
+     - 116 / 116
+     - 52 / 52
+     - ``reg_clk`` front end, held access, the handshake's synchronizers and read data
+   * - top level
+     - 20 / 12
+     - 10 / 6
+     - 3 / 2
+     - Both reset synchronizers and the registers of both resets
+   * - total
+     - 25,558 / 20,118
+     - 7,118 / 4,871
+     - 3,780 / 2,834
+     -
+
+At placement the flat top had 31,506 cells of its own in run T15 and 26,706
+in run T16, repair and clock buffers included. The flat synthesis gave
+25,248 and 19,575 cells, with 7,118 and 4,871 registers. The merge network still holds
+the most logic, since 34-bit compares and muxes make up most of its cells.
