@@ -413,6 +413,76 @@ count.
      - 0
      - 723.5 x 241.4
      - 31,506
+   * - S0
+     - top
+     - clock tree, RTL of T15 (like-for-like base of the stage runs)
+     - +2.8 tree
+     - 0
+     - +5.7
+     - 
+     - 
+     - 723.5 x 241.4
+     - 30,400
+   * - S1
+     - top
+     - clock tree, write bus of two stages (experiment)
+     - +5.3 tree
+     - 0
+     - +5.5
+     - 
+     - 
+     - 723.5 x 241.4
+     - 29,655
+   * - S2
+     - top
+     - clock tree, write bus of one stage (experiment)
+     - +12.9 tree
+     - 0
+     - +6.1
+     - 
+     - 
+     - 723.5 x 241.4
+     - 29,552
+   * - S3
+     - top
+     - clock tree, no ingress output register (experiment)
+     - +3.3 tree
+     - 0
+     - +6.1
+     - 
+     - 
+     - 723.5 x 241.4
+     - 29,642
+   * - S4
+     - top
+     - clock tree, no merge band register (experiment)
+     - -27.5 tree
+     - -4,338.2
+     - +6.0
+     - 
+     - 
+     - 723.5 x 241.4
+     - 30,276
+   * - S5
+     - top
+     - clock tree, six delay stages removed (experiment)
+     - +3.1 tree
+     - 0
+     - +5.7
+     - 
+     - 
+     - 723.5 x 241.4
+     - 31,446
+   * - T16
+     - top
+     - final on run P9, RTL after the area review
+     - +16.4
+     - 0
+     - +8.5
+     - 0 (after repair)
+     - 0
+     - 723.5 x 241.4
+     - 26,629
 
 The flat timing of the top with the four partitions' own netlists and parasitics (run T7 with M)
 gives +9.7 ps of setup at SS and +8.3 ps of hold at FF in function mode, and +277.6 ps and +8.3 ps
@@ -450,7 +520,17 @@ M6 and M7 (5_route.findings.log). Flat timing on T15 with P9's netlist and paras
 of setup at SS and +7.1 ps of hold at FF in function mode. P9 and T15 were built again, to the
 same figures, by clean run C5, whose sign-off runs give their drop and power (sign-off.rst).
 
-Records: the partition's floorplan attempts P1 to P10 (partition_floorplan.rst), the partition's
+Runs S0 to S5 build the top to its clock tree on copies of the RTL of T15 with one kind of
+register stage taken out, to find which stages timing needs (top_stages.rst). Those copies are not
+committed, and S2's figure hides that its write bus misses by 60.5 ps on routed wires. The stage
+runs' whole-top figures are given here; the paths that each stage cuts are in the record. Run T16
+is the top on the RTL after the area review (design review, rows A1 to A9), on the floorplan and
+partition of T15: 19,575 cells and 4,871 registers at synthesis against T15's 25,248 and 7,118,
+and 26,629 placed cells against 31,506. The router's own database of T16 has every trunk wire of a
+micron or more on M6 and M7 (5_route.findings.log), where T15 kept one piece of 1.572 um on M4.
+
+Records: the partition's floorplan attempts P1 to P10 (partition_floorplan.rst), the top's
+register stages S0 to S5 (top_stages.rst), the partition's
 routing runs A to H (partition_routing.rst), the checks seen to fail
 (checks.rst), the top's first clock tree (top_clock.rst), the choice of ``ROWS`` and the SRAM hold
 buffers (sizing.rst), and the top's routing runs T3 to T7 with partition runs J to M

@@ -494,3 +494,44 @@ removing several candidates together is untested. The placement of the write-bus
 between runs (the stage-0 query register ended 348 um from partition 0's pin in S3), and no run
 held them under their partitions. The partition's port budgets were left as they are, and the
 variants' function was not simulated.
+
+Result
+------
+
+The design takes every stage that these runs showed removable except the registered descriptor-port
+events and ``ready``, whose paths keep only 36.2 ps after the clock tree and 45.6 ps on routed wires
+without them. It also moves the first level of each pair merge ahead of the band, so that the band
+holds each pair's eight best and one pair-merge stage goes, and keeps only the first level of the
+final merge (design review, rows A1 to A7). Run T16 builds that RTL to the final database with all
+the removals together, which answers the combination left open above:
+
+.. list-table:: Top before and after, final databases at SS (setup) and FF (hold)
+   :header-rows: 1
+
+   * - Run
+     - Cells at synthesis
+     - Registers
+     - Placed cells
+     - Setup (ps)
+     - Hold (ps)
+     - SLVT
+   * - T15
+     - 25,248
+     - 7,118
+     - 31,506
+     - +27.9
+     - +7.1
+     - 18.7%
+   * - T16
+     - 19,575
+     - 4,871
+     - 26,629
+     - +16.4
+     - +8.5
+     - 15.3%
+
+On T16 the worst setup paths are two compare levels into the merge network's last stage and into
+the pair sorts' register. The write data reaches partition 0's pins 894 ps after the clock edge at
+its ``clk`` pin and partition 3's 855 ps after, with 75.5 ps and 126.9 ps of slack against the
+partitions' views, which ask for a setup of about -90 ps at those registered inputs. That is far
+beyond the 300 ps that the partition's SDC gives the top, as S0 already was (design review, A8).
