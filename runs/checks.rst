@@ -180,3 +180,37 @@ net stand 25 um apart, it failed on the first pad with no strap of its net under
     bump_sources: the VDD bump at x 16.336 has no M9 strap of its net under its pad
 
 On the final DEF of run T13 it passes.
+
+Merge network
+-------------
+
+``tests/merge.sh`` drives ``cq_merge`` alone with 200,000 queries, in bursts back to back and with
+gaps of one to five cycles, and compares the probes of each query, as a set, with the eight best of
+its 32 list entries by score and then by lower centroid id. It also checks the query number and the
+last flag, and that every list gives exactly one ``probe_valid``, three cycles later. Five of the six
+kinds of list are built around ties (a few score levels, all scores equal, a run of equal scores
+across rank eight, the extreme scores, one score per partition), with local ids drawn from a window
+of 16 or differing in one or two low bits, and often the same in neighbouring partitions. The top's
+bench lets one mutant of the merge network survive, which inverts bit 3 of the second key in the
+compare of pair 0's distance-4 exchange at index 3. The test was run on that mutant and on two other
+faults in copies of the RTL kept outside the repository. Of the survivor's 832 wrong queries, 831
+have a run of equal scores across rank eight. A final selection with ``>=`` in place of ``>`` passes,
+as it must, because no two keys are equal and the change is equivalent. The run takes about 10 s
+with its build.
+
+.. list-table:: Merge network test, 200,000 queries, seed 1
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL
+     - Result
+   * - as designed
+     - ``MERGE PASS: 200000 queries checked``
+   * - bench's surviving mutant
+     - ``MERGE FAIL: 832 errors in 200000 queries checked, the first at query 11``
+   * - final selection comparing scores alone
+     - ``MERGE FAIL: 142572 errors in 200000 queries checked, the first at query 0``
+   * - pair step of partitions 2 and 3 with entries 0 and 1 of partition 3 swapped
+     - ``MERGE FAIL: 15935 errors in 200000 queries checked, the first at query 2``
+   * - final selection with ``>=``
+     - ``MERGE PASS: 200000 queries checked``

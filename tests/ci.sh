@@ -32,6 +32,7 @@ step partition-function signoff run signoff/cq_partition.toml --only lock,design
 step top-function signoff run signoff/arad_cq.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/arad_cq
 step assertions bash tests/assertions.sh
 step latency bash tests/latency.sh
+step merge bash tests/merge.sh
 step four-state bash tools/four_state.sh
 step partition-placement make ci-flow
 step partition-equivalence make ci-equivalence

@@ -80,6 +80,7 @@ The test command, which CI runs on a clean clone, is:
 
 It runs the sign-off tool's lock, design, bench, mutant and coverage checks
 on both levels, the design's invariant checkers, the latency measurement,
+the merge network's own testbench on lists full of tied scores,
 the four-state run after reset, synthesis and the partition's layout through
 global placement with its constraint and supply checks, the equivalence
 check of that netlist against the RTL, the floorplan check, and the early
@@ -117,7 +118,7 @@ build each view in [tools/README.rst](tools/README.rst).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `cq_pkg` holds `ROWS` |
 | `tb/` | reference model, testbench, SRAM and clock-gate models |
-| `tests/` | bench, assertion, latency, scan shift and CI scripts; `tests/checkers/` holds the bound invariant checkers |
+| `tests/` | bench, assertion, latency, merge network, scan shift and CI scripts; `tests/checkers/` holds the bound invariant checkers |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts: `flow/lib/` shared stages, one folder of setup, floorplan, clock and ECO scripts per level |
 | `scripts/` | floorplan, rule, target, clock and flat-timing checks, GDS stream, layout pictures |
