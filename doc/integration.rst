@@ -10,18 +10,18 @@ two asynchronous resets and 17 scan chains. Inside it are four hardened
 ARAD-CQ interface, and this note gives what the parent needs to place,
 power, clock, time and test the block.
 
-The figures come from the final database of top run T15, built on partition
-run P9, as clean run C5 rebuilt them, unless a section says otherwise. The
-figures that only the whole sign-off runs of these databases give (static IR
-drop, power, sign-off setup and hold) are those of C5 in the record Sign-off
-runs.
+The figures come from the final database of top run T16, the top after the
+area review, built on partition run P9, as clean run C6 rebuilt them, unless
+a section says otherwise. The figures that only the whole sign-off runs of
+these databases give (static IR drop, power, sign-off setup and hold) are
+those of C6 in the record Sign-off runs.
 
 Outline
 -------
 
 The die is a rectangle of 723.456 x 241.380 um (723.5 x 241.4 um, an aspect
 of 3.0) with its origin at the south-west corner, as the ``DIEAREA`` of the
-final DEF of run T15 states. The four partitions stand in a row along the
+final DEF of run T16 states. The four partitions stand in a row along the
 north edge, flush with it, at x = 2.304 + 170.496k um (``u_partition0`` to
 ``u_partition3`` from west to east), so the channels between them are
 10.3 um wide. Each partition is 160.2 x 139.6 um, on floorplan P9 with its
@@ -41,7 +41,7 @@ must place it where these grids meet its own.
 Pin map
 -------
 
-The table below is generated from the final DEF of run T15 and is not edited
+The table below is generated from the final DEF of run T16 and is not edited
 by hand. The pins of a bus are spread over M5 and M7, so each bus row gives
 the count on each layer.
 
@@ -57,8 +57,8 @@ for k = 0 to 59 (60 straps). The grid is made with M9 as its pin layer. Below M9
 of the same straps, narrow M7 straps between the blocked M7 tracks, M5 and M6
 straps at 5.4 um, and M1 and M2 rails. The M9 straps reach 9 nm beyond the
 north and south edges. The DEF also lists the ends of the M1, M2, M6 and M8
-supply wires at the west and east edges as pin shapes. The parent should not
-connect to them, because the drop analysis feeds the grid on M9 only.
+supply wires at the west edge as pin shapes. The parent should not connect
+to them, because the drop analysis feeds the grid on M9 only.
 
 The parent connects its supply onto the M9 straps from above, and routes no
 signal on M8 or M9 over the block. The plan (ARAD-CQ plan, Power) feeds the
@@ -101,11 +101,11 @@ The drop of the parent's grid and bumps comes on top of these. At the top,
 each partition is a load of its own total power on the sustained workload,
 from the partition's own sign-off run.
 
-The sign-off runs of clean run C5 give the following figures (Sign-off
+The sign-off runs of clean run C6 give the following figures (Sign-off
 runs). The power is at TT on the sustained workload, and the SRAMs count with
 the specification's figures.
 
-.. list-table:: Static IR drop and power, run C5
+.. list-table:: Static IR drop and power, run C6
    :header-rows: 1
    :widths: 28 18 18 36
 
@@ -114,13 +114,13 @@ the specification's figures.
      - ``VSS`` drop
      - Power
    * - Partition, from its M6 supply pins
-     - 0.31% (2.2 mV)
-     - 0.29% (2.1 mV)
+     - 0.31% (2.19 mV)
+     - 0.29% (2.06 mV)
      - 45.1 mW each
    * - Top, from the bumps to the partitions' pins
-     - 1.18% (8.3 mV)
-     - 1.36% (9.5 mV)
-     - 212.9 mW, the partitions included
+     - 1.18% (8.25 mV)
+     - 1.36% (9.51 mV)
+     - 208.4 mW, the partitions included
 
 The worst point at the top is partition 1's supply pins on ``VDD`` and
 partition 0's on ``VSS``, so the two levels give at most 1.7% in all
@@ -129,17 +129,17 @@ against 2.5%.
 Clocks
 ------
 
-``clk`` enters at x = 295.980 um on M5 and ``reg_clk`` at x = 659.856 um on
+``clk`` enters at x = 295.980 um on M5 and ``reg_clk`` at x = 655.248 um on
 M7, both on the south edge. Each has its own tree inside the block, and each
 partition has its own tree below its clock pin. The insertion delays below
-were measured on the final database of run T15 (in clean run C5) with its extracted
+were measured on the final database of run T16 (in clean run C6) with its extracted
 parasitics and the partitions' views of run P9, at the registers that sit
 behind the ports, by the clock report (``scripts/clock_report.tcl``) as
 ``make signoff`` runs it. The report times each mode at SS and FF, and the
 two modes give the same figures. The SDC drives both clock pins from a
 ``BUFx4_ASAP7_75t_R``.
 
-.. list-table:: Insertion delay at the port registers, run T15, both modes
+.. list-table:: Insertion delay at the port registers, run T16, both modes
    :header-rows: 1
    :widths: 12 10 12 26 22 18
 
@@ -152,41 +152,41 @@ two modes give the same figures. The SDC drives both clock pins from a
    * - ``clk``
      - SS
      - 573
-     - 434.9 to 455.9 ps (443.1)
-     - 379.3 to 396.4 ps
-     - 21.1 ps
+     - 462.0 to 476.3 ps (470.2)
+     - 404.2 to 415.9 ps
+     - 14.3 ps
    * - ``clk``
      - FF
      - 573
-     - 262.5 to 276.3 ps (268.8)
-     - 230.6 to 241.9 ps
-     - 13.8 ps
+     - 276.8 to 288.0 ps (285.0)
+     - 243.4 to 252.3 ps
+     - 11.2 ps
    * - ``reg_clk``
      - SS
      - 76
-     - 61.2 to 62.2 ps (61.7)
-     - 50.6 to 51.4 ps
-     - 1.0 ps
+     - 61.3 to 62.4 ps (62.0)
+     - 51.0 to 51.8 ps
+     - 1.1 ps
    * - ``reg_clk``
      - FF
      - 76
-     - 35.6 to 36.8 ps (36.2)
-     - 30.2 to 31.0 ps
-     - 1.1 ps
+     - 35.9 to 37.1 ps (36.7)
+     - 30.4 to 31.4 ps
+     - 1.2 ps
 
 The top's clock trunks carry 0.1 um of spacing on M2 to M5, which keeps the
 detailed router on M6 and M7 for them (Top routing: reaching the partitions'
-pins). The ``clk`` tree has 7,771 pins, 728 of them on buffers, and the
-``reg_clk`` tree 98. The worst slew in the trees is 68.0 ps on ``clk`` and
-22.3 ps on ``reg_clk`` at SS, and 56.0 ps and 15.0 ps at FF. Neither SDC
+pins). The ``clk`` tree has 5,310 pins, 514 of them on buffers, and the
+``reg_clk`` tree 94. The worst slew in the trees is 64.0 ps on ``clk`` and
+21.6 ps on ``reg_clk`` at SS, and 44.2 ps and 11.7 ps at FF. Neither SDC
 sets a clock-path slew limit. Insertion at TT, and the spread of the tree
 over every register rather than the port registers, were not measured.
 
 Resets
 ------
 
-``rst_n`` enters at x = 317.292 um on M5 and ``reg_rst_n`` at x = 663.440 um
-on M7. Both are active low and asynchronous at the pin. Each drives one port
+``rst_n`` enters at x = 317.292 um on M5 and ``reg_rst_n`` at x = 662.220 um
+on M5. Both are active low and asynchronous at the pin. Each drives one port
 buffer and is then synchronized by two flops in its own domain, so it may be
 released at any phase of its clock. The SDC bounds the wire from each pin to
 its first synchronizer flop to 909 ps and checks no hold on it. The minimum
@@ -262,27 +262,27 @@ driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
 The scan ports get only 100 ps of the core period outside the block because
 they sit in the middle of the south edge, up to 450 um from the partition
 chains that they serve. The clocks carry 27 ps of setup and 8 ps of hold
-uncertainty and 5% OCV. The final stage's own report of run T15, on the
-router's extraction, gives +27.9 ps of setup at SS and +7.1 ps of hold at
+uncertainty and 5% OCV. The final stage's own report of run T16, on the
+router's extraction, gives +16.4 ps of setup at SS and +8.5 ps of hold at
 FF. With the port budgets applied at every corner, the top's sign-off run
-in clean run C5 gives +34.9 ps of setup and +3.7 ps of hold, and flat
-timing with the partitions' own netlists gives +25.2 ps and +7.1 ps. The
-sign-off hold figure is an input path, from ``desc_ready`` to its register
-at FF with the minimum input delay of 0, so a parent that drives
-``desc_ready`` with any positive hold margin adds to it.
+in clean run C6 gives +30.1 ps of setup and +8.6 ps of hold, and flat
+timing with the partitions' own netlists gives +14.5 ps and +8.5 ps. The
+sign-off setup figure is a list output of partition 0 into the merge
+network's band register at SS, and the hold figure a scan path inside the
+merge network at FF. Neither runs through a port of the block.
 
 Scan
 ----
 
-Scan is full, with 23,866 scan flops on 17 chains from ``scan_in[k]`` to
+Scan is full, with 21,619 scan flops on 17 chains from ``scan_in[k]`` to
 ``scan_out[k]``. Chain 4p + c runs through chain c of partition p and then
 through a share of the top's ``clk`` flops. Chain 16 holds the ``reg_clk``
 flops, so no chain changes clock. The flops have only an inverted output,
 so some chains invert. The lengths and polarities below are those of the
 scan shift simulation (``tests/scan_shift.sh``) on the final netlists of runs
-T15 and P9 in clean run C5.
+T16 and P9 in clean run C6.
 
-.. list-table:: Scan chains, runs T15 and P9
+.. list-table:: Scan chains, runs T16 and P9
    :header-rows: 1
    :widths: 20 16 16 48
 
@@ -290,21 +290,21 @@ T15 and P9 in clean run C5.
      - Clock
      - Flops
      - Inverting (``scan_out`` is the complement of the bit shifted in)
-   * - 0, 4
+   * - 0, 4, 8, 12
      - ``clk``
-     - 1,485
+     - 1,345
      - yes
-   * - 1, 3, 5, 7, 10, 12, 14
+   * - 1, 2, 3, 5, 6, 9, 10, 13, 14
      - ``clk``
-     - 1,487
-     - yes
-   * - 2, 6, 8, 9, 11, 13
-     - ``clk``
-     - 1,486
+     - 1,346
      - no
+   * - 7, 11
+     - ``clk``
+     - 1,347
+     - yes
    * - 15
      - ``clk``
-     - 1,488
+     - 1,348
      - no
    * - 16
      - ``reg_clk``
@@ -330,10 +330,10 @@ Routing over the block
 
 The specification's M7 rule keeps one M7 track in four empty over the whole
 outline. In the block, routing blockages cover those tracks over the whole
-die, and the top's grid and pins avoid them. In the final DEF of run T15
+die, and the top's grid and pins avoid them. In the final DEF of run T16
 these are 2,826 blockages 0.032 um wide, each the full height of the die,
 centred at x = 0.016 + 0.256k um for k = 0 to 2,825. The rule check of run
-T15 found none of the block's 35,057 M7 shapes on a blocked track. It reads
+T16 found none of the block's 33,593 M7 shapes on a blocked track. It reads
 only the block's own database.
 
 The block's abstract (see Hand-off below) closes the block's area on every
@@ -381,6 +381,17 @@ partition timed by its own view of the same corner. The views model
 function mode only, and ``scan_en`` has no arcs. The partition's views stand
 in ``build/handoff/cq_partition`` in the same form.
 
+The top uses far more of each partition input than the partition's own SDC
+gives it. That SDC leaves the top 300 ps of the period before a partition
+input, but on run T16 at SS the write data reaches partition 0's pins 894 ps
+after the clock edge at that partition's ``clk`` pin, and partition 3's pins
+855 ps after it. The top is timed against the partitions' views instead. Each partition input is
+registered next to its pin, so the views ask for a setup of about -90 ps
+there, and these paths keep 75.5 ps (partition 0) and 126.9 ps (partition 3)
+of slack (ARAD-CQ design review, A8). The views, not the budget, therefore
+describe the partition's inputs. A partition rebuilt with its input
+registers further from their pins would need the top timed again.
+
 The constraints in ``constraints/`` take each port budget from the mean
 clock arrival through a procedure of the sign-off installation. The hand-off
 SDC is written from the final database after that procedure has run at SS,
@@ -389,8 +400,9 @@ counts from. The read-back reads it in a session that starts in an empty
 folder and refuses ``source``, and fails unless its timing at SS (worst
 setup and hold slack of each pair of clocks, endpoints timed, unconstrained
 endpoints) equals that of the project's constraints. At TT and FF the
-procedure would choose other registers, and the hand-off SDC then differs
-from the project's constraints by up to 2.4 ps (Hand-off views).
+procedure would choose other registers, and on the build of run T15 the
+hand-off SDC then differed from the project's constraints by up to 2.4 ps
+(Hand-off views). That comparison was not repeated on T16.
 
 The timing views differ from flat timing. The read-back times every port at
 each corner on the views and flat on the netlists, and the table gives the
@@ -398,7 +410,7 @@ largest amount by which the view's slack exceeds the flat slack. The margin
 is that figure rounded up to a whole picosecond. A parent that times a
 level by its views should keep that margin on every path through the
 level's ports at that corner, or time the level flat. The figures come from
-the build of run T15 with partition P9.
+the build of clean run C6, runs T16 and P9.
 
 .. list-table:: View optimism through the ports and margin to keep
    :header-rows: 1
@@ -411,21 +423,21 @@ the build of run T15 with partition P9.
      - Margin, hold
    * - ``arad_cq``
      - SS
-     - +62.7 ps (``scan_in[6]``)
-     - +52.4 ps (``desc_data[65]``)
+     - +63.0 ps (``scan_in[0]``)
+     - +54.3 ps (``desc_data[42]``)
      - 63 ps
-     - 53 ps
+     - 55 ps
    * - ``arad_cq``
      - TT
-     - +46.6 ps (``scan_in[3]``)
-     - +35.8 ps (``desc_data[65]``)
-     - 47 ps
-     - 36 ps
+     - +44.9 ps (``scan_in[0]``)
+     - +36.7 ps (``desc_data[42]``)
+     - 45 ps
+     - 37 ps
    * - ``arad_cq``
      - FF
-     - +38.4 ps (``scan_in[3]``)
-     - +26.1 ps (``desc_data[65]``)
-     - 39 ps
+     - +35.6 ps (``scan_in[0]``)
+     - +26.6 ps (``desc_data[42]``)
+     - 36 ps
      - 27 ps
    * - ``cq_partition``
      - SS
@@ -448,12 +460,12 @@ the build of run T15 with partition P9.
 
 The top's largest setup figures are at the scan inputs, which reach the
 partitions' chains through the partitions' views. Without them the top's
-largest at SS is +36.5 ps, at ``desc_ready``. Setup at ``rst_n`` and
+largest at SS is +35.4 ps, at ``desc_ready``. Setup at ``rst_n`` and
 ``reg_rst_n`` is left out, because flat timing takes it from their 909 ps
 ``set_max_delay`` bound, which the view's setup arcs don't carry. The input
 arcs carry no derate and are optimistic for setup. The outputs hold the late
 clock tree for both edges, which makes hold optimistic, and appear to count
-the 4 fF port load twice, which makes setup pessimistic by up to 41.3 ps at
+the 4 fF port load twice, which makes setup pessimistic by up to 41.8 ps at
 SS.
 
 Estimates
@@ -470,4 +482,5 @@ Open items
 
 - The partition's starting utilization is 41.5% at placement (floorplan P9) against the specification's 53%. At 53% the south band is lower than the upright query buffer with its keep-outs, so the buffer closes a channel mouth or the corridor, and a turned buffer overflows the strip above it (floorplan attempts P1 to P10).
 - The port timing of the hand-off views differs from flat timing (Hand-off above). A parent that times the block by its views should keep 63 ps of setup margin at SS and 27 ps of hold margin at FF on the paths through its ports, or time it flat.
+- The top's write data reaches partition 0's inputs 894 ps after the clock edge, where the partition's SDC gives it 300 ps. It meets the partitions' views, which a partition rebuilt with its input registers further from their pins would change (Hand-off above).
 - Not measured: insertion delay at TT, the tree's insertion over every register, the timing of ``scan_en``, and the drop with bumps at positions other than those assumed.
