@@ -8,9 +8,9 @@ a stage output or view is older than the final database, where that database is 
 partition's views or the function-mode constraints that the stages read, and where a read-back
 finds a miss. In each of those cases ``make`` would rebuild the level.
 
-The figures below come from the build of run T15 with partition P9, with the constraints as
-committed. Both levels passed. From an empty work folder the target took 2 minutes 7 seconds on
-three cores, the top's timing views included.
+The figures below come from the build of clean run C6, runs T16 and P9, with the constraints as
+committed. Both levels passed. In C6 the target started from an empty work folder and took
+1 minute 51 seconds on eight cores, the top's timing views included.
 
 What each folder holds
 ----------------------
@@ -115,20 +115,20 @@ From ``build/handoff/arad_cq/readback.log``::
     readback liberty ss: arad_cq_ss.lib cell arad_cq, 489 pins (0 missing, 0 extra, 0 turned), clocks clk reg_clk,
       0.63 V 100.0 C, arcs 336 hold_rising, 2 max_clock_tree_path, 2 min_clock_tree_path, 148 rising_edge,
       338 setup_rising; 1 pins without arcs: scan_en
-    readback liberty corners: clock to output of all 148 outputs faster at ff than at tt, closest scan_out[15] 425.6 ps
-      against 547.5 ps
-    readback gds: arad_cq.gds top cell arad_cq, 259 cells, 450540 shapes of its own on 24 layers, extent (0.000 -0.023)
-      to (723.456 241.403) um; 31513 netlist instances of 191 masters, 0 masters placed otherwise; empty masters, as the
+    readback liberty corners: clock to output of all 148 outputs faster at ff than at tt, closest scan_out[14] 436.8 ps
+      against 563.3 ps
+    readback gds: arad_cq.gds top cell arad_cq, 257 cells, 412003 shapes of its own on 24 layers, extent (0.000 -0.023)
+      to (723.456 241.403) um; 26636 netlist instances of 197 masters, 0 masters placed otherwise; empty masters, as the
       SRAMs have no layout: fakeram7_2048x39 fakeram_256x128
-    readback spef func: 33258 nets, 0 loaded drivers without parasitics, 21 unloaded ones without, 0 in part
-    readback sdc func: arad_cq.func.sdc, clocks clk 909 ps, reg_clk 5000 ps; check_setup clean; setup WNS 29.1 ps,
-      TNS 0.0 ps, hold WNS 23.5 ps at ss
-    readback sdc func: at ss setup clk to clk 29.074 ps, setup clk to reg_clk 741.142 ps, setup reg_clk to clk
-      300.164 ps, setup reg_clk to reg_clk 785.583 ps, hold clk to clk 23.506 ps, hold reg_clk to reg_clk 36.212 ps;
-      15840 setup and 15836 hold endpoints, 0 unconstrained; equal to the project SDC's on the final database
+    readback spef func: 28382 nets, 0 loaded drivers without parasitics, 20 unloaded ones without, 0 in part
+    readback sdc func: arad_cq.func.sdc, clocks clk 909 ps, reg_clk 5000 ps; check_setup clean; setup WNS 16.4 ps,
+      TNS 0.0 ps, hold WNS 26.4 ps at ss
+    readback sdc func: at ss setup clk to clk 16.413 ps, setup clk to reg_clk 740.874 ps, setup reg_clk to clk
+      261.811 ps, setup reg_clk to reg_clk 785.429 ps, hold clk to clk 26.371 ps, hold reg_clk to reg_clk 36.023 ps;
+      11346 setup and 11342 hold endpoints, 0 unconstrained; equal to the project SDC's on the final database
     readback abstract and view ff: 489 signal pins in the abstract, 489 in the timing view, 0 only in the abstract,
       0 only in the view
-    readback margin: arad_cq, ss setup 63 ps and hold 53 ps, tt setup 47 ps and hold 36 ps, ff setup 39 ps and hold 27 ps
+    readback margin: arad_cq, ss setup 63 ps and hold 55 ps, tt setup 45 ps and hold 37 ps, ff setup 36 ps and hold 27 ps
     readback ports: arad_cq passed
 
 The partition's log has the same lines: 559 pins in the abstract, in each view and in the netlist,
@@ -167,19 +167,19 @@ both sessions, which agree to the thousandth of a picosecond (``build/handoff/wo
      - 0
    * - arad_cq
      - func
-     - 29.074 ps
-     - 23.506 ps
-     - 15,840 and 15,836
+     - 16.413 ps
+     - 26.371 ps
+     - 11,346 and 11,342
      - 0
    * - arad_cq
      - shift
-     - 295.251 ps
-     - 23.506 ps
-     - 15,840 and 15,836
+     - 273.473 ps
+     - 26.371 ps
+     - 11,346 and 11,342
      - 0
 
-At the top both modes also give 741.142 ps of setup from ``clk`` to ``reg_clk``, 300.164 ps from
-``reg_clk`` to ``clk`` and 785.583 ps within ``reg_clk``, and 36.212 ps of hold within ``reg_clk``.
+At the top both modes also give 740.874 ps of setup from ``clk`` to ``reg_clk``, 261.811 ps from
+``reg_clk`` to ``clk`` and 785.429 ps within ``reg_clk``, and 36.023 ps of hold within ``reg_clk``.
 
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,29 +219,29 @@ every path through the level's ports at that corner, or time the level flat.
      - 24 ps
    * - arad_cq
      - SS
-     - -40.8 (``desc_data[65]``) to +62.7 ps (``scan_in[6]``)
-     - +2.3 (``scan_in[7]``) to +52.4 ps (``desc_data[65]``)
+     - -41.8 (``desc_data[42]``) to +63.0 ps (``scan_in[0]``)
+     - +5.4 (``reg_req``) to +54.3 ps (``desc_data[42]``)
      - 63 ps
-     - 53 ps
+     - 55 ps
    * - arad_cq
      - TT
-     - -26.1 to +46.6 ps
-     - -1.5 to +35.8 ps
-     - 47 ps
-     - 36 ps
+     - -27.4 to +44.9 ps
+     - +3.5 to +36.7 ps
+     - 45 ps
+     - 37 ps
    * - arad_cq
      - FF
-     - -18.3 to +38.4 ps
-     - -0.6 to +26.1 ps
-     - 39 ps
+     - -18.9 to +35.6 ps
+     - +2.5 to +26.6 ps
+     - 36 ps
      - 27 ps
 
 For setup at SS and hold at FF, as the levels are signed off, that is 15 ps and 24 ps at the
 partition and 63 ps and 27 ps at the top. The top's largest setup differences are at the scan
 inputs, which reach the partitions' chains through the partitions' views. Without them the top's
-largest at SS is +36.5 ps, at ``desc_ready``. Setup at ``rst_n`` and ``reg_rst_n`` is left out of
+largest at SS is +35.4 ps, at ``desc_ready``. Setup at ``rst_n`` and ``reg_rst_n`` is left out of
 the margin, because the flat run takes it from their 909 ps ``set_max_delay`` bound, which the
-view's setup arcs don't carry (+381.0 ps at SS for ``rst_n``).
+view's setup arcs don't carry (+406.9 ps at SS for ``rst_n``).
 
 The differences follow from the way the views are written, not from the read-back. The causes were
 traced on the databases of run M, before floorplan P9, and the figures in this paragraph are from
@@ -256,21 +256,20 @@ optimistic. The same tables also look as if they counted the SDC's 4 fF port loa
 at 4 fF without derate), so setup at the outputs is pessimistic. The table above shows the same
 pattern in the current build.
 
-The top's sign-off times the partitions by their views. Flat timing of run T15 with P9, with the
+The top's sign-off times the partitions by their views. Flat timing of run T16 with P9, with the
 partitions' own netlists and parasitics, is the check that covers the views' optimism inside this
-design (+25.2 ps of setup at SS and +7.1 ps of hold at FF, Runs). A level above ``arad_cq`` that
-times it by its views should keep the margins above.
+design (+14.5 ps of setup at SS and +8.5 ps of hold at FF in clean run C6). A level above
+``arad_cq`` that times it by its views should keep the margins above.
 
 The top's rule check, from ``build/arad_cq/6_final.rules.log`` (the lines of the files read left
 out)::
 
-    padding: 8681 padded cells checked
+    padding: 7360 padded cells checked
     padding: 7 macros checked
-    m7: 35069 shapes checked against 2826 blocked tracks
-    clock: clknet_5_2_0_clk runs 1.572 um on M4 at (592.125, 100.992) beside a pin
-    clock: 64 trunk nets and 309 leaf nets, trunks on M6-M7
-    clock: 1 trunk pieces of a micron or more off the trunk layers at pins, longest 1.572 um
-    clock: trunk wire M2 11.9 um, M3 18.8 um, M4 39.7 um, M5 50.3 um, M6 2411.3 um, M7 1626.0 um
+    m7: 33593 shapes checked against 2826 blocked tracks
+    clock: 48 trunk nets and 216 leaf nets, trunks on M6-M7
+    clock: 0 trunk pieces of a micron or more off the trunk layers at pins, longest 0.000 um
+    clock: trunk wire M2 8.7 um, M3 13.6 um, M4 29.4 um, M5 35.5 um, M6 2302.1 um, M7 1542.0 um
     rule check: passed
 
 Checks seen to fail
@@ -281,7 +280,7 @@ through ``make``, and the file was then restored and checked against ``SHA256SUM
 direction and outline, the arc's related pin, the SPEF's ends, the GDS's extent and the top's empty
 partition were broken in a copy of the folder and read by ``scripts/readback_files.py`` alone. The
 inputs checks were run on the build folder's copies. The four rows on the hand-off SDC come from the
-build recorded here, and the others from earlier builds.
+build of run T15 with P9, and the others from earlier builds.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +347,7 @@ What was not compared
 - The GDS is not compared shape by shape with the DEF or the abstract, its pins are not compared
   with the abstract's, and the SRAMs have no layout. DRC and LVS of the GDS are the sign-off's.
 - Since run T13 the top's abstract opens a window along each empty M7 track (its log:
-  ``abstract: 489 pin windows and 2862 reserved track windows opened``). The read-back loads that
+  ``abstract: 489 pin windows and 2826 reserved track windows opened``). The read-back loads that
   abstract into the router and the timer, but no route of a level above was laid over it, so the
   windows are counted and not tried.
 - The timing views are compared in function mode only. No view models scan shift.
@@ -356,9 +355,10 @@ What was not compared
 - The hand-off SDC is compared with the project's constraints at SS alone, where its reference pins
   were chosen. At TT and FF the procedure chooses other registers, so the project's constraints,
   read afresh at those corners, time a little differently from the hand-off SDC. Sessions like the
-  read-back's at those corners, outside ``make``, gave the following worst slacks within ``clk``.
-  For hold the hand-off SDC is up to 2.4 ps pessimistic, and for setup it lies between 2.4 ps
-  pessimistic and 2.4 ps optimistic.
+  read-back's at those corners, outside ``make``, gave the following worst slacks within ``clk`` on
+  the build of run T15 with P9. They were not repeated on T16, so the top's rows are T15's. For hold
+  the hand-off SDC is up to 2.4 ps pessimistic, and for setup it lies between 2.4 ps pessimistic
+  and 2.4 ps optimistic.
 
   .. list-table::
      :header-rows: 1
@@ -381,11 +381,12 @@ What was not compared
 
 - The sign-off reads the project's constraints on its own extraction and in its own timer, and may
   choose other registers again. Its choice is not compared with the hand-off SDC's.
-- The open timer (``sta``) also reads the four hand-off SDCs without a warning, and in function mode
-  its slacks are within 5.3 ps of the router's timer's. In shift mode it passes only the falling
-  edge of ``clk`` through the partition's clock gates with ``scan_en`` held at 1, so thousands of the
-  partition's register inputs are left unconstrained there with either SDC (2,866 with the hand-off
-  SDC, 2,588 with the project's). This difference between the timers is not resolved.
+- On the build of run T15 with P9, the open timer (``sta``) also read the four hand-off SDCs without
+  a warning, and in function mode its slacks were within 5.3 ps of the router's timer's. In shift
+  mode it passes only the falling edge of ``clk`` through the partition's clock gates with
+  ``scan_en`` held at 1, so thousands of the partition's register inputs are left unconstrained
+  there with either SDC (2,866 with the hand-off SDC, 2,588 with the project's). This difference
+  between the timers is not resolved.
 - The parasitics have one corner. Their values are not compared with another extraction.
 - The netlist is not compared with the RTL or simulated here. Equivalence and the netlist benches
   are the sign-off's.
