@@ -513,6 +513,9 @@ T14's drop with the partitions loaded (1.38% and 1.32%, as C3). Run C5 is ``make
 clean clone of commit abd39ae (runs P9 and T15): SIGNOFF PASS at both levels, and the target check
 misses the partition's utilization alone (sign-off.rst).
 
+Run C6 is ``make signoff`` from a clean clone of commit 206be1c (runs P9 and T16): SIGNOFF PASS
+at both levels, and the target check misses the partition's utilization alone (sign-off.rst).
+
 Run T15 is the top refitted to P9: its width follows from the partition's (partitions 170.496 um
 apart, channels of 10.3 um) and its height from 3:1. The router's own database keeps the trunk
 rule as T14 did on run R2: one trunk piece of 1.572 um on M4 at a pin, every other trunk wire on

@@ -223,3 +223,77 @@ and the four-state run passed; the target check missed the partition's starting 
 The top's sign-off times the partitions by their Liberty views. Flat timing of C5 with the
 partitions' own netlists and parasitics gives +25.2 ps of setup at SS and +7.1 ps of hold at FF
 in function mode. ``--release`` on the same build gave SIGNOFF PASS at both levels (Releases).
+
+Run C6 was ``make signoff`` from a clean clone of commit 206be1c (runs P9 and T16, the top's RTL
+after the area review), 80 minutes on 8 threads, 58 of them in the top's sign-off. Every step of
+the flow, the hand-off read-back, the bump check, flat timing, scan shift, latency and the
+four-state run passed; the target check missed the partition's starting utilization alone (45.9%
+of the free area on the final database, 41.5% at placement), as in C5. The partition's layout and
+figures equal C5's. The verdicts::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS cq_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+    PASS  ir           2 of 2 items passed, 2682 s
+            note: static, with ideal supplies: VDD at the 500 points of power.sources; VSS at the 450 points of power.sources
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS arad_cq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table:: The top before and after the area review, runs C5 (T15) and C6 (T16)
+   :header-rows: 1
+
+   * - Figure
+     - C5
+     - C6
+   * - Cells at synthesis (flat netlist of the sign-off run)
+     - 25,241
+     - 19,568
+   * - Registers
+     - 7,118
+     - 4,871
+   * - Placed cells
+     - 31,506
+     - 26,629
+   * - Cell area of the top's own cells
+     - 4,950.7 um2
+     - 3,927.9 um2
+   * - Power on the workload at TT, in all
+     - 212.9 mW
+     - 208.4 mW
+   * - Power of the top's own cells (all less the partitions and SRAMs)
+     - 15.3 mW
+     - 10.9 mW
+   * - Setup at sign-off, worst corner (SS)
+     - +34.9 ps
+     - +30.1 ps, ``u_partition0/list_data[108]`` to ``u_merge.band[104]``
+   * - Hold at sign-off, worst corner (FF)
+     - +3.7 ps, ``desc_ready`` to ``u_registers.desc_stalled``
+     - +8.6 ps, a scan path inside the pair sort of the east pair
+   * - Flat timing, setup at SS and hold at FF
+     - +25.2 ps and +7.1 ps
+     - +14.5 ps and +8.5 ps
+   * - SLVT share of the top's cells
+     - 18.7%
+     - 15.3%
+   * - Latency, last centroid word to merged probes
+     - 15 cycles
+     - 13 cycles
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 1.18% and 1.36%
+     - 1.18% and 1.36%
+   * - Mutants caught at the top
+     - 28 of 30
+     - 28 of 30
+   * - Deck markers in rules that stock blocks also break (not judged)
+     - 164,005 on 365 of 1,825 windows
+     - 159,831 on 365 of 1,825 windows
+
+The partitions and SRAMs draw 197.6 mW of both totals, so the top's own cells lose 29% of their
+power. Flat timing's worst setup path runs from ``desc_ready`` into the second entry of the
+descriptor buffer (+14.5 ps), a path inside the top that the sign-off run times with more than its
+worst +30.1 ps; the two runs read the same netlist with their own parasitics and input drivers, and
+the cause of the 15 ps between them was not traced. The top's two mutant survivors are the centroid
+bank-pair enable of the earlier draws and a compare bit in the west pair's sort, which the merge
+network's own test catches (design review, A9). ``--release`` on the same build is recorded under
+Releases.

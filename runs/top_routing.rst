@@ -210,3 +210,13 @@ the same rule and no other change::
     clock: trunk wire M2 11.9 um, M3 18.8 um, M4 39.7 um, M5 50.3 um, M6 2411.3 um, M7 1626.0 um
 
 and the ECO found no trunk net to route again. Setup after route is +28.0 ps at SS.
+
+Run T16 is T15 with the top's RTL after the area review: 2,247 fewer registers and a tree of 48
+trunk nets. Its router's database, as clean run C6 rebuilt it, leaves no trunk piece of a micron
+or more off M6 and M7::
+
+    clock: 48 trunk nets and 216 leaf nets, trunks on M6-M7
+    clock: 0 trunk pieces of a micron or more off the trunk layers at pins, longest 0.000 um
+    clock: trunk wire M2 8.7 um, M3 13.7 um, M4 29.4 um, M5 35.4 um, M6 2302.1 um, M7 1541.8 um
+
+Setup after route is +16.6 ps at SS.

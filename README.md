@@ -12,21 +12,28 @@ as one top level, `arad_cq`, with four copies of a hardened partition,
 
 **Status: both levels signed off (SIGNOFF PASS) from a clean build, with
 one target of the project missed.** `make signoff` ran end to end from a
-clean clone of commit abd39ae with an empty build (run C5, 102 minutes on 7
+clean clone of commit 206be1c with an empty build (run C6, 80 minutes on 8
 threads). The whole `signoff` run of the partition gives SIGNOFF PASS with
 27 checks passed, and the top's gives SIGNOFF PASS with 28 passed, its
 levels item included. The project's target check misses the partition's
 starting utilization (41.5% at placement against 53%), which is listed in
-`signoff/pending` and below. The RTL is frozen at commit cc4d7d8. The table
-gives C5 and the runs it rebuilt (partition P9, top T15).
+`signoff/pending` and below. The table gives C6 and the runs it rebuilt
+(partition P9, top T16).
 
-Release 1.1 is commit a006ded, whose layout equals abd39ae's: `signoff run
---release` on C5's build gives SIGNOFF PASS at both levels
-([runs/release.rst](runs/release.rst)). Release 1.0 (commit 59053c1, run
-C3) was not signed off: the partition missed its outline goal and the top's
-levels item waited on it. Since then the top's clock trunks carry wide
-spacing below their layer pair (run T14), and the partition's floorplan P9
-meets the outline goal (runs P7 to P10).
+The RTL was frozen at commit cc4d7d8. An area review of the top then
+changed the top's RTL alone (rows A1 to A9 of the design review): the merge
+network keeps the eight best of each partition pair at its band register
+and does not sort the final eight, the write bus has two stages instead of
+four, and five pure delay registers are gone. The top fell from 25,248 to
+19,575 cells and from 7,118 to 4,871 registers at synthesis, from 31,506 to
+26,629 placed cells, and its latency from 15 to 13 cycles, with the function
+at the ports unchanged ([runs/signoff.rst](runs/signoff.rst) gives the
+figures of C5 and C6 side by side, and the plan's budgets give each unit).
+
+Release 1.2 is the commit that records run C6, whose design and flow files
+equal 206be1c's; `signoff run --release` on C6's build is recorded in
+[runs/release.rst](runs/release.rst). Release 1.1 (commit a006ded, run C5)
+holds the top before the area review.
 
 ## Targets and results
 
@@ -34,28 +41,28 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and the
 specification's uncertainty, and hold at every corner. Figures that rest on
 the SRAMs' typical-only views are estimates. Runs are named as in
 [runs/runs.rst](runs/runs.rst), and sign-off figures are in
-[runs/signoff.csv](runs/signoff.csv), written by the sign-off runs of C5.
+[runs/signoff.csv](runs/signoff.csv), written by the sign-off runs of C6.
 
-| Target | Specification | Measured | Run (commit abd39ae) | State |
+| Target | Specification | Measured | Run (commit 206be1c) | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 909 ps, WNS >= 0 | partition +29.3 ps, top +34.9 ps (sign-off); flat +25.2 ps | C5 (P9, T15) | met |
-| Hold | WNS >= 0 at every corner | partition +6.0 ps, top +3.7 ps at FF (sign-off); flat +7.1 ps at FF | C5 | met |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | C5 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, levels included | C5 | met |
-| Port budgets | ingress 410 ps, descriptors 455 ps, register port 2.0 ns | set as the top's port delays; slack checks at every corner | C5 | met |
-| SLVT share | at most 25% of cells | partition 5.6%, top 18.7% | P9, T15 | met |
+| Core clock, setup at SS | 909 ps, WNS >= 0 | partition +29.3 ps, top +30.1 ps (sign-off); flat +14.5 ps | C6 (P9, T16) | met |
+| Hold | WNS >= 0 at every corner | partition +6.0 ps, top +8.6 ps at FF (sign-off); flat +8.5 ps at FF | C6 | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | C6 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, levels included | C6 | met |
+| Port budgets | ingress 410 ps, descriptors 455 ps, register port 2.0 ns | set as the top's port delays; slack checks at every corner | C6 | met |
+| SLVT share | at most 25% of cells | partition 5.6%, top 15.3% | P9, T16 | met |
 | Partition starting utilization | 53% | 41.5% placed (45.9% final) | P9 | missed, see below |
 | Partition outline goal | at most 22,400 um2 | 22,365 um2 (160.2 x 139.6 um) | P9 | met |
 | Partition aspect | near square (at most 1.25) | 1.15 | P9 | met |
-| Channels between partitions | at most 12 um | 10.3 um | T15 | met |
-| Top outline | about 3:1, at most 205,000 um2 | 723.5 x 241.4 um (174,628 um2), 3.0 | T15 | met |
-| Static IR drop | at most 2.5% per rail (0.5% partition, 2.0% top) | partition 0.31%; top VDD 1.18%, VSS 1.36%, fed at a 50 um bump pattern | C5 | met |
-| Manufacturability rules | zero violations on every routed database | 0 on the router's, ECO and final databases of both levels | P9, T15 | met |
-| Latency, last centroid word to merged probes | at most 21 cycles | 15 cycles | `tests/latency.sh` in C5 | met |
+| Channels between partitions | at most 12 um | 10.3 um | T16 | met |
+| Top outline | about 3:1, at most 205,000 um2 | 723.5 x 241.4 um (174,628 um2), 3.0 | T16 | met |
+| Static IR drop | at most 2.5% per rail (0.5% partition, 2.0% top) | partition 0.31%; top VDD 1.18%, VSS 1.36%, fed at a 50 um bump pattern | C6 | met |
+| Manufacturability rules | zero violations on every routed database | 0 on the router's, ECO and final databases of both levels | P9, T16 | met |
+| Latency, last centroid word to merged probes | at most 21 cycles | 13 cycles | `tests/latency.sh` in C6 | met |
 | Batch time | at most 16,384 cycles | 16,384 cycles | bench run workload | met |
-| Placed cells, all levels | about 122,000 (estimate) | 119,210 (4 x 21,926 + 31,506, -2.3%) | P9, T15 | as planned |
-| Mutants caught | at least 85% | 28 of 30 at each level | C5 | met |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels, one reasoned exclusion | C5 | met |
+| Placed cells, all levels | about 122,000 (estimate) | 114,333 (4 x 21,926 + 26,629, -6.3%) | P9, T16 | plan corrected to the measured count |
+| Mutants caught | at least 85% | 28 of 30 at each level | C6 | met |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels, one reasoned exclusion | C6 | met |
 
 The partition's starting utilization is missed. At 53% the south band
 would be lower than the upright query buffer with its keep-outs, so the
@@ -65,12 +72,18 @@ attempts record this
 ([runs/partition_floorplan.rst](runs/partition_floorplan.rst)). P9, the one
 in use, starts at 41.5% (run M was at 25%) and meets the outline goal with
 6.5 um pin channels, the query buffer on the south edge and no cells right
-under the channels' mouths. The top's hold margin is smallest at an input:
-+3.7 ps at FF from `desc_ready` to its register, with the specification's
-minimum input delay of 0. The top's clock trunks carry 0.1 um of spacing on
-M2 to M5, so the router's own database keeps one 1.6 um trunk piece at a
-pin and every other trunk wire on M6 and M7, on T14 and again on T15
-([runs/top_routing.rst](runs/top_routing.rst)).
+under the channels' mouths. The top's clock trunks carry 0.1 um of spacing
+on M2 to M5, and on T16 the router's own database keeps every trunk wire of
+a micron or more on M6 and M7 ([runs/top_routing.rst](runs/top_routing.rst)).
+
+Known weaknesses: the top's write data reaches partition 0's pins 894 ps
+after the clock edge at its clock pin, far beyond the 300 ps that the
+partition's constraints budget; the partitions' timing views, which the
+sign-off uses, accept it (design review, A8, and the integration notes).
+Timing the top by its own views needs a margin of up to 63 ps of setup and
+55 ps of hold at SS ([runs/handoff.rst](runs/handoff.rst)). One mutant of
+the merge network survives the locked bench; the merge network's own test
+catches it (A9).
 
 ## Running it
 
@@ -105,7 +118,8 @@ the scan shift simulation.
 
 `make handoff` (part of `make signoff`) puts the views of each level into
 `build/handoff/cq_partition` and `build/handoff/arad_cq`: the GDS, the routed
-netlist, the parasitics, the SDC of each mode, the LEF abstract, one Liberty
+netlist, the parasitics, the SDC of each mode (written from the final
+database with every port budget resolved, so that a timer reads it alone), the LEF abstract, one Liberty
 view per corner (SS, TT, FF) and the rule-check report, and reads each view
 back once ([runs/handoff.rst](runs/handoff.rst)). The kit has no layout of its
 fakeram SRAMs, so they stay empty cells in the GDS. The notes for the chip
