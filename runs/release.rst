@@ -1,6 +1,54 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 65b67d9, whose design and flow files equal those of commit 206be1c. It
+holds the top after the area review (design review, rows A1 to A9) on the partition of release
+1.1, the partition's floorplan as one script, and a hand-off SDC of each mode that a timer reads
+without the sign-off installation.
+
+``make signoff`` ran once from a clean clone of 206be1c with an empty build (run C6, 80 minutes
+on 8 threads). The clone was then brought to 65b67d9, which adds the records and the sign-off
+figures of C6 (``runs/signoff.csv``), the merge network's own test and the tools table, and
+``signoff run --release`` ran at each level on the same build, each into a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff`` (C6)
+     - ``--release``
+   * - ``cq_partition``
+     - SIGNOFF PASS: 27 passed
+     - SIGNOFF PASS: 28 passed
+   * - ``arad_cq``
+     - SIGNOFF PASS: 28 passed
+     - SIGNOFF PASS: 29 passed
+
+The release runs passed ``record`` (15 of 15 items at the partition, 16 of 16 at the top), so
+the committed figures equal those the release build gives. The partition's release run took 9
+minutes and the top's 56, on 8 threads. ``lock`` was not applicable in the clean clone, which has no copy of the locked limits
+beside it; ``signoff lock`` in the working tree gives LOCK PASS, with the locked testbench
+unchanged.
+
+The project's own steps of C6 all passed except the target check, which misses the partition's
+starting utilization (41.5% at placement, 45.9% of the free area on the final database, against
+53%), the one row of ``signoff/pending``. Hand-off views of both levels were built and read back
+(Hand-off views), and the top's pin positions moved with the new netlist (doc/pin_map.rst).
+
+Open at this release:
+
+- ``partition_utilization`` in ``signoff/pending``: 41.5% at placement against 53% (floorplan
+  attempts P1 to P10).
+- The top uses up to 894 ps of the period before a partition input, against the partition's
+  budget of 300 ps; the partitions' views accept it (design review, A8).
+- Timing the top by its own views needs up to 63 ps of setup margin and 55 ps of hold margin at
+  SS (Hand-off views).
+- One mutant of the merge network survives the locked bench, and the merge network's own test
+  catches it (design review, A9).
+
 Release 1.1
 -----------
 

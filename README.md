@@ -30,9 +30,10 @@ four, and five pure delay registers are gone. The top fell from 25,248 to
 at the ports unchanged ([runs/signoff.rst](runs/signoff.rst) gives the
 figures of C5 and C6 side by side, and the plan's budgets give each unit).
 
-Release 1.2 is the commit that records run C6, whose design and flow files
-equal 206be1c's; `signoff run --release` on C6's build is recorded in
-[runs/release.rst](runs/release.rst). Release 1.1 (commit a006ded, run C5)
+Release 1.2 is commit 65b67d9, whose design and flow files equal 206be1c's:
+`signoff run --release` on C6's build gives SIGNOFF PASS at both levels
+(partition 28 passed, top 29, record included;
+[runs/release.rst](runs/release.rst)). Release 1.1 (commit a006ded, run C5)
 holds the top before the area review.
 
 ## Targets and results
