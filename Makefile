@@ -109,15 +109,29 @@ $(PARTITION)/%.rules.log: $(PARTITION)/%.odb scripts/check_rules.tcl flow/lib/ru
 eco-partition: $(PARTITION)/5_eco.odb
 
 # Views for the top from the finished partition: the abstract from the router, and one timing view
-# per corner from the open timer, each in a session of its own and timed without the driving cells,
-# which a timing model would count into every arc
-$(PARTITION)/views/cq_partition.lef: $(PARTITION)/6_final.odb flow/lib/views.tcl flow/lib/timing_view.tcl $(PARTITION_SDC)
+# per corner, each in sessions of its own and timed without the driving cells. The model writer gives
+# the arcs, the router's timer their derated figures over clock slew, data slew and load, and
+# flow/lib/bound_view.py the view. The level above derates the view's delay arcs by VIEW_DERATES
+# (early, late), as the SDC does, and every arc carries VIEW_MARGIN ps against the block's own timing.
+VIEW_DERATES := 0.95 1.05
+VIEW_MARGIN := 1
+VIEW_SCRIPTS := flow/lib/timing_view.tcl flow/lib/view_arcs.tcl flow/lib/bound_view.py
+
+# A timing view of one corner: $(call corner_view,BLOCK,CORNER,MACROS,BLOCK VIEWS,MODEL SCRIPT)
+corner_view = VIEW_CORNER=$(2) VIEW_MACROS="$(3)" VIEW_BLOCK_LIBS="$(4)" \
+    $(call timing_view,$(1),$(5),$(BUILD)/$(1)/views/$(2).log) && \
+  VIEW_CORNER=$(2) VIEW_MACROS="$(3)" VIEW_BLOCK_LIBS="$(4)" \
+    $(call layout_stage,$(1),flow/lib/view_arcs.tcl,$(BUILD)/$(1)/views/$(2).arcs.log) && \
+  $(PIN) $(PYTHON_EXE) flow/lib/bound_view.py $(BUILD)/$(1)/views/$(1)_$(2).model.lib $(BUILD)/$(1)/views/$(1)_$(2).arcs \
+    $(BUILD)/$(1)/views/$(1)_$(2).lib $(VIEW_DERATES) $(VIEW_MARGIN) > $(BUILD)/$(1)/views/$(2).bound.log 2>&1 \
+    || { cat $(BUILD)/$(1)/views/$(2).bound.log; exit 1; }; cat $(BUILD)/$(1)/views/$(2).bound.log
+
+$(PARTITION)/views/cq_partition.lef: $(PARTITION)/6_final.odb flow/lib/views.tcl $(VIEW_SCRIPTS) $(PARTITION_SDC)
 	mkdir -p $(PARTITION)/views
 	grep -v set_driving_cell $(PARTITION_SDC) > $(PARTITION)/views/cq_partition.sdc
 	VIEW_CORNER=ss $(call layout_stage,cq_partition,flow/lib/views.tcl,$(PARTITION)/views/abstract.log)
 	for corner in ff tt ss; do \
-	  VIEW_CORNER=$$corner VIEW_MACROS="$(PARTITION_MACROS)" \
-	    $(call timing_view,cq_partition,flow/lib/timing_view.tcl,$(PARTITION)/views/$$corner.log) || exit 1; \
+	  $(call corner_view,cq_partition,$$corner,$(PARTITION_MACROS),,flow/lib/timing_view.tcl) || exit 1; \
 	done
 
 .PHONY: FORCE

@@ -44,18 +44,16 @@ $(HANDOFF_WORK)/%.inputs: FORCE
 	@stat -L -c '%n %s %Y' $(HANDOFF_INPUTS_$*) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-# Views of the top from its final database, as the partition's are made: the abstract from the
-# router, and one timing view per corner from the open timer, each in a session of its own, from an
-# SDC without driving cells, with each partition timed by its own view of the same corner
-$(TOP)/views/arad_cq.lef: $(HANDOFF_WORK)/arad_cq.inputs flow/lib/views.tcl flow/lib/timing_view.tcl \
+# Views of the top from its final database, made as the partition's are, with each partition timed by
+# its own view of the same corner
+$(TOP)/views/arad_cq.lef: $(HANDOFF_WORK)/arad_cq.inputs flow/lib/views.tcl $(VIEW_SCRIPTS) \
   flow/lib/top_timing_view.tcl $(TOP_SDC) $(TOP_SETUP)
 	mkdir -p $(TOP)/views
 	grep -v set_driving_cell $(TOP_SDC) > $(TOP)/views/arad_cq.sdc
 	VIEW_CORNER=ss $(call layout_stage,arad_cq,flow/lib/views.tcl,$(TOP)/views/abstract.log)
 	for corner in $(HANDOFF_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_MACROS="$(TOP_MACROS)" \
-	    VIEW_BLOCK_LIBS=$(PARTITION_VIEWS)/cq_partition_$$corner.lib \
-	    $(call timing_view,arad_cq,flow/lib/top_timing_view.tcl,$(TOP)/views/$$corner.log) || exit 1; \
+	  $(call corner_view,arad_cq,$$corner,$(TOP_MACROS),$(PARTITION_VIEWS)/cq_partition_$$corner.lib,flow/lib/top_timing_view.tcl) \
+	    || exit 1; \
 	done
 
 # Each mode's constraints as the final database's timer resolves them at the slow corner, so that the
@@ -137,4 +135,4 @@ $(HANDOFF)/%/readback.log: $(HANDOFF)/%/SHA256SUMS $(READBACK_SCRIPTS)
 	grep '^MISS' $@.tmp; \
 	if [ $$status -ne 0 ]; then echo "handoff: $* read-back failed, see $@.tmp"; exit 1; fi
 	mv $@.tmp $@
-	grep -E '^readback (files|ports|margin|sdc [a-z]+):' $@
+	grep -E '^readback (files|ports|bound [a-z]+|sdc [a-z]+):' $@

@@ -1,8 +1,6 @@
 # Usage: readback_compare.py LEVEL WORK CORNER ...: the slack through each port on the hand-off views beside the flat slack
 
-import math
 import os
-import re
 import statistics
 import sys
 
@@ -21,38 +19,33 @@ def read_table(path):
     return rows
 
 
-# Ports that the flat run times through a set_max_delay bound, which their arcs in a view do not carry
-def bounded_ports(path):
-    with open(path) as sdc:
-        text = sdc.read().replace("\\\n", " ")
-    names = set()
-    for line in text.splitlines():
-        if line.split()[:1] == ["set_max_delay"]:
-            for braced, bare in re.findall(r"get_ports \{([^}]*)\}|get_ports ([^\]\s]+)\]", line):
-                names.update((braced or bare).split())
-    return names
+# A view may be at most BOUND ps more optimistic than flat timing through any port, for setup and for
+# hold. Its pessimism is recorded, and at SS setup and FF hold, as the levels are signed off, it should
+# stay within USEFUL ps.
+BOUND = 1.0
+USEFUL = 25.0
 
 
-# The margin at a corner is the view's largest optimism through any port, rounded up to a picosecond.
-# A setup check that the flat run takes from a set_max_delay bound is left out.
-def margin(level, corner, view, flat, bounded):
+def bound(level, corner, view, flat):
     summary = []
-    margins = {}
+    misses = []
     for index, side in ((1, "setup"), (2, "hold")):
-        names = [name for name in view if name in flat and view[name][index] is not None and flat[name][index] is not None
-                 and not (side == "setup" and name in bounded)]
+        names = [name for name in view if name in flat and view[name][index] is not None and flat[name][index] is not None]
         if not names:
             raise ValueError(f"no port with {side} paths in both runs")
         difference = {name: view[name][index] - flat[name][index] for name in names}
         low = min(names, key=difference.get)
         high = max(names, key=difference.get)
-        margins[side] = max(0, math.ceil(round(difference[high], 1)))
+        over = sorted((name for name in names if difference[name] > BOUND), key=difference.get, reverse=True)
         summary.append(f"{side} from {difference[low]:+.1f} ps ({low}) to {difference[high]:+.1f} ps ({high})")
-    left_out = sorted(name for name in bounded if name in view)
-    print(f"readback margin {corner}: {level}, view minus flat slack through the ports, " + ", ".join(summary)
-          + f"; margin setup {margins['setup']} ps, hold {margins['hold']} ps"
-          + (f"; setup at {' '.join(left_out)} left out, as flat takes it from set_max_delay" if left_out else ""))
-    return margins
+        if over:
+            misses.append(f"{len(over)} ports where the view's {side} slack is more than {BOUND:g} ps above flat: "
+                          + " ".join(f"{name} {difference[name]:+.1f}" for name in over[:8]))
+        if (corner, side) in (("ss", "setup"), ("ff", "hold")) and -difference[low] > USEFUL:
+            summary.append(f"{side} pessimism {-difference[low]:.1f} ps at {low} beyond {USEFUL:g} ps")
+    print(f"readback bound {corner}: {level}, view minus flat slack through the ports, at most {BOUND:+g} ps: "
+          + ", ".join(summary) + ("; failed" if misses else "; passed"))
+    return misses
 
 
 def compare(level, work, corner):
@@ -89,28 +82,23 @@ def compare(level, work, corner):
                        f"{view[view_worst][index]:.1f} ps ({view_worst}); no {side} path at {len(untimed)} ports "
                        f"in either run{': ' + ' '.join(untimed[:6]) if untimed else ''}")
     print(f"readback ports {corner}: {level}, view minus flat slack: " + "; ".join(summary))
-    margins = margin(level, corner, view, flat, bounded_ports(os.path.join(work, "ports.flat.sdc")))
+    misses += bound(level, corner, view, flat)
     for text in misses:
         print(f"MISS ports {corner}: {text}")
-    return misses, margins
+    return misses
 
 
 def main():
     level, work = sys.argv[1:3]
     corners = sys.argv[3:]
     failed = []
-    margins = {}
     for corner in corners:
         try:
-            misses, margins[corner] = compare(level, work, corner)
-            if misses:
+            if compare(level, work, corner):
                 failed.append(corner)
         except (OSError, ValueError) as error:
             print(f"MISS ports {corner}: {error}")
             failed.append(corner)
-    if margins:
-        print(f"readback margin: {level}, " + ", ".join(
-            f"{corner} setup {margins[corner]['setup']} ps and hold {margins[corner]['hold']} ps" for corner in margins))
     print(f"readback ports: {level} {'passed' if not failed else 'failed at ' + ' '.join(failed)}")
     return 1 if failed else 0
 
