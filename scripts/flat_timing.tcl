@@ -77,9 +77,50 @@ foreach name [lrange $partial_pins 0 9] {
 }
 puts "parasitics: $unannotated loaded drivers without, $unloaded unloaded ones without, $partial in part"
 
+# Port budget reference
+# The port budgets count from the mean clock arrival at the level's own registers, as the layout
+# stages and sign-off resolve them with the partitions and SRAMs as blocks. Linked from Liberty, the
+# flat netlist gives the helper the partitions' registers and the SRAMs as sinks too, which moved
+# the reference of the top's inputs 16 ps later at SS in run C6. Its sink list is therefore cut to
+# the level's own registers each time the SDC sources it.
+set partition_prefixes [lmap instance $partitions { string cat [get_full_name $instance] / }]
+proc keep_own_sinks {command code result operation} {
+  if {[file tail [lindex $command end]] ne "sdc.tcl"} return
+  if {[info commands ::clock_arrival::sinks] eq ""} {
+    error "flat: [lindex $command end] defines no ::clock_arrival::sinks to restrict"
+  }
+  if {[info commands ::clock_arrival::all_sinks] ne ""} {
+    rename ::clock_arrival::all_sinks {}
+  }
+  rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+  proc ::clock_arrival::sinks {clock} {
+    set own {}
+    dict for {corner pins} [::clock_arrival::all_sinks $clock] {
+      dict for {pin time} $pins {
+        set name [get_full_name $pin]
+        set inside [expr {[get_property [get_cells -of_objects $pin] ref_name] in $::sram_masters}]
+        foreach prefix $::partition_prefixes {
+          if {[string first $prefix $name] == 0} {
+            set inside 1
+          }
+        }
+        if {!$inside} {
+          dict set own $corner $pin $time
+        }
+      }
+    }
+    return $own
+  }
+}
+trace add execution source leave keep_own_sinks
+
 # The mode's constraints behind the built tree, as the final stage reads them
 set ::clock_tree_built 1
 read_sdc constraints/$design.$mode.sdc
+trace remove execution source leave keep_own_sinks
+if {[info commands ::clock_arrival::all_sinks] eq ""} {
+  error "flat: constraints/$design.$mode.sdc did not source the sign-off helper"
+}
 set_propagated_clock [all_clocks]
 
 # Sign-off derates on both levels: 5% on every cell and wire, 10% on the SRAMs. The level's SDC
