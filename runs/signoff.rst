@@ -292,8 +292,63 @@ figures equal C5's. The verdicts::
 The partitions and SRAMs draw 197.6 mW of both totals, so the top's own cells lose 29% of their
 power. Flat timing's worst setup path runs from ``desc_ready`` into the second entry of the
 descriptor buffer (+14.5 ps), a path inside the top that the sign-off run times with more than its
-worst +30.1 ps; the two runs read the same netlist with their own parasitics and input drivers, and
-the cause of the 15 ps between them was not traced. The top's two mutant survivors are the centroid
+worst +30.1 ps. The next section traces the gap. The top's two mutant survivors are the centroid
 bank-pair enable of the earlier draws and a compare bit in the west pair's sort, which the merge
 network's own test catches (design review, A9). ``--release`` on the same build is recorded under
 Releases.
+
+Flat timing against sign-off on ``desc_ready``
+----------------------------------------------
+
+On the C6 databases, flat timing gave the path from ``desc_ready`` to
+``u_scheduler.u_output.entry1[27]`` +14.5 ps at SS, where sign-off gives it +32.7 ps. Driver, port
+slew, derates, uncertainty and CRPR are the same in both. The input delay counts from the reference
+pin that ``at_mean_arrival`` picks near the mean clock arrival. Sign-off and the layout stages take
+the partitions and SRAMs as blocks and average over the top's own 4,788 registers, but the flat
+session linked the partitions' netlists and counted their 16,784 registers as well. It picked a
+register behind the dot array's clock gate in ``u_partition3``, whose late arrival is 15.6 ps
+after that of the register the top's own sinks give. ``scripts/flat_timing.tcl`` now limits the
+helper's sinks to the level's own registers, and picks ``u_merge.best[59]``, the pin that the
+hand-off SDC of C6 also names. The launch side of the path's full report before and
+after the fix, and two of the four sessions rerun on the C6 databases::
+
+    486.56 ^ u_partition3/u_dot_array/g_row[0].u_row.product[2][10]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    470.97 ^ u_merge.best[59]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    flat: func ss setup WNS 20.2 ps, TNS 0.0 ps; across the partition boundary WNS 29.9 ps; 0 drivers without parasitics, 0 in part
+    flat: func ff hold WNS 8.5 ps, TNS 0.0 ps; across the partition boundary WNS 18.2 ps; 0 drivers without parasitics, 0 in part
+
+.. list-table:: ``desc_ready`` to ``entry1[27]``, function mode at SS, C6 databases (ps)
+   :header-rows: 1
+
+   * - Point
+     - Flat, before
+     - Flat, after
+     - Sign-off
+   * - Reference pin, late arrival
+     - 486.6
+     - 471.0
+     - 483.2
+   * - Port to ``D`` (input delay 455 ps aside)
+     - 310.2
+     - 310.2
+     - 304.5
+   * - Capture clock latency
+     - 408.2
+     - 408.2
+     - 417.2
+   * - Setup time
+     - 24.0
+     - 24.0
+     - 23.8
+   * - Slack
+     - +14.5
+     - +30.1
+     - +32.7
+
+The 2.7 ps left come mostly from the router's parasitics, which make the data path 5.7 ps slower and
+the clock tree about 9 ps faster than sign-off's own extraction. The flat worst setup path is now
+``u_merge.g_pair[1].u_sort.stage[242]`` to ``u_merge.best[3]`` at +20.2 ps, which sign-off gives
++31.4 ps. Of that gap, 5.5 ps is the delay that the router's timer adds where inputs of one gate
+switch together, which sign-off's timer does not model. It was left in place, so flat timing stays
+the more pessimistic of the two. Shift mode moved from +257.9 to +261.8 ps of setup, and hold at FF
+stayed at +8.5 ps in both modes.
