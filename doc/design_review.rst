@@ -209,8 +209,8 @@ a review finding. The locked bench is the bar for each one.
    * - A3
      - The write bus has a 269-bit stage for each partition (1,085 registers), while the placer puts the stages near the ingress and not under their partitions. With two stages every path keeps 91.6 ps on routed wires (run S1); with one the wires to partition 3 run 398 um and miss by 60.5 ps (run S2).
      - moderate
-     - Two stages, the first driving partitions 0 and 1 and the second 2 and 3: 542 registers fewer. The sequencer's commit delay, which waits for a batch's last query row to land, follows the shorter bus from 6 cycles to 3. The bench does not test that delay: it passes with 1 and with 2 as well, because a batch's first pass fetches queries 0 and 1, whose rows land some 30 cycles before the commit. The value rests on the bus latency alone.
-     - every run of the locked bench; run T16
+     - Two stages, the first driving partitions 0 and 1 and the second 2 and 3: 542 registers fewer. The sequencer's commit delay, which waits for a batch's last query row to land, follows the shorter bus from 6 cycles to 3. The delay cannot be observed at the ports. The load command is registered in the sequencer and at the partition's pins, so a batch's first fetch comes the delay plus 2 cycles after its last row has landed, and the bench passes with 1 and 2 as well. A white-box test of the order at each partition's query buffer (``tests/commit_order.sh``) finds a smallest margin of 5 cycles at 3, 4 at 2 and 3 at 1. It passes at all three and does not tell them apart. It fails on a copy of the RTL whose first load of a batch does not wait for the commit.
+     - every run of the locked bench; ``tests/commit_order.sh``, its runs at delays 1 to 3 and on three faults (Checks); run T16
    * - A4
      - The ingress registers its decoded beat (271 bits) right before write-bus stage 0, although the skid-buffer head, the decode and stage 0 lie within about 100 um of each other.
      - minor

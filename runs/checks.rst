@@ -214,3 +214,57 @@ with its build.
      - ``MERGE FAIL: 15935 errors in 200000 queries checked, the first at query 2``
    * - final selection with ``>=``
      - ``MERGE PASS: 200000 queries checked``
+
+Commit order
+------------
+
+The plan lets a batch's first fetch start only once its last query row has reached every partition
+through the write bus, and the sequencer's commit delay is what holds the fetch back. Nothing at the
+ports shows that order, so ``tests/commit_order.sh`` watches it inside the top. It runs the top with
+the SRAM models on six batches: three back to back (the first into an idle design, the third waiting
+for a free half), one into an idle design with gaps of one to four cycles between beats, one sent
+while the last pass of the batch before runs, and one with gaps behind it. Through hierarchical
+references it follows each partition's query-buffer SRAM port. A write is matched to its batch and
+row by its data, and a read belongs to the batch whose load the partition is running. The test fails
+if a batch's first read in a partition comes before the last of the batch's 32 rows has landed there,
+if a row is read before it landed or returns other data than its batch's, or if a load reads other
+than four rows or a batch leaves a row unread. It prints each batch's margin in each partition and
+the smallest margins, in cycles from the SRAM write to the read. The run covers about 95,000 cycles
+and takes about 15 s with its build.
+
+The last row lands in partitions 2 and 3 three cycles after the sequencer sees the commit. The load
+command is registered in the sequencer and again at the partition's pins, and the query store starts
+reading a cycle after that, so the first read comes five cycles plus the delay after the commit and
+the margin is the delay plus 2 cycles. The test therefore passes with a delay of 1 and of 2 as well and
+cannot tell these from 3. It was run on the released RTL (commit 65b67d9, seed 1) and on copies of it
+kept outside the repository. In the tight batches (3 and 4) partitions 0 and 1 keep one or two cycles
+more. Batch 0 shows 34 cycles, because batch 1's writes win the buffer port and its fetch retries.
+Two copies start the first pass on queries 14 and 15, whose rows are written last, to find the
+smallest margin of a single row.
+
+.. list-table:: Commit order test, six batches, seed 1
+   :header-rows: 1
+   :widths: 34 66
+
+   * - RTL
+     - Result
+   * - as designed, commit delay 3
+     - ``ORDER PASS: 6 batches, 768 reads; first fetch at least 5 cycles after the batch's last row landed, every row read at least 36 cycles after it landed``
+   * - commit delay 2
+     - ``ORDER PASS: ...; first fetch at least 4 cycles ..., every row read at least 35 cycles ...``
+   * - commit delay 1
+     - ``ORDER PASS: ...; first fetch at least 3 cycles ..., every row read at least 34 cycles ...``
+   * - commit delay 3, first pass on queries 14 and 15
+     - ``ORDER PASS: ...; first fetch at least 5 cycles ..., every row read at least 8 cycles ...``
+   * - commit delay 1, first pass on queries 14 and 15
+     - ``ORDER PASS: ...; first fetch at least 3 cycles ..., every row read at least 6 cycles ...``
+   * - first load of a batch issued without waiting for its commit
+     - ``cycle 47: partition 0, batch 0: first fetch read (row 0) before row 31 of the batch has landed``, then ``ORDER FAIL: 78 errors in 6 batches, 768 reads checked``
+   * - partition's ``wr_query`` taken without its input register
+     - ``cycle 119: partition 0, batch 0: first fetch read (row 0) before row 31 of the batch has landed``, then ``ORDER FAIL: 840 errors in 6 batches, 768 reads checked``
+   * - query-buffer half freed at the batch's first pass instead of its last
+     - ``cycle 169: partition 0, batch 0: row 4 reads the data of batch 2``, then ``ORDER FAIL: 360 errors in 6 batches, 416 reads checked``
+
+Without its input register the write enable runs a cycle ahead of the address and data, so each
+write takes the address and data of the row before it and row 31 is never written. The freed half lets batch 2 overwrite batch
+0's rows before its later passes fetch them.
