@@ -67,3 +67,30 @@ bumps: $(TOP)/6_final.odb
 	python3 scripts/bump_sources.py $(TOP)/6_final.def signoff/arad_cq.toml
 check-bumps: $(TOP)/6_final.odb
 	python3 scripts/bump_sources.py --check $(TOP)/6_final.def signoff/arad_cq.toml
+
+# Partition port budgets against what the top asks of them, timed flat: one session for each mode
+# and corner, late at ss and early at ff, each with its table in its own log. The budgets come from
+# the partition's hand-off SDC, whose folder handoff.mk names after this file is read. Every session
+# runs, so that each leaves its summary line, and the target fails if any of them did.
+BUDGETS := $(BUILD)/budgets
+BUDGET_SDC ?= $(BUILD)/handoff/work/sdc
+
+$(BUILD)/handoff/work/sdc/cq_partition.%.sdc: $(BUILD)/handoff/work/sdc/cq_partition.log ;
+
+.PHONY: check-budgets
+check-budgets: $(TOP)/6_final.odb $(PARTITION)/6_final.odb scripts/check_budgets.tcl scripts/load_flat.tcl \
+  $(foreach mode,$(CLOCK_MODES),constraints/arad_cq.$(mode).sdc $(BUDGET_SDC)/cq_partition.$(mode).sdc)
+	mkdir -p $(BUDGETS)
+	failed=0; \
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  ( BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_SDC=$(BUDGET_SDC)/cq_partition.$$mode.sdc \
+	    PARTITION_DIR=$(PARTITION) \
+	    $(call layout_stage,arad_cq,scripts/check_budgets.tcl,$(BUDGETS)/$$mode.$$corner.log) ) > /dev/null || failed=1; \
+	done; done; \
+	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  log=$(BUDGETS)/$$mode.$$corner.log; \
+	  if grep -q '^budgets: ' $$log; then sed -n '/^budgets [a-z]* [a-z]* (/,/^budgets: /p' $$log; \
+	  else echo "budgets: $$mode $$corner has no result"; tail -n 5 $$log; fi; \
+	  tools/check_log.sh $$log > /dev/null || echo "budgets: $$log shows errors or constraints that match nothing"; \
+	done; done; \
+	exit $$failed
