@@ -16,7 +16,7 @@ if {$unannotated + $partial > 0} {
 # one that we know, so that a budget written in another form can't slip past.
 set known_commands {current_design create_clock set_clock_uncertainty set_propagated_clock set_load
   set_driving_cell set_timing_derate set_case_analysis}
-set delay_line {^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$}
+set delay_line {^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$}
 set budgets {}
 set constant_ports {}
 set handoff_periods {}
