@@ -107,10 +107,59 @@ proc finite {values} {
 # and at or below the limit. An early budget must lie at or below the value and at or above the limit.
 # For early outputs the top's earliest allowed arrival after the reference edge is turned around, so
 # that it compares with the -min output delay.
-proc unloaded {pin} {
-  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
-  set ports [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
-  expr {[llength $loads] + [llength $ports] == 0}
+# A hierarchical pin has no timing point of its own, so an input is measured at its leaf loads inside
+# the instance (after the top's wire) and an output at its driver inside, with the required time of
+# the worst path through the instance pin, so that the driver's loads inside the instance don't count.
+proc inside_pins {instance port direction} {
+  set net [get_nets -quiet $instance/$port]
+  if {$net eq ""} {
+    error "budgets: $instance/$port has no net inside the instance"
+  }
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
+    if {[string first $instance/ [get_full_name $pin]] == 0 && [get_full_name $pin] ne "$instance/$port"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc outside_loads {instance port} {
+  set net [get_nets -quiet -of_objects [get_pins $instance/$port]]
+  if {$net eq ""} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+  expr {[llength $loads] + [llength $ports]}
+}
+
+# Required time at an output's driver from the worst path of one edge that leaves through the
+# instance pin: late is the driver's arrival plus slack, early its arrival minus hold slack
+proc boundary_required {pin driver side rf} {
+  set ends [find_timing_paths -path_delay $side -${rf}_through $pin]
+  if {![llength $ends]} {
+    return ""
+  }
+  set slack [get_property [lindex $ends 0] slack]
+  set arrival [get_property $driver arrival_${side}_$rf]
+  if {![finite [list $slack $arrival]]} {
+    return ""
+  }
+  expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}
+}
+
+proc extreme_arrival {pins side} {
+  set values {}
+  foreach pin $pins {
+    foreach rf {rise fall} {
+      lappend values [get_property $pin arrival_${side}_$rf]
+    }
+  }
+  if {![finite $values]} {
+    return ""
+  }
+  tcl::mathfunc::$side {*}$values
 }
 
 set rows {}
@@ -119,25 +168,64 @@ set held {}
 set unused {}
 foreach instance $partitions {
   set name [get_full_name $instance]
-  set clock_pin [get_pins $name/clk]
+  set clock_loads [inside_pins $name clk input]
+  if {![llength $clock_loads]} {
+    error "budgets: $name/clk has no load inside the instance"
+  }
+  set clock_arrival [get_property [lindex $clock_loads 0] arrival_${side}_rise]
   foreach port $partition_ports {
     lassign [dict get $budgets $port $side] direction budget clock reference
     set pin [get_pins $name/$port]
     set period [get_property [get_clocks $clock] period]
-    set reference_pin [get_pins $name/$reference]
-    foreach rf {rise fall} {
-      set arrival_$rf [get_property $pin arrival_${side}_$rf]
-      set slack_$rf [get_property $pin slack_${side}_$rf]
+    set reference_arrival [get_property [get_pins $name/$reference] arrival_${side}_rise]
+
+    # Arrival and required time at the partition's side of the pin
+    set arrival ""
+    set required ""
+    if {$direction eq "input"} {
+      set loads [inside_pins $name $port input]
+      if {[llength $loads]} {
+        set arrival [extreme_arrival $loads $side]
+        set ends {}
+        foreach load $loads {
+          foreach rf {rise fall} {
+            set time [get_property $load arrival_${side}_$rf]
+            set slack [get_property $load slack_${side}_$rf]
+            if {[finite [list $time $slack]]} {
+              lappend ends [expr {$side eq "max" ? $time + $slack : $time - $slack}]
+            }
+          }
+        }
+        if {[llength $ends]} {
+          set required [tcl::mathfunc::[expr {$side eq "max" ? "min" : "max"}] {*}$ends]
+        }
+      }
+    } else {
+      set drivers [inside_pins $name $port output]
+      if {[llength $drivers] > 1} {
+        error "budgets: $name/$port has [llength $drivers] drivers inside the instance"
+      }
+      if {[llength $drivers] && [outside_loads $name $port]} {
+        set arrival [extreme_arrival $drivers $side]
+        set ends {}
+        foreach rf {rise fall} {
+          set time [boundary_required $pin [lindex $drivers 0] $side $rf]
+          if {$time ne ""} {
+            lappend ends $time
+          }
+        }
+        if {[llength $ends]} {
+          set required [tcl::mathfunc::[expr {$side eq "max" ? "min" : "max"}] {*}$ends]
+        }
+      }
     }
-    set reference_arrival [get_property $reference_pin arrival_${side}_rise]
-    set clock_arrival [get_property $clock_pin arrival_${side}_rise]
 
     # Ports without a path. One that the partition's constraints hold constant, or an output that
     # the top leaves without a load, needs none. Every other one fails, since nothing times its budget.
-    if {![finite [list $arrival_rise $arrival_fall $slack_rise $slack_fall]]} {
+    if {$arrival eq "" || $required eq ""} {
       if {$port in $constant_ports} {
         lappend held $name/$port
-      } elseif {$direction eq "output" && [unloaded $pin]} {
+      } elseif {$direction eq "output" && ![outside_loads $name $port]} {
         lappend unused $name/$port
       } else {
         lappend missing $name/$port
@@ -145,31 +233,18 @@ foreach instance $partitions {
       continue
     }
 
-    set latest [expr {max($arrival_rise, $arrival_fall)}]
-    set earliest [expr {min($arrival_rise, $arrival_fall)}]
-    set required [expr {min($arrival_rise + $slack_rise, $arrival_fall + $slack_fall)}]
-    set hold_required [expr {max($arrival_rise - $slack_rise, $arrival_fall - $slack_fall)}]
-    switch $direction/$side {
-      input/max {
-        set value [expr {$latest - $reference_arrival}]
-        set from_clock [expr {$latest - $clock_arrival}]
-        set limit [expr {$required - $reference_arrival}]
-      }
-      input/min {
-        set value [expr {$earliest - $reference_arrival}]
-        set from_clock [expr {$earliest - $clock_arrival}]
-        set limit [expr {$hold_required - $reference_arrival}]
-      }
-      output/max {
-        set value [expr {$reference_arrival + $period - $required}]
-        set from_clock [expr {$clock_arrival + $period - $required}]
-        set limit [expr {$reference_arrival + $period - $latest}]
-      }
-      output/min {
-        set value [expr {$reference_arrival - $hold_required}]
-        set from_clock [expr {$clock_arrival - $hold_required}]
-        set limit [expr {$reference_arrival - $earliest}]
-      }
+    if {$direction eq "input"} {
+      set value [expr {$arrival - $reference_arrival}]
+      set from_clock [expr {$arrival - $clock_arrival}]
+      set limit [expr {$required - $reference_arrival}]
+    } elseif {$side eq "max"} {
+      set value [expr {$reference_arrival + $period - $required}]
+      set from_clock [expr {$clock_arrival + $period - $required}]
+      set limit [expr {$reference_arrival + $period - $arrival}]
+    } else {
+      set value [expr {$reference_arrival - $required}]
+      set from_clock [expr {$clock_arrival - $required}]
+      set limit [expr {$reference_arrival - $arrival}]
     }
     if {$side eq "max"} {
       set margin [expr {$budget - $value}]
@@ -244,6 +319,32 @@ lassign [lindex [lsort -real -index 5 $rows] 0] group name port value budget mar
 puts [format "budgets: %s %s %s: %d pins checked, %d over budget, %d without a path, %d held constant, %d unloaded; worst margin %.1f ps at %s/%s (%s)" \
   $mode $corner $check [llength $rows] [llength $over] [llength $missing] [llength $held] [llength $unused] \
   $margin $name $port $group]
+
+# What the top needs of each port, worst over the instances, for the budgets that
+# scripts/derive_budgets.py writes. A session that writes them judges only the missing paths.
+if {[info exists ::env(BUDGET_NEEDS)]} {
+  set file [open $::env(BUDGET_NEEDS).tmp w]
+  puts $file "# needs $mode $corner -$side: port direction need (ps from the reference register's clock pin) instance"
+  foreach port $partition_ports {
+    set members [lsearch -all -inline -index 2 -exact $rows $port]
+    set direction [lindex [dict get $budgets $port $side] 0]
+    if {[llength $members]} {
+      set order [expr {$side eq "max" ? "-decreasing" : "-increasing"}]
+      lassign [lindex [lsort -real $order -index 3 $members] 0] group name port value
+      puts $file [format "%s %s %.1f %s" $port $direction $value $name]
+    } elseif {[lsearch -glob $missing */$port] >= 0} {
+      puts $file "$port $direction none missing"
+    } elseif {[lsearch -glob $held */$port] >= 0} {
+      puts $file "$port $direction none held"
+    } else {
+      puts $file "$port $direction none unloaded"
+    }
+  }
+  close $file
+  file rename -force $::env(BUDGET_NEEDS).tmp $::env(BUDGET_NEEDS)
+  puts "needs: [llength $partition_ports] ports to $::env(BUDGET_NEEDS)"
+  set over {}
+}
 
 if {[llength $over] || [llength $missing]} {
   error [format "budgets: %s %s %s: %d pins over budget, %d without a path" $mode $corner $check [llength $over] [llength $missing]]
