@@ -74,19 +74,23 @@ check-bumps: $(TOP)/6_final.odb
 # runs, so that each leaves its summary line, and the target fails if any of them did.
 BUDGETS := $(BUILD)/budgets
 BUDGET_SDC ?= $(BUILD)/handoff/work/sdc
+BUDGET_INPUTS := $(TOP)/6_final.odb $(PARTITION)/6_final.odb scripts/check_budgets.tcl scripts/load_flat.tcl \
+  $(foreach mode,$(CLOCK_MODES),constraints/arad_cq.$(mode).sdc $(BUDGET_SDC)/cq_partition.$(mode).sdc)
+
+# $(call budget_sessions,LOG PREFIX,ENVIRONMENT)
+budget_sessions = mkdir -p $(BUDGETS); \
+  failed=0; \
+  for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+    ( BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_SDC=$(BUDGET_SDC)/cq_partition.$$mode.sdc \
+      PARTITION_DIR=$(PARTITION) $(2) \
+      $(call layout_stage,arad_cq,scripts/check_budgets.tcl,$(BUDGETS)/$(1)$$mode.$$corner.log) ) > /dev/null || failed=1; \
+  done; done
 
 $(BUILD)/handoff/work/sdc/cq_partition.%.sdc: $(BUILD)/handoff/work/sdc/cq_partition.log ;
 
 .PHONY: check-budgets
-check-budgets: $(TOP)/6_final.odb $(PARTITION)/6_final.odb scripts/check_budgets.tcl scripts/load_flat.tcl \
-  $(foreach mode,$(CLOCK_MODES),constraints/arad_cq.$(mode).sdc $(BUDGET_SDC)/cq_partition.$(mode).sdc)
-	mkdir -p $(BUDGETS)
-	failed=0; \
-	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	  ( BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_SDC=$(BUDGET_SDC)/cq_partition.$$mode.sdc \
-	    PARTITION_DIR=$(PARTITION) \
-	    $(call layout_stage,arad_cq,scripts/check_budgets.tcl,$(BUDGETS)/$$mode.$$corner.log) ) > /dev/null || failed=1; \
-	done; done; \
+check-budgets: $(BUDGET_INPUTS)
+	$(call budget_sessions,,); \
 	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 	  log=$(BUDGETS)/$$mode.$$corner.log; \
 	  if grep -q '^budgets: ' $$log; then sed -n '/^budgets [a-z]* [a-z]* (/,/^budgets: /p' $$log; \
@@ -94,3 +98,23 @@ check-budgets: $(TOP)/6_final.odb $(PARTITION)/6_final.odb scripts/check_budgets
 	  tools/check_log.sh $$log > /dev/null || echo "budgets: $$log shows errors or constraints that match nothing"; \
 	done; done; \
 	exit $$failed
+
+# What the top's final database asks of each partition port, from the same sessions, and the
+# budgets of the partition's SDCs generated from it: 'make budgets' writes them, and
+# check-budget-sdc fails when the committed ones no longer match
+BUDGET_PARTITION_SDCS := $(foreach mode,$(CLOCK_MODES),constraints/cq_partition.$(mode).sdc)
+
+$(BUDGETS)/needs.log: $(BUDGET_INPUTS)
+	rm -f $@ $(BUDGETS)/needs.*.txt
+	$(call budget_sessions,needs.,BUDGET_NEEDS=$(BUDGETS)/needs.$$mode.$$corner.txt); \
+	grep -h -E '^(budgets|needs|NO PATH): ' $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
+	  $(BUDGETS)/needs.$(mode).$(corner).log)) > $@.tmp; \
+	cat $@.tmp; \
+	exit $$failed
+	mv $@.tmp $@
+
+.PHONY: budgets check-budget-sdc
+budgets: $(BUDGETS)/needs.log scripts/derive_budgets.py
+	python3 scripts/derive_budgets.py $(BUDGETS) $(BUDGET_PARTITION_SDCS)
+check-budget-sdc: $(BUDGETS)/needs.log scripts/derive_budgets.py
+	python3 scripts/derive_budgets.py --check $(BUDGETS) $(BUDGET_PARTITION_SDCS)
