@@ -273,7 +273,7 @@ ci-early-top: $(TOP)/1_synth.v
 .PHONY: signoff signoff-partition signoff-top latency four-state
 
 SIGNOFF_STEPS := gds-partition rules-partition views-partition gds-top rules-top check-floorplan-top \
-  handoff check-bumps signoff-partition signoff-top targets clock-report-partition clock-report-top flat-timing \
+  handoff check-bumps check-budgets signoff-partition signoff-top targets clock-report-partition clock-report-top flat-timing \
   scan-shift-partition scan-shift-top latency four-state
 
 signoff:

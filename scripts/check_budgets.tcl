@@ -20,6 +20,7 @@ set delay_line {^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{(\S+
 set budgets {}
 set constant_ports {}
 set handoff_periods {}
+set uncertainties {}
 set source [open $budget_sdc]
 set number 0
 while {[gets $source line] >= 0} {
@@ -35,6 +36,10 @@ while {[gets $source line] >= 0} {
   }
   if {[regexp {^set_case_analysis [01] \[get_ports \{([^\}]+)\}\]$} $line -> port]} {
     lappend constant_ports $port
+    continue
+  }
+  if {[regexp {^set_clock_uncertainty -(setup|hold) ([0-9.]+) (\S+)$} $line -> check value clock]} {
+    dict set uncertainties $check $value
     continue
   }
   if {[regexp {^create_clock -name (\S+) -period ([0-9.]+) } $line -> clock period]} {
@@ -69,6 +74,11 @@ foreach pin [get_pins -of_objects [lindex $partitions 0]] {
 foreach port [dict keys $budgets] {
   if {$port ni $partition_ports} {
     error "budgets: $budget_sdc gives a budget to $port, which $partition_design does not have"
+  }
+}
+foreach check {setup hold} {
+  if {![dict exists $uncertainties $check]} {
+    error "budgets: $budget_sdc sets no $check uncertainty"
   }
 }
 puts "ports: [llength $partition_ports] ports of $partition_design from $budget_sdc"
@@ -238,10 +248,14 @@ foreach instance $partitions {
       set from_clock [expr {$arrival - $clock_arrival}]
       set limit [expr {$required - $reference_arrival}]
     } elseif {$side eq "max"} {
+      # The partition's own check of an output applies the clock uncertainty, so the top's share of
+      # the period is taken without it
+      set required [expr {$required + [dict get $uncertainties setup]}]
       set value [expr {$reference_arrival + $period - $required}]
       set from_clock [expr {$clock_arrival + $period - $required}]
       set limit [expr {$reference_arrival + $period - $arrival}]
     } else {
+      set required [expr {$required - [dict get $uncertainties hold]}]
       set value [expr {$reference_arrival - $required}]
       set from_clock [expr {$clock_arrival - $required}]
       set limit [expr {$reference_arrival - $arrival}]

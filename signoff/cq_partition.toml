@@ -12,14 +12,16 @@ gds = "build/cq_partition/6_final.gds"
 name = ["clk"]
 driver = "BUFx4_ASAP7_75t_R"
 
+# The budgets are per port, from what the top asks of each (see the SDC). Each window takes the
+# largest -min and the smallest -max among them, since every port must lie inside it.
 [[timing.port]]
 name = ["rst", "scan_en", "scan_in*", "wr_*", "load_*", "pass_*"]
-input_ns = [0.02, 0.3]
+input_ns = [0.1, 0.28]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["next_ready", "list_*", "scan_out*"]
-output_ns = [0.0, 0.5]
+output_ns = [0.11, 0.235]
 load_ff = 4
 
 [[mode]]
