@@ -28,6 +28,12 @@ layout_stage = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
 timing_view = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(PIN) $(STA) -no_splash -threads $(THREADS) -exit $(2) > $(3) 2>&1 \
   || { tail -n 30 $(3); exit 1; }; grep -q '^view: ' $(3) || { tail -n 30 $(3); exit 1; }
 
+# A script in the open timer: $(call open_timer,BLOCK,SCRIPT,LOG). The kit's SIMPLE libraries warn of
+# timing groups on output pins, which do no harm. Any other warning fails.
+open_timer = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(PIN) $(STA) -no_splash -threads $(THREADS) -exit $(2) > $(3) 2>&1 \
+  || { tail -n 30 $(3); exit 1; }; ! grep -E '^(Warning|Error)' $(3) | grep -v 'timing group from output port\.$$' \
+  || { echo "$(3): warnings above"; exit 1; }
+
 # A picture of a layout from its DEF: $(call layout_picture,BLOCK,DEF,PNG)
 layout_picture = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) LAYOUT_DEF=$(2) LAYOUT_IMAGE=$(3) THREADS=$(THREADS) \
   QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) -threads $(THREADS) -exit scripts/layout_picture.tcl \
