@@ -18,6 +18,7 @@ help:
 	@echo "           rules-top check-floorplan-top picture-top"
 	@echo "CI:        check-tools ci-flow ci-equivalence check-floorplan ci-early-partition ci-early-top"
 	@echo "hand-off:  handoff (views of both levels in build/handoff, each read back) views-top"
+	@echo "           handoff-corners (hand-off SDC against the project's at TT and FF, and in the open timer)"
 	@echo "sign-off:  signoff (every level from a clean build to GDS, the sign-off runs and the project's checks)"
 
 
@@ -273,7 +274,7 @@ ci-early-top: $(TOP)/1_synth.v
 .PHONY: signoff signoff-partition signoff-top latency four-state
 
 SIGNOFF_STEPS := gds-partition rules-partition views-partition gds-top rules-top check-floorplan-top \
-  handoff check-bumps check-budgets signoff-partition signoff-top targets clock-report-partition clock-report-top flat-timing \
+  handoff handoff-corners check-bumps check-budgets signoff-partition signoff-top targets clock-report-partition clock-report-top flat-timing \
   scan-shift-partition scan-shift-top latency four-state
 
 signoff:

@@ -136,3 +136,47 @@ $(HANDOFF)/%/readback.log: $(HANDOFF)/%/SHA256SUMS $(READBACK_SCRIPTS)
 	if [ $$status -ne 0 ]; then echo "handoff: $* read-back failed, see $@.tmp"; exit 1; fi
 	mv $@.tmp $@
 	grep -E '^readback (files|ports|bound [a-z]+|sdc [a-z]+):' $@
+
+# Each hand-off SDC beside the project's constraints at TT and FF on the final database, where the
+# project's budgets count from registers chosen afresh at each corner, and each hand-off SDC in the
+# open timer at SS on the level's folder alone. The figures go to build/handoff/corners.log, and the
+# target fails on a session that fails, a figure that is missing, or a hand-off SDC that times
+# otherwise than the shift of its reference registers explains.
+HANDOFF_FAST_CORNERS := tt ff
+HANDOFF_LEVELS := cq_partition arad_cq
+CORNERS_WORK := $(HANDOFF_WORK)/corners
+CORNERS_BLOCK_VIEWS_arad_cq := $(PARTITION_VIEWS)/cq_partition
+HANDOFF_STA_BLOCK_LIBS_arad_cq := $(HANDOFF)/cq_partition/cq_partition_ss.lib
+CORNERS_SCRIPTS := scripts/handoff_corners.tcl scripts/handoff_sta.tcl scripts/timing_figures.tcl
+
+.PHONY: handoff-corners
+handoff-corners: $(HANDOFF)/corners.log
+
+$(CORNERS_WORK)/%.log: $(HANDOFF)/%/readback.log $(CORNERS_SCRIPTS) $(foreach mode,$(HANDOFF_MODES),constraints/%.$(mode).sdc)
+	mkdir -p $(CORNERS_WORK) && rm -f $(CORNERS_WORK)/$*.*
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_FAST_CORNERS); do \
+	    for constraints in project $(HANDOFF)/$*/$*.$$mode.sdc; do \
+	      out=$(CORNERS_WORK)/$*.$$mode.$$corner.$$([ $$constraints = project ] && echo project || echo handoff); \
+	      CORNERS_MODE=$$mode CORNERS_CORNER=$$corner CORNERS_SDC=$$constraints CORNERS_OUT=$$out \
+	        CORNERS_MACROS="$(HANDOFF_MACROS_$*)" CORNERS_BLOCK_LIBS="$(addsuffix _$$corner.lib,$(CORNERS_BLOCK_VIEWS_$*))" \
+	        $(call layout_stage,$*,scripts/handoff_corners.tcl,$$out.log) || exit 1; \
+	    done; \
+	  done; \
+	  for constraints in handoff project; do \
+	    out=$(CORNERS_WORK)/$*.$$mode.sta.$$constraints; \
+	    HANDOFF_STA_MODE=$$mode HANDOFF_STA_SDC=$$constraints HANDOFF_STA_FILES=$(HANDOFF)/$* HANDOFF_STA_OUT=$$out \
+	      HANDOFF_STA_MACROS="$(HANDOFF_MACROS_$*)" HANDOFF_STA_BLOCK_LIBS="$(HANDOFF_STA_BLOCK_LIBS_$*)" \
+	      $(call open_timer,$*,scripts/handoff_sta.tcl,$$out.log) || exit 1; \
+	  done; \
+	done
+	grep -h -E '^(corners|handoff sta)' $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_FAST_CORNERS), \
+	  $(CORNERS_WORK)/$*.$(mode).$(corner).project.log $(CORNERS_WORK)/$*.$(mode).$(corner).handoff.log) \
+	  $(CORNERS_WORK)/$*.$(mode).sta.handoff.log $(CORNERS_WORK)/$*.$(mode).sta.project.log) > $@
+
+$(HANDOFF)/corners.log: $(foreach level,$(HANDOFF_LEVELS),$(CORNERS_WORK)/$(level).log) scripts/handoff_corners.py
+	$(PIN) $(PYTHON_EXE) scripts/handoff_corners.py $(CORNERS_WORK) $(HANDOFF_SDC) --levels $(HANDOFF_LEVELS) \
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_FAST_CORNERS) > $@.tmp 2>&1 \
+	  || { cat $@.tmp; echo "handoff: corner and timer comparison failed, see $@.tmp"; exit 1; }
+	mv $@.tmp $@
+	cat $@
