@@ -400,9 +400,17 @@ counts from. The read-back reads it in a session that starts in an empty
 folder and refuses ``source``, and fails unless its timing at SS (worst
 setup and hold slack of each pair of clocks, endpoints timed, unconstrained
 endpoints) equals that of the project's constraints. At TT and FF the
-procedure would choose other registers, and on the build of run T15 the
-hand-off SDC then differed from the project's constraints by up to 2.4 ps
-(Hand-off views). That comparison was not repeated on T16.
+procedure would choose other registers. ``make handoff-corners`` compares the
+two there, and on the build of clean run C6 the hand-off SDC's worst slacks
+within ``clk`` lay within 2.4 ps of the project's (Hand-off views).
+
+In shift mode the SDC holds ``scan_en`` at 1 at the port. The open timer
+(OpenSTA 3.1.0) then drops the one arc of the kit's clock gates that carries
+the rising edge, so only the falling edge of ``clk`` passes the partition's
+five gates, and 2,866 of the partition's endpoints are left unconstrained on
+C6. A team that times shift mode in such a timer should hold ``scan_en`` at 1
+on the scan registers' SE pins instead. On C6 that left no endpoint
+unconstrained and agreed with the router's timing to 0.05 ps (Hand-off views).
 
 The timing views differ from flat timing. The read-back times every port at
 each corner on the views and flat on the netlists, and the table gives the

@@ -10,7 +10,8 @@ finds a miss. In each of those cases ``make`` would rebuild the level.
 
 The figures below come from the build of clean run C6, runs T16 and P9, with the constraints as
 committed. Both levels passed. In C6 the target started from an empty work folder and took
-1 minute 51 seconds on eight cores, the top's timing views included.
+1 minute 51 seconds on eight cores, the top's timing views included. ``make handoff-corners``
+(below), run on the same build from an empty work folder, took 4 minutes 28 seconds on three cores.
 
 What each folder holds
 ----------------------
@@ -181,6 +182,134 @@ both sessions, which agree to the thousandth of a picosecond (``build/handoff/wo
 At the top both modes also give 740.874 ps of setup from ``clk`` to ``reg_clk``, 261.811 ps from
 ``reg_clk`` to ``clk`` and 785.429 ps within ``reg_clk``, and 36.023 ps of hold within ``reg_clk``.
 
+Hand-off SDC at TT and FF
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SDC keeps the reference registers that the procedure chose at SS. At TT and FF the
+project's constraints, read afresh, choose other registers, so the two time a little differently
+there. ``make handoff-corners``, which ``make signoff`` runs after ``make handoff``, times both on
+each level's final database and parasitics at TT and FF in both modes, with
+``scripts/handoff_corners.tcl`` in the router's timer, and writes ``build/handoff/corners.log``.
+
+Pessimism removal credits a path with the clock path that it shares with the reference register,
+and that credit changes with the register. Without it, every path through a port moves by the
+difference in clock arrival between the two reference registers, early or late, and no other path
+moves. The target therefore also times every port and every pair of clocks without pessimism
+removal, and fails where one of those slacks moves by more than the larger arrival difference plus
+0.002 ps for the rounding of the printed figures. It also fails where the endpoints or the
+unconstrained endpoints differ, where a session fails and where a figure is missing. The bound
+holds exactly on this build. At the partition at TT, for example, every timed port moved by
+1.08 ps or 2.37 ps, and the reference register's clock arrival by +2.365 ps early and -1.078 ps
+late.
+
+From ``build/handoff/corners.log``::
+
+    corners arad_cq func ff: within clk, project and hand-off, setup 209.332 and 211.499 ps, hold 8.511 and 7.237 ps;
+      without pessimism removal 487 ports, largest difference -2.176 ps (desc_data[0] setup), tolerance 2.178 ps;
+      reference registers clk from u_merge.best[59]$_DFF_P_/CLK to u_sequencer.half_number[0][4]$_DFFE_PP_/CLK,
+      +2.176 ps early, +2.167 ps late
+    corners: passed
+
+The worst slacks within ``clk`` in function mode, with pessimism removal as the sign-off times
+them, are given below. For hold the hand-off SDC is up to 2.4 ps pessimistic, and for setup it lies
+between 2.4 ps pessimistic and 2.2 ps optimistic. Shift mode gives the same hold slacks and the
+same port differences. The partition's rows equal those of the build of run T15.
+
+.. list-table:: Worst slack within ``clk``, function mode, build of clean run C6
+   :header-rows: 1
+
+   * - Level, corner
+     - Setup, project and hand-off
+     - Hold, project and hand-off
+     - Largest port difference without pessimism removal, and bound
+   * - cq_partition, TT
+     - 215.230 and 212.864 ps
+     - 11.579 and 9.214 ps
+     - -2.366 ps, 2.367 ps
+   * - cq_partition, FF
+     - 259.976 and 259.329 ps
+     - 6.518 and 5.872 ps
+     - +0.846 ps, 0.847 ps
+   * - arad_cq, TT
+     - 146.945 and 148.520 ps
+     - 14.737 and 14.737 ps
+     - +1.575 ps, 1.576 ps
+   * - arad_cq, FF
+     - 209.332 and 211.499 ps
+     - 8.511 and 7.237 ps
+     - -2.176 ps, 2.178 ps
+
+Hand-off SDC in the open timer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same target reads each level's folder in the open timer (``sta``) at SS, with
+``scripts/handoff_sta.tcl``: the netlist, the parasitics, the slow cell libraries, the mode's
+hand-off SDC, and at the top the partition's slow view from the partition's folder. A second
+session reads the project's constraints on the same files. Any warning but the kit's own, on timing
+groups of output pins, fails a session. The router's figures beside them are those of the
+read-back, which found the hand-off SDC and the project's constraints equal at SS. The router's
+timer leaves no endpoint unconstrained in either mode.
+
+.. list-table:: Timing at SS in the router's timer and in the open timer, build of clean run C6
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup within ``clk``, router and open timer
+     - Hold within ``clk``, router and open timer
+     - Unconstrained in the open timer, hand-off SDC and project's
+   * - cq_partition, func
+     - 25.186 and 25.222 ps
+     - 14.095 and 14.136 ps
+     - 0 and 0
+   * - cq_partition, shift
+     - 9,116.187 and 9,160.206 ps
+     - 14.095 and 32.042 ps
+     - 2,866 and 2,588
+   * - arad_cq, func
+     - 16.413 and 24.320 ps
+     - 26.371 and 26.367 ps
+     - 0 and 0
+   * - arad_cq, shift
+     - 273.473 and 273.229 ps
+     - 26.371 and 26.367 ps
+     - 0 and 0
+
+At the partition in function mode the two timers agree to 0.05 ps. At the top the open timer gives
+7.9 ps more setup slack within ``clk`` than the router's timer, on the path from ``list_data[243]``
+of ``u_partition0`` to ``u_merge.band[253]``, and 5.8 ps more from ``reg_clk`` to ``clk`` (267.631
+against 261.811 ps). On the path within ``clk`` the whole difference lies in one gate,
+``_35035_`` (OA332x1_ASAP7_75t_SL, inputs A1, B1 and C1 on one net). The router's timer gives it
+47.2 ps and the open timer 39.7 ps, at the same input slew (24.8 ps) and load (0.70 fF). We have
+not found why. The router's timer is the pessimistic one, and on the build of run T15 the two
+agreed to 5.3 ps.
+
+In shift mode the partition's timing differs in the open timer, and the cause is now known. The
+kit's clock gates (ICGx4_ASAP7_75t_L and ICGx1_ASAP7_75t_R) describe CLK to GCLK as two falling arcs
+with conditions, ``ENA+(!ENA*SE)`` and ``!ENA*!SE``, and one arc without a condition, which alone
+carries the rising edge. The shift SDC holds ``scan_en`` at 1 with ``set_case_analysis``, and the
+constant reaches every gate's SE pin, so the first condition is true. The open timer then reports
+the arc without a condition as disabled by the constant (``report_edges``), and only the falling
+edge of ``clk`` passes the five gates. The registers behind them get no rising clock edge, so their
+inputs, and the inputs that only they feed, are unconstrained. The router's timer keeps the arc.
+The session's lines::
+
+    handoff sta shift: cq_partition.shift.sdc at ss, max clk clk 9160.206, max endpoints 3963, min clk clk 32.042,
+      min endpoints 3963, 2866 unconstrained; 5 clock gates, 0 with a rising output, 5 with a falling one;
+      1 reference registers, 0 with a rising clk
+    handoff sta shift, scan_en held at the registers alone: max clk clk 9116.223, max endpoints 10027,
+      min clk clk 14.136, min endpoints 10027, 0 unconstrained; 5 clock gates, 5 with a rising output,
+      5 with a falling one; 1 reference registers, 1 with a rising clk
+
+The 278 more endpoints with the hand-off SDC come from its reference register. Every port budget of
+the partition counts from ``u_dot_array/centroid_operand[100]$_DFF_P_/CLK``, which lies behind the
+dot array's gate, so in the open timer that register has no rising clock edge and the budgets lose
+their reference. The project's procedure, run in the open timer, chooses
+``u_query_store.next_operand[118]$_DFFE_PP_/CLK`` instead, which has one. With the constant moved
+from the port to the registers' scan enables (the second line), the open timer leaves no endpoint
+unconstrained and agrees with the router's timer to 0.05 ps. It then times five more endpoints,
+the gates' SE pins, which are no longer constant. The top has no clock gate of its own and leaves
+no endpoint unconstrained in shift mode.
+
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -280,7 +409,9 @@ through ``make``, and the file was then restored and checked against ``SHA256SUM
 direction and outline, the arc's related pin, the SPEF's ends, the GDS's extent and the top's empty
 partition were broken in a copy of the folder and read by ``scripts/readback_files.py`` alone. The
 inputs checks were run on the build folder's copies. The four rows on the hand-off SDC come from the
-build of run T15 with P9, and the others from earlier builds.
+build of run T15 with P9. The two rows on ``make handoff-corners`` come from the build of clean run
+C6, the first in a copy of its hand-off folder, where the SDC was then restored and checked against
+``SHA256SUMS``. The others come from earlier builds.
 
 .. list-table::
    :header-rows: 1
@@ -329,6 +460,15 @@ build of run T15 with P9, and the others from earlier builds.
    * - Shift SDC without its clock, or function SDC without output delays
      - ``MISS sdc shift: 24:[WARNING STA-0351] clock 'clk' not found.``,
        ``MISS sdc func: check_setup: {Warning: There are 275 output ports missing set_output_delay.}``
+   * - Partition function SDC with the ``-max`` output delay of ``list_data[195]`` raised from 500 to
+       520 ps (``make handoff-corners``). That port is not on the worst path, so the worst slacks
+       within ``clk`` do not move.
+     - ``MISS corners cq_partition func tt: 1 port slacks beyond 2.367 ps: list_data[195] setup -22.366 ps``,
+       the same at FF with -20.647 ps against 0.847 ps, and ``corners: failed at cq_partition func tt,
+       cq_partition func ff``
+   * - A session in the open timer that creates a clock on a port that does not exist (``open_timer``
+       on a netlist of one inverter)
+     - ``Warning 366: warn.tcl line 1, port 'nope' not found.`` and ``warn.log: warnings above``
    * - Rule check verdict changed, or a violation in the router's report
      - ``MISS rules: cq_partition.rules.log verdict ['rule check: 1 violations']``, ``MISS route drc: ... lists 1 violations``
    * - Netlist with its module renamed
@@ -352,41 +492,13 @@ What was not compared
   windows are counted and not tried.
 - The timing views are compared in function mode only. No view models scan shift.
 - The differences between view and flat give the margins, but no bound on them fails the read-back.
-- The hand-off SDC is compared with the project's constraints at SS alone, where its reference pins
-  were chosen. At TT and FF the procedure chooses other registers, so the project's constraints,
-  read afresh at those corners, time a little differently from the hand-off SDC. Sessions like the
-  read-back's at those corners, outside ``make``, gave the following worst slacks within ``clk`` on
-  the build of run T15 with P9. They were not repeated on T16, so the top's rows are T15's. For hold
-  the hand-off SDC is up to 2.4 ps pessimistic, and for setup it lies between 2.4 ps pessimistic
-  and 2.4 ps optimistic.
-
-  .. list-table::
-     :header-rows: 1
-
-     * - Level, corner
-       - Setup, project and hand-off
-       - Hold, project and hand-off
-     * - cq_partition, TT
-       - 215.230 and 212.864 ps
-       - 11.579 and 9.214 ps
-     * - cq_partition, FF
-       - 259.976 and 259.329 ps
-       - 6.518 and 5.872 ps
-     * - arad_cq, TT
-       - 144.324 and 145.504 ps
-       - 13.302 and 13.302 ps
-     * - arad_cq, FF
-       - 201.883 and 204.263 ps
-       - 7.054 and 5.653 ps
-
 - The sign-off reads the project's constraints on its own extraction and in its own timer, and may
   choose other registers again. Its choice is not compared with the hand-off SDC's.
-- On the build of run T15 with P9, the open timer (``sta``) also read the four hand-off SDCs without
-  a warning, and in function mode its slacks were within 5.3 ps of the router's timer's. In shift
-  mode it passes only the falling edge of ``clk`` through the partition's clock gates with
-  ``scan_en`` held at 1, so thousands of the partition's register inputs are left unconstrained
-  there with either SDC (2,866 with the hand-off SDC, 2,588 with the project's). This difference
-  between the timers is not resolved.
+- The hand-off SDC still holds ``scan_en`` at the port in shift mode, so the open timer leaves
+  2,866 of the partition's endpoints unconstrained there (Hand-off SDC in the open timer). The SDC
+  was not changed for it. Whether the sign-off's timer passes the rising edge through the gates was
+  not examined.
+- The 7.9 ps between the two timers at the top's ``_35035_`` is located but not explained.
 - The parasitics have one corner. Their values are not compared with another extraction.
 - The netlist is not compared with the RTL or simulated here. Equivalence and the netlist benches
   are the sign-off's.

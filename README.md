@@ -122,7 +122,9 @@ the scan shift simulation.
 netlist, the parasitics, the SDC of each mode (written from the final
 database with every port budget resolved, so that a timer reads it alone), the LEF abstract, one Liberty
 view per corner (SS, TT, FF) and the rule-check report, and reads each view
-back once ([runs/handoff.rst](runs/handoff.rst)). The kit has no layout of its
+back once ([runs/handoff.rst](runs/handoff.rst)). `make handoff-corners` times
+each hand-off SDC against the project's constraints at TT and FF and reads it in
+the open timer. The kit has no layout of its
 fakeram SRAMs, so they stay empty cells in the GDS. The notes for the chip
 team are in [doc/integration.rst](doc/integration.rst), and the tools that
 build each view in [tools/README.rst](tools/README.rst).
