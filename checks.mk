@@ -99,10 +99,10 @@ check-budgets: $(BUDGET_INPUTS)
 	done; done; \
 	exit $$failed
 
-# What the top's final database asks of each partition port, from the same sessions, and the
-# budgets of the partition's SDCs generated from it: 'make budgets' writes them, and
-# check-budget-sdc fails when the committed ones no longer match
-BUDGET_PARTITION_SDCS := $(foreach mode,$(CLOCK_MODES),constraints/cq_partition.$(mode).sdc)
+# What the top's final database asks of each partition port, from the same sessions, one table for
+# each mode and corner: the figures from which the partition's budgets are set by hand
+.PHONY: budget-needs
+budget-needs: $(BUDGETS)/needs.log
 
 $(BUDGETS)/needs.log: $(BUDGET_INPUTS)
 	rm -f $@ $(BUDGETS)/needs.*.txt
@@ -112,9 +112,3 @@ $(BUDGETS)/needs.log: $(BUDGET_INPUTS)
 	cat $@.tmp; \
 	exit $$failed
 	mv $@.tmp $@
-
-.PHONY: budgets check-budget-sdc
-budgets: $(BUDGETS)/needs.log scripts/derive_budgets.py
-	python3 scripts/derive_budgets.py $(BUDGETS) $(BUDGET_PARTITION_SDCS)
-check-budget-sdc: $(BUDGETS)/needs.log scripts/derive_budgets.py
-	python3 scripts/derive_budgets.py --check $(BUDGETS) $(BUDGET_PARTITION_SDCS)

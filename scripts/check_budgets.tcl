@@ -334,8 +334,8 @@ puts [format "budgets: %s %s %s: %d pins checked, %d over budget, %d without a p
   $mode $corner $check [llength $rows] [llength $over] [llength $missing] [llength $held] [llength $unused] \
   $margin $name $port $group]
 
-# What the top needs of each port, worst over the instances, for the budgets that
-# scripts/derive_budgets.py writes. A session that writes them judges only the missing paths.
+# What the top needs of each port, worst over the instances, from which the budgets are set. A session
+# that writes them judges only the missing paths.
 if {[info exists ::env(BUDGET_NEEDS)]} {
   set file [open $::env(BUDGET_NEEDS).tmp w]
   puts $file "# needs $mode $corner -$side: port direction need (ps from the reference register's clock pin) instance"

@@ -12,16 +12,29 @@ gds = "build/cq_partition/6_final.gds"
 name = ["clk"]
 driver = "BUFx4_ASAP7_75t_R"
 
-# The budgets are per port, from what the top asks of each (see the SDC). Each window takes the
-# largest -min and the smallest -max among them, since every port must lie inside it.
 [[timing.port]]
-name = ["rst", "scan_en", "scan_in*", "wr_*", "load_*", "pass_*"]
-input_ns = [0.1, 0.28]
+name = ["wr_*"]
+input_ns = [0.03, 0.72]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["next_ready", "list_*", "scan_out*"]
-output_ns = [0.11, 0.235]
+name = ["rst", "load_*", "pass_*"]
+input_ns = [0.025, 0.675]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+input_ns = [0.025, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["next_ready", "list_*"]
+output_ns = [-0.035, 0.74]
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [-0.04, 0.325]
 load_ff = 4
 
 [[mode]]
