@@ -114,25 +114,34 @@ eco-partition: $(PARTITION)/5_eco.odb
 # the arcs, the router's timer their derated figures over clock slew, data slew and load, and
 # flow/lib/bound_view.py the view. The level above derates the view's delay arcs by VIEW_DERATES
 # (early, late), as the SDC does, and every arc carries VIEW_MARGIN ps against the block's own timing.
+# The partition also gets a budget view per corner, each arc moved by its port's slack under the
+# partition's budgets and VIEW_BUDGET_MARGIN ps inside them, which the top's layout stages read so
+# that the top keeps to the budgets. The margin covers what the top's clock pin moves inside the
+# partition against the partition's own session.
 VIEW_DERATES := 0.95 1.05
 VIEW_MARGIN := 1
-VIEW_SCRIPTS := flow/lib/timing_view.tcl flow/lib/view_arcs.tcl flow/lib/bound_view.py
+VIEW_BUDGET_MARGIN := 10
+VIEW_SCRIPTS := flow/lib/timing_view.tcl flow/lib/view_arcs.tcl flow/lib/view_budget.tcl flow/lib/bound_view.py
 
-# A timing view of one corner: $(call corner_view,BLOCK,CORNER,MACROS,BLOCK VIEWS,MODEL SCRIPT)
+# A timing view of one corner: $(call corner_view,BLOCK,CORNER,MACROS,BLOCK VIEWS,MODEL SCRIPT[,BUDGET SDC])
 corner_view = VIEW_CORNER=$(2) VIEW_MACROS="$(3)" VIEW_BLOCK_LIBS="$(4)" \
     $(call timing_view,$(1),$(5),$(BUILD)/$(1)/views/$(2).log) && \
   VIEW_CORNER=$(2) VIEW_MACROS="$(3)" VIEW_BLOCK_LIBS="$(4)" \
     $(call layout_stage,$(1),flow/lib/view_arcs.tcl,$(BUILD)/$(1)/views/$(2).arcs.log) && \
+  $(if $(6),VIEW_CORNER=$(2) VIEW_MACROS="$(3)" VIEW_BUDGET_SDC=$(6) \
+    $(call layout_stage,$(1),flow/lib/view_budget.tcl,$(BUILD)/$(1)/views/$(2).budget.log) &&) \
   $(PIN) $(PYTHON_EXE) flow/lib/bound_view.py $(BUILD)/$(1)/views/$(1)_$(2).model.lib $(BUILD)/$(1)/views/$(1)_$(2).arcs \
-    $(BUILD)/$(1)/views/$(1)_$(2).lib $(VIEW_DERATES) $(VIEW_MARGIN) > $(BUILD)/$(1)/views/$(2).bound.log 2>&1 \
-    || { cat $(BUILD)/$(1)/views/$(2).bound.log; exit 1; }; cat $(BUILD)/$(1)/views/$(2).bound.log
+    $(BUILD)/$(1)/views/$(1)_$(2).lib $(VIEW_DERATES) $(VIEW_MARGIN) \
+    $(if $(6),$(BUILD)/$(1)/views/$(1)_$(2).budget $(BUILD)/$(1)/views/$(1)_$(2)_budget.lib $(VIEW_BUDGET_MARGIN)) \
+    > $(BUILD)/$(1)/views/$(2).bound.log 2>&1 || { cat $(BUILD)/$(1)/views/$(2).bound.log; exit 1; }; \
+  cat $(BUILD)/$(1)/views/$(2).bound.log
 
 $(PARTITION)/views/cq_partition.lef: $(PARTITION)/6_final.odb flow/lib/views.tcl $(VIEW_SCRIPTS) $(PARTITION_SDC)
 	mkdir -p $(PARTITION)/views
 	grep -v set_driving_cell $(PARTITION_SDC) > $(PARTITION)/views/cq_partition.sdc
 	VIEW_CORNER=ss $(call layout_stage,cq_partition,flow/lib/views.tcl,$(PARTITION)/views/abstract.log)
 	for corner in ff tt ss; do \
-	  $(call corner_view,cq_partition,$$corner,$(PARTITION_MACROS),,flow/lib/timing_view.tcl) || exit 1; \
+	  $(call corner_view,cq_partition,$${corner},$(PARTITION_MACROS),,flow/lib/timing_view.tcl,$(PARTITION_SDC)) || exit 1; \
 	done
 
 .PHONY: FORCE

@@ -52,7 +52,7 @@ $(TOP)/views/arad_cq.lef: $(HANDOFF_WORK)/arad_cq.inputs flow/lib/views.tcl $(VI
 	grep -v set_driving_cell $(TOP_SDC) > $(TOP)/views/arad_cq.sdc
 	VIEW_CORNER=ss $(call layout_stage,arad_cq,flow/lib/views.tcl,$(TOP)/views/abstract.log)
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(call corner_view,arad_cq,$$corner,$(TOP_MACROS),$(PARTITION_VIEWS)/cq_partition_$$corner.lib,flow/lib/top_timing_view.tcl) \
+	  $(call corner_view,arad_cq,$${corner},$(TOP_MACROS),$(PARTITION_VIEWS)/cq_partition_$$corner.lib,flow/lib/top_timing_view.tcl) \
 	    || exit 1; \
 	done
 

@@ -5,12 +5,13 @@ set build $::env(BUILD_DIR)
 set netlist $build/1_synth.v
 set sdc constraints/arad_cq.func.sdc
 
-# Macros and views: the partition is a hardened block with its own abstract and timing views
+# Macros and views: the partition is a hardened block with its own abstract and timing views. The
+# stages time it by its budget views, so that the top keeps to the partition's budgets.
 set sram_masters {fakeram_256x128 fakeram7_2048x39}
 set partition_views $::env(PARTITION_VIEWS)
 set block_lefs [list $partition_views/cq_partition.lef]
-set block_libs [list ss $partition_views/cq_partition_ss.lib ff $partition_views/cq_partition_ff.lib \
-  tt $partition_views/cq_partition_tt.lib]
+set block_libs [list ss $partition_views/cq_partition_ss_budget.lib ff $partition_views/cq_partition_ff_budget.lib \
+  tt $partition_views/cq_partition_tt_budget.lib]
 
 # Routing
 set signal_layers M2-M7
