@@ -41,6 +41,6 @@ set_input_delay {*}$outside -min 25 $controls
 set_input_delay {*}$outside -max 400 $scan_inputs
 set_input_delay {*}$outside -min 25 $scan_inputs
 set_output_delay {*}$outside -max 740 $list_outputs
-set_output_delay {*}$outside -min -35 $list_outputs
+set_output_delay {*}$outside -min 0 $list_outputs
 set_output_delay {*}$outside -max 325 $scan_outputs
-set_output_delay {*}$outside -min -40 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

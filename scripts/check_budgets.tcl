@@ -120,8 +120,25 @@ proc finite {values} {
 # A hierarchical pin has no timing point of its own, so an input is measured at its leaf loads inside
 # the instance (after the top's wire) and an output at its driver inside, with the required time of
 # the worst path through the instance pin, so that the driver's loads inside the instance don't count.
+# A port that the partition's netlist joins to an inner net by an assign has that net inside
+set port_nets {}
+set source [open $partition_dir/6_final.v]
+foreach {-> left right} [regexp -all -inline {\n\s*assign\s+(\S+)\s*=\s*(\S+)\s*;} [read $source]] {
+  foreach {port net} [list $left $right $right $left] {
+    if {[regexp {^[a-z_]+(\[\d+\])?$} $port] && ![string match _* $port]} {
+      dict set port_nets $port $net
+    }
+  }
+}
+close $source
+
 proc inside_pins {instance port direction} {
-  set net [get_nets -quiet $instance/$port]
+  global port_nets
+  set inner $port
+  if {[dict exists $port_nets $port]} {
+    set inner [dict get $port_nets $port]
+  }
+  set net [get_nets -quiet $instance/$inner]
   if {$net eq ""} {
     error "budgets: $instance/$port has no net inside the instance"
   }

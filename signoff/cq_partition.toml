@@ -29,12 +29,12 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["next_ready", "list_*"]
-output_ns = [-0.035, 0.74]
+output_ns = [0.0, 0.74]
 load_ff = 4
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [-0.04, 0.325]
+output_ns = [0.0, 0.325]
 load_ff = 4
 
 [[mode]]
