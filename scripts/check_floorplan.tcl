@@ -255,7 +255,7 @@ proc next_on_chain {net} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return [list $inst $net]
         }
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend further [$output getNet]
@@ -280,7 +280,7 @@ proc driven_through_buffers {net source} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} {
       return 0
     }
     foreach input [$driver getITerms] {
@@ -310,10 +310,10 @@ proc driven_by_port {net port} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName] -> kind]} {
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName] -> kind]} {
       return 0
     }
-    if {$kind eq "INV"} {
+    if {$kind in {INV CKINV}} {
       incr inverted
     }
     foreach input [$driver getITerms] {
