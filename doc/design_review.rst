@@ -232,10 +232,10 @@ a review finding. The locked bench is the bar for each one.
      - Kept, each with its figure.
      - runs S0 to S5 (Register stages of the top)
    * - A8
-     - The top's paths into the partitions take far more than the 300 ps that the partition's SDC gives them: on run T16 at SS the write data reaches partition 0's pins 894 ps after the clock edge at its ``clk`` pin, and 855 ps in partition 3. This already held before the review (377 ps into partition 0 at placement in run S0), because the placer keeps the stages near the ingress.
+     - The top's paths into the partitions took far more than the 300 ps that the partition's SDC gave them: on run T16 at SS the write data reached partition 0's pins 891 ps after the clock edge at its ``clk`` pin (686 ps from the reference register), and the list outputs needed up to 701 ps of the top where the budget gave 500. The partition was signed off against budgets that the top did not keep, and only the views, as they happened to be built, covered it.
      - moderate
-     - None in this release: the partition stays as released. Each partition input is registered next to its pin, so the timing views ask for a setup of about -90 ps there and the top meets them, with 75.5 ps to spare at partition 0. The integration notes give the figures, and the budget no longer describes how the top uses the partition.
-     - the top's sign-off on the partition's views; flat timing of run T16
+     - The budgets now describe the top (Partition port budgets). Each port group's late budget is the top's need over runs T16 and T17 plus 30 ps (write bus 720 ps, controls 675, scan in 400, list outputs 740, scan out 325), and each input group's early budget the need less 10 ps. The outputs keep an early budget of 0, which the top meets because its layout times the partition by budget views. The partition was closed again against them (run P14) and the top rebuilt on it (run T21). ``make check-budgets`` fails on any instance pin outside its budget.
+     - ``make check-budgets`` in clean run C7; its runs on C6 with the old budgets and on a hand-off SDC with one budget lowered by 10 ps (Partition port budgets)
    * - A9
      - A mutant that inverts bit 3 of one compare operand in the sort of the west pair survives the locked bench. It shows only when two keys tie on score and partition and differ in the low bits of their local ids, at list positions that the bench's lists do not reach.
      - minor

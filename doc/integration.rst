@@ -375,22 +375,63 @@ database as it stands and rebuilds no stage.
 
 The top's abstract and timing views are written from its final database
 (``make views-top``), as the partition's are. The abstract comes from the
-router. Each timing view comes from a session of its own for its corner,
+router. Each timing view is written for one corner, in sessions of its own,
 from the function-mode constraints without driving cells, with each
-partition timed by its own view of the same corner. The views model
-function mode only, and ``scan_en`` has no arcs. The partition's views stand
-in ``build/handoff/cq_partition`` in the same form.
+partition timed by its own view of the same corner. The open timer's model
+writer gives the view its pins, arcs, pin capacitances and output
+transitions. The value of every arc then comes from the router's timer, with
+the block's derates in effect and without clock uncertainty, which the
+parent applies itself.
 
-The top uses far more of each partition input than the partition's own SDC
-gives it. That SDC leaves the top 300 ps of the period before a partition
-input, but on run T16 at SS the write data reaches partition 0's pins 894 ps
-after the clock edge at that partition's ``clk`` pin, and partition 3's pins
-855 ps after it. The top is timed against the partitions' views instead. Each partition input is
-registered next to its pin, so the views ask for a setup of about -90 ps
-there, and these paths keep 75.5 ps (partition 0) and 126.9 ps (partition 3)
-of slack (ARAD-CQ design review, A8). The views, not the budget, therefore
-describe the partition's inputs. A partition rebuilt with its input
-registers further from their pins would need the top timed again.
+.. list-table:: Arcs of a timing view
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Arc
+     - Value
+   * - Setup and hold at an input
+     - The worst derated path from the port, as a table over clock slew
+       (0 and 80 ps) and data slew (0, 75 and 150 ps), plus 1 ps
+   * - Clock to output, late
+     - The slowest derated path to the port through the late clock tree,
+       over clock slew and load (1 to 64 fF beyond the pin's own capacitance),
+       divided by 1.05 and widened by 1 ps
+   * - Clock to output, early
+     - The fastest derated path through the early clock tree, over the same
+       points, divided by 0.95 and made 1 ps earlier
+   * - Setup at ``rst_n`` and ``reg_rst_n``
+     - The path against the 909 ps bound of ``set_max_delay``, not against
+       a clock edge (below)
+
+Each output thus has two arcs from its clock in one file, and a timer takes
+the later for setup and the earlier for hold. The parent reads one view per
+corner as it reads any macro's Liberty, and times the block with its own
+derate of 5% on cells and wires (``set_timing_derate -early 0.95 -late
+1.05``), which turns the output arcs back into the block's derated delays.
+It applies no extra margin at the block's ports. A parent with another
+derate should time the block flat, since the arcs hold the block's figures
+only at 5%. The views model function mode only, and ``scan_en`` has no arcs.
+
+The raw resets are bounded, not clocked, as the block's own constraints
+bound them. The parent must apply the same bound to the block's pins, and
+the setup arcs of the two pins then give exactly the block's paths::
+
+    set_max_delay 909 -ignore_clock_latency -to [get_pins {INSTANCE/rst_n INSTANCE/reg_rst_n}]
+    set_false_path -hold -to [get_pins {INSTANCE/rst_n INSTANCE/reg_rst_n}]
+
+The read-back times every port at each corner on the view and flat on the
+netlists, with the hand-off SDC, and fails where the view's slack exceeds
+the flat slack by more than 1 ps, for setup or for hold. It was seen to fail
+on a view with one arc shortened (Hand-off views).
+
+The partition's port budgets describe the top as built. They are set by port
+group from what the top asks of the group at any of the four instances, with
+30 ps added late and 10 ps early, so that the partition keeps 189 ps from a
+write-bus pin to its register and 169 ps from a list register to its pin
+(Partition port budgets). The outputs' early budget is 0, and the top holds
+its own paths from them. ``make check-budgets`` fails where the top asks more
+of any instance's pin than its budget gives, and on run C7 the top kept
+1.7 ps inside every late budget and 30.1 ps inside every early one.
 
 The constraints in ``constraints/`` take each port budget from the mean
 clock arrival through a procedure of the sign-off installation. The hand-off
@@ -412,69 +453,42 @@ C6. A team that times shift mode in such a timer should hold ``scan_en`` at 1
 on the scan registers' SE pins instead. On C6 that left no endpoint
 unconstrained and agreed with the router's timing to 0.05 ps (Hand-off views).
 
-The timing views differ from flat timing. The read-back times every port at
-each corner on the views and flat on the netlists, and the table gives the
-largest amount by which the view's slack exceeds the flat slack. The margin
-is that figure rounded up to a whole picosecond. A parent that times a
-level by its views should keep that margin on every path through the
-level's ports at that corner, or time the level flat. The figures come from
-the build of clean run C6, runs T16 and P9.
-
-.. list-table:: View optimism through the ports and margin to keep
+.. list-table:: View minus flat slack through the ports, run C7 (ps)
    :header-rows: 1
 
    * - Level
      - Corner
      - Setup
      - Hold
-     - Margin, setup
-     - Margin, hold
-   * - ``arad_cq``
-     - SS
-     - +63.0 ps (``scan_in[0]``)
-     - +54.3 ps (``desc_data[42]``)
-     - 63 ps
-     - 55 ps
-   * - ``arad_cq``
-     - TT
-     - +44.9 ps (``scan_in[0]``)
-     - +36.7 ps (``desc_data[42]``)
-     - 45 ps
-     - 37 ps
-   * - ``arad_cq``
-     - FF
-     - +35.6 ps (``scan_in[0]``)
-     - +26.6 ps (``desc_data[42]``)
-     - 36 ps
-     - 27 ps
    * - ``cq_partition``
      - SS
-     - +14.2 ps (``scan_in[0]``)
-     - +47.2 ps (``next_ready``)
-     - 15 ps
-     - 48 ps
+     - -1.0 to -1.0
+     - -1.0 to -1.0
    * - ``cq_partition``
      - TT
-     - +10.0 ps (``scan_in[0]``)
-     - +31.7 ps (``next_ready``)
-     - 10 ps
-     - 32 ps
+     - -1.0 to -1.0
+     - -1.0 to -1.0
    * - ``cq_partition``
      - FF
-     - +7.8 ps (``scan_in[0]``)
-     - +23.1 ps (``next_ready``)
-     - 8 ps
-     - 24 ps
+     - -1.0 to -1.0
+     - -1.0 to -1.0
+   * - ``arad_cq``
+     - SS
+     - -2.4 to -1.0
+     - -1.1 to -0.4
+   * - ``arad_cq``
+     - TT
+     - -2.4 to -1.0
+     - -1.6 to -0.8
+   * - ``arad_cq``
+     - FF
+     - -2.2 to -0.8
+     - -2.6 to -1.0
 
-The top's largest setup figures are at the scan inputs, which reach the
-partitions' chains through the partitions' views. Without them the top's
-largest at SS is +35.4 ps, at ``desc_ready``. Setup at ``rst_n`` and
-``reg_rst_n`` is left out, because flat timing takes it from their 909 ps
-``set_max_delay`` bound, which the view's setup arcs don't carry. The input
-arcs carry no derate and are optimistic for setup. The outputs hold the late
-clock tree for both edges, which makes hold optimistic, and appear to count
-the 4 fF port load twice, which makes setup pessimistic by up to 41.8 ps at
-SS.
+A negative figure is the view's pessimism. At the partition it is the 1 ps
+that every arc carries. At the top it is that of the partitions' views seen
+through the top's paths to its scan ports, where the partition's input tables
+reach the top's slews by interpolation.
 
 Estimates
 ---------
@@ -489,6 +503,4 @@ Open items
 ----------
 
 - The partition's starting utilization is 41.5% at placement (floorplan P9) against the specification's 53%. At 53% the south band is lower than the upright query buffer with its keep-outs, so the buffer closes a channel mouth or the corridor, and a turned buffer overflows the strip above it (floorplan attempts P1 to P10).
-- The port timing of the hand-off views differs from flat timing (Hand-off above). A parent that times the block by its views should keep 63 ps of setup margin at SS and 27 ps of hold margin at FF on the paths through its ports, or time it flat.
-- The top's write data reaches partition 0's inputs 894 ps after the clock edge, where the partition's SDC gives it 300 ps. It meets the partitions' views, which a partition rebuilt with its input registers further from their pins would change (Hand-off above).
 - Not measured: insertion delay at TT, the tree's insertion over every register, the timing of ``scan_en``, and the drop with bumps at positions other than those assumed.

@@ -314,81 +314,95 @@ Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``compare.log`` in ``build/handoff/work/LEVEL`` gives, for each corner, the range of view minus
-flat slack through the ports, so a positive figure means the view is optimistic. The margin at a
-corner is the largest positive difference over every port with a path in both runs, rounded up to
-a whole picosecond. A chip team that times a level by its views should keep that much slack on
-every path through the level's ports at that corner, or time the level flat.
+flat slack through the ports, so a positive figure means the view is optimistic. The read-back
+fails where any port's figure exceeds +1 ps, for setup or for hold, and its line names the view's
+pessimism where it exceeds 25 ps at SS setup or FF hold. Every port with a path counts, the raw
+resets included.
 
-.. list-table:: Slack through the ports, view minus flat, and the margin to keep
+.. list-table:: Slack through the ports, view minus flat (ps): clean run C6 (release 1.2) and run C7
    :header-rows: 1
 
    * - Level
      - Corner
-     - Setup
-     - Hold
-     - Margin, setup
-     - Margin, hold
-   * - cq_partition
+     - Setup, C6
+     - Setup, C7
+     - Hold, C6
+     - Hold, C7
+   * - ``cq_partition``
      - SS
-     - -41.3 (``next_ready``) to +14.2 ps (``scan_in[0]``)
-     - +10.9 (``load_base[1]``) to +47.2 ps (``next_ready``)
-     - 15 ps
-     - 48 ps
-   * - cq_partition
+     - -41.3 to +14.2
+     - -1.0 to -1.0
+     - +10.9 to +47.2
+     - -1.0 to -1.0
+   * - ``cq_partition``
      - TT
-     - -26.5 to +10.0 ps
-     - +7.8 to +31.7 ps
-     - 10 ps
-     - 32 ps
-   * - cq_partition
+     - -26.5 to +10.0
+     - -1.0 to -1.0
+     - +7.8 to +31.7
+     - -1.0 to -1.0
+   * - ``cq_partition``
      - FF
-     - -18.6 to +7.8 ps
-     - +6.0 to +23.1 ps
-     - 8 ps
-     - 24 ps
-   * - arad_cq
+     - -18.6 to +7.8
+     - -1.0 to -1.0
+     - +6.0 to +23.1
+     - -1.0 to -1.0
+   * - ``arad_cq``
      - SS
-     - -41.8 (``desc_data[42]``) to +63.0 ps (``scan_in[0]``)
-     - +5.4 (``reg_req``) to +54.3 ps (``desc_data[42]``)
-     - 63 ps
-     - 55 ps
-   * - arad_cq
+     - -41.8 to +63.0
+     - -2.4 to -1.0
+     - +5.4 to +54.3
+     - -1.1 to -0.4
+   * - ``arad_cq``
      - TT
-     - -27.4 to +44.9 ps
-     - +3.5 to +36.7 ps
-     - 45 ps
-     - 37 ps
-   * - arad_cq
+     - -27.4 to +44.9
+     - -2.4 to -1.0
+     - +3.5 to +36.7
+     - -1.6 to -0.8
+   * - ``arad_cq``
      - FF
-     - -18.9 to +35.6 ps
-     - +2.5 to +26.6 ps
-     - 36 ps
-     - 27 ps
+     - -18.9 to +35.6
+     - -2.2 to -0.8
+     - +2.5 to +26.6
+     - -2.6 to -1.0
 
-For setup at SS and hold at FF, as the levels are signed off, that is 15 ps and 24 ps at the
-partition and 63 ps and 27 ps at the top. The top's largest setup differences are at the scan
-inputs, which reach the partitions' chains through the partitions' views. Without them the top's
-largest at SS is +35.4 ps, at ``desc_ready``. Setup at ``rst_n`` and ``reg_rst_n`` is left out of
-the margin, because the flat run takes it from their 909 ps ``set_max_delay`` bound, which the
-view's setup arcs don't carry (+406.9 ps at SS for ``rst_n``).
+On C6 the views were optimistic by up to 63 ps of setup and 55 ps of hold at the top, and 14 ps
+and 47 ps at the partition. They came straight from the open timer's model writer, and three
+causes were traced (on run M and again on C6):
 
-The differences follow from the way the views are written, not from the read-back. The causes were
-traced on the databases of run M, before floorplan P9, and the figures in this paragraph are from
-that run. With every derate taken out on both sides, ``pass_start`` of the partition had 659.08 ps
-of setup and -101.72 ps of hold on the view and on the netlist alike, so the input arcs are exact
-but carry no derate. The level above derates cell and wire delays, not setup and hold arcs, so
-each input is optimistic by 5% of its internal data path and capture clock. Each output has one
-table per edge, so early and late clock to output are equal and both hold the late clock tree
-(224 ps against a 137 ps early tree at SS in that partition). That makes hold at the outputs
-optimistic. The same tables also look as if they counted the SDC's 4 fF port load twice
-(``next_ready``'s table gave 402.8 ps at its first index, 0.72 fF, where the netlist took 399.8 ps
-at 4 fF without derate), so setup at the outputs is pessimistic. The table above shows the same
-pattern in the current build.
+- The writer ignores the SDC's derates, and the level above derates cell and wire delays but not
+  setup and hold arcs. Each input was optimistic by 5% of its internal data path and capture clock.
+- Each output had one table per edge, from the late clock tree and the slowest path, so hold at the
+  outputs took a delay up to 87 ps too late at SS.
+- The output tables depended on whether the design had been timed before the writer ran. The view
+  script ran ``report_checks`` first, and ``list_last`` then read 366.5 ps at 0.72 fF where the
+  netlist gave 349.4 ps. Written first, the table gave 351.8 ps. This is what looked like the port
+  load counted twice.
 
-The top's sign-off times the partitions by their views. Flat timing of run T16 with P9, with the
-partitions' own netlists and parasitics, is the check that covers the views' optimism inside this
-design (+14.5 ps of setup at SS and +8.5 ps of hold at FF in clean run C6). A level above
-``arad_cq`` that times it by its views should keep the margins above.
+Each view is now written in three steps, each corner in sessions of its own (integration notes,
+Hand-off). The model writer, run before anything else times the design, gives the pins, arcs, pin
+capacitances and output transitions. The router's timer then times every port with the derates in
+effect and without uncertainty: the worst setup and hold path from each input over clock slew (0 and
+80 ps) and data slew (0, 75 and 150 ps), and the latest and the earliest arrival at each output over
+clock slew and load (1, 4, 16 and 64 fF beyond the pin's own capacitance). It times the first point
+again at the end and must find the same figures, since the open timer did not follow ``set_load``
+and ``set_input_transition``. ``flow/lib/bound_view.py`` writes the tables. Setup and hold arcs take
+the figures plus 1 ps. Each output gets a late and an early arc, divided by 1.05 and 0.95 so that
+the level above, which applies its own 5% derate to them, arrives at the block's derated figures,
+and widened by 1 ps. A timer takes the later arc for setup and the earlier for hold, so one view a
+corner serves both. The raw resets ``rst_n`` and ``reg_rst_n`` take their setup arcs against their
+909 ps bound, as the SDC bounds them, and the level above must apply the same ``set_max_delay``.
+
+At the partition every port now reads exactly the 1 ps that each arc carries. At the top the
+figures also hold the partitions' views as the top's paths see them, at slews that fall between the
+table points, and stay within -2.6 to -0.4 ps. Runs T19 and T20 read up to +0.3 ps of hold at a
+scan input, which the 1 ps that each arc carries keeps inside the bound. The view read-back was seen to fail once on the partition's SS view with the setup
+arcs of ``wr_data[5]`` 20 ps shorter (Checks seen to fail).
+
+The top's sign-off reads the partitions' timing views, one per corner, the same files that the
+read-back holds to flat timing. It reads no second view. Flat timing in ``make signoff`` still times
+the partitions' own netlists and parasitics (+17.8 ps of setup at SS and +8.9 ps of hold at
+FF in run C7). The top's layout stages read the partitions' budget views instead (Partition port
+budgets), which put every arc where the partition's budgets allow.
 
 The top's rule check, from ``build/arad_cq/6_final.rules.log`` (the lines of the files read left
 out)::
@@ -424,6 +438,8 @@ C6, the first in a copy of its hand-off folder, where the SDC was then restored 
      - ``MISS lef: 1 pins missing: desc_ready`` and ``MISS abstract and view ss: pins in one only: desc_ready``
    * - LEF with ``next_ready`` as an input, or a pin moved outside the outline
      - ``MISS lef: 1 pins of another direction: next_ready``, ``MISS lef: 1 signal pins outside the outline: list_valid``
+   * - Partition SS view with the setup arcs of ``wr_data[5]`` 20 ps shorter (run T21's folder)
+     - ``MISS ports ss: 1 ports where the view's setup slack is more than 1 ps above flat: wr_data[5] +19.0``
    * - TT view without the arcs of ``pass_start``
      - ``MISS ports tt: 1 ports with setup paths in one run only: pass_start (flat)``
    * - SS view without the pin ``load_start``
@@ -491,7 +507,9 @@ What was not compared
   abstract into the router and the timer, but no route of a level above was laid over it, so the
   windows are counted and not tried.
 - The timing views are compared in function mode only. No view models scan shift.
-- The differences between view and flat give the margins, but no bound on them fails the read-back.
+- The bound holds at the read-back's own conditions: the hand-off SDC, ideal port slews and the
+  SDC's 4 fF loads at the level's own ports. A parent's slews and loads are reached by the tables'
+  interpolation, which the top's figures above measure only through the partitions' views.
 - The sign-off reads the project's constraints on its own extraction and in its own timer, and may
   choose other registers again. Its choice is not compared with the hand-off SDC's.
 - The hand-off SDC still holds ``scan_en`` at the port in shift mode, so the open timer leaves

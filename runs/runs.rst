@@ -483,6 +483,96 @@ count.
      - 0
      - 723.5 x 241.4
      - 26,629
+   * - P11
+     - partition
+     - clock tree, budgets per port, uncertainty in both shares (stopped)
+     - +0.9 tree
+     - 0
+     - -19.9 tree
+     - 
+     - 
+     - 160.2 x 139.6
+     - 
+   * - P12
+     - partition
+     - final, budgets per port
+     - +5.9
+     - 0
+     - +4.2
+     - 
+     - 0
+     - 160.2 x 139.6
+     - 21,437
+   * - T17
+     - top
+     - final on run P12, views that bound flat timing
+     - +30.1
+     - 0
+     - +9.1
+     - 
+     - 0
+     - 723.5 x 241.4
+     - 
+   * - P13
+     - partition
+     - detailed route, group budgets with list outputs held 35 ps (stopped)
+     - -1.8
+     - -14.8
+     - -11.8
+     - 
+     - 
+     - 160.2 x 139.6
+     - 
+   * - P14
+     - partition
+     - final, group budgets (Partition port budgets)
+     - +14.8
+     - 0
+     - +10.6
+     - 2 (after repair)
+     - 0
+     - 160.2 x 139.6
+     - 21,506
+   * - T18
+     - top
+     - final on run P14, budget views on the budgets' edge
+     - +39.9
+     - 0
+     - +8.9
+     - 
+     - 0
+     - 723.5 x 241.4
+     - 
+   * - T19
+     - top
+     - final on run P14, budget views moved by slack, 10 ps inside
+     - +25.8
+     - 0
+     - +8.5
+     - 
+     - 0
+     - 723.5 x 241.4
+     - 
+   * - T20
+     - top
+     - final on run P14, as T19 with the hand-off SDC's reference register
+     - +2.8
+     - 0
+     - +7.9
+     - 
+     - 0
+     - 723.5 x 241.4
+     - 
+   * - T21
+     - top
+     - final on run P14, budget views at the budgets' edges
+     - +9.6
+     - 0
+     - +8.9
+     - 2 (after repair)
+     - 0
+     - 723.5 x 241.4
+     - 29,217
 
 The flat timing of the top with the four partitions' own netlists and parasitics (run T7 with M)
 gives +9.7 ps of setup at SS and +8.3 ps of hold at FF in function mode, and +277.6 ps and +8.3 ps
