@@ -21,6 +21,18 @@ It also failed once on a real database: with the partition's height set by the r
 rather than the aspect limit, the utilization test reported 25.2% against the 53% target until the
 check learned the second height floor.
 
+It failed a second time on a real database, that of partition run P14, in a CI run from a clean
+clone of commit 1403002. The repair at placement had put a clock inverter (``CKINVDCx20``) between
+``u_centroid_store.row[0]`` and the next flop's scan input, and the chain walk passed only cells
+whose names begin with BUF, INV or HB, so it lost chain 3 after 175 flops::
+
+    scan: chains on clk of 1046, 1047, 1047, 175 flops
+    FAULT: write_data\[9\]$_DFF_P_ is on no chain
+    Error: check_floorplan.tcl, 376 floorplan check: 874 faults
+
+The final database's chain was whole, and the walk now passes CKINV cells too. On P14 it then reads
+chains of 1,046 to 1,047 flops and passes.
+
 Rule check
 ----------
 
@@ -180,6 +192,25 @@ net stand 25 um apart, it failed on the first pad with no strap of its net under
     bump_sources: the VDD bump at x 16.336 has no M9 strap of its net under its pad
 
 On the final DEF of run T13 it passes.
+
+Partition port budgets
+----------------------
+
+``make check-budgets`` (``scripts/check_budgets.tcl``) holds what the top asks of every partition
+pin to the partition's budgets in its hand-off SDC. On the build of clean run C6, against the
+budgets of release 1.2, it failed in every session::
+
+    budgets: func ss late: 2210 pins checked, 1077 over budget, 0 without a path, 4 held constant, 18 unloaded; worst margin -385.9 ps at u_partition0/wr_addr[10] (write bus)
+    budgets: func ff early: 2210 pins checked, 376 over budget, 0 without a path, 4 held constant, 18 unloaded; worst margin -25.7 ps at u_partition2/scan_out[1] (scan out)
+
+On the databases of run T21 it passes with 1.7 ps late and 30.1 ps early to spare. With the late
+budget of ``list_data[175]`` lowered from 740 ps to 730 ps in a copy of the hand-off SDCs, it failed
+on that pin alone::
+
+    budgets: func ss late: 2210 pins checked, 1 over budget, 0 without a path, 4 held constant, 18 unloaded; worst margin -8.3 ps at u_partition0/list_data[175] (list outputs)
+
+It also stopped on a hand-off SDC without the ``-max`` line of ``next_ready`` ("gives next_ready no
+-max budget") and on a delay line that names two ports ("can't be read"), on the build of C6.
 
 Merge network
 -------------

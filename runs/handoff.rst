@@ -8,10 +8,8 @@ a stage output or view is older than the final database, where that database is 
 partition's views or the function-mode constraints that the stages read, and where a read-back
 finds a miss. In each of those cases ``make`` would rebuild the level.
 
-The figures below come from the build of clean run C6, runs T16 and P9, with the constraints as
-committed. Both levels passed. In C6 the target started from an empty work folder and took
-1 minute 51 seconds on eight cores, the top's timing views included. ``make handoff-corners``
-(below), run on the same build from an empty work folder, took 4 minutes 28 seconds on three cores.
+The figures below come from the build of clean run C7, runs T21 and P14, with the constraints as
+committed, unless a section names another run. Both levels passed.
 
 What each folder holds
 ----------------------
@@ -34,8 +32,10 @@ What each folder holds
    * - ``LEVEL.lef``
      - The abstract, written by ``flow/lib/views.tcl`` for both levels
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - One timing view per corner, each from a session of its own. The top's come from
-       ``flow/lib/top_timing_view.tcl``, which times each partition by its own view of the corner.
+     - One timing view per corner, each from sessions of its own, held to flat timing (Views against
+       flat timing). The top's come through ``flow/lib/top_timing_view.tcl``, which times each
+       partition by its own view of the corner. The partition's budget views, which only the top's
+       layout stages read, stay in the build.
    * - ``LEVEL.rules.log``
      - ``6_final.rules.log``, the check of the three manufacturability rules
    * - ``LEVEL.route_drc.rpt``
@@ -114,28 +114,30 @@ From ``build/handoff/arad_cq/readback.log``::
     readback lef: arad_cq.lef macro arad_cq 723.456 x 241.38 um, shapes within (0.0 -0.023) to (723.456 241.403) um,
       489 signal pins against 489 netlist ports (0 missing, 0 extra, 0 turned), supplies VDD VSS, 3818 obstruction rectangles
     readback liberty ss: arad_cq_ss.lib cell arad_cq, 489 pins (0 missing, 0 extra, 0 turned), clocks clk reg_clk,
-      0.63 V 100.0 C, arcs 336 hold_rising, 2 max_clock_tree_path, 2 min_clock_tree_path, 148 rising_edge,
+      0.63 V 100.0 C, arcs 336 hold_rising, 2 max_clock_tree_path, 2 min_clock_tree_path, 296 rising_edge,
       338 setup_rising; 1 pins without arcs: scan_en
-    readback liberty corners: clock to output of all 148 outputs faster at ff than at tt, closest scan_out[14] 436.8 ps
-      against 563.3 ps
-    readback gds: arad_cq.gds top cell arad_cq, 257 cells, 412003 shapes of its own on 24 layers, extent (0.000 -0.023)
-      to (723.456 241.403) um; 26636 netlist instances of 197 masters, 0 masters placed otherwise; empty masters, as the
+    readback liberty corners: clock to output of all 148 outputs faster at ff than at tt, closest scan_out[10] 460.8 ps
+      against 552.7 ps
+    readback gds: arad_cq.gds top cell arad_cq, 261 cells, 411433 shapes of its own on 24 layers, extent (0.000 -0.023)
+      to (723.456 241.403) um; 29224 netlist instances of 202 masters, 0 masters placed otherwise; empty masters, as the
       SRAMs have no layout: fakeram7_2048x39 fakeram_256x128
-    readback spef func: 28382 nets, 0 loaded drivers without parasitics, 20 unloaded ones without, 0 in part
-    readback sdc func: arad_cq.func.sdc, clocks clk 909 ps, reg_clk 5000 ps; check_setup clean; setup WNS 16.4 ps,
-      TNS 0.0 ps, hold WNS 26.4 ps at ss
-    readback sdc func: at ss setup clk to clk 16.413 ps, setup clk to reg_clk 740.874 ps, setup reg_clk to clk
-      261.811 ps, setup reg_clk to reg_clk 785.429 ps, hold clk to clk 26.371 ps, hold reg_clk to reg_clk 36.023 ps;
+    readback spef func: 30970 nets, 0 loaded drivers without parasitics, 21 unloaded ones without, 0 in part
+    readback sdc func: arad_cq.func.sdc, clocks clk 909 ps, reg_clk 5000 ps; check_setup clean; setup WNS 18.5 ps,
+      TNS 0.0 ps, hold WNS 28.6 ps at ss
+    readback sdc func: at ss setup clk to clk 18.503 ps, setup clk to reg_clk 742.185 ps, setup reg_clk to clk
+      244.224 ps, setup reg_clk to reg_clk 784.356 ps, hold clk to clk 28.608 ps, hold reg_clk to reg_clk 35.762 ps;
       11346 setup and 11342 hold endpoints, 0 unconstrained; equal to the project SDC's on the final database
     readback abstract and view ff: 489 signal pins in the abstract, 489 in the timing view, 0 only in the abstract,
       0 only in the view
-    readback margin: arad_cq, ss setup 63 ps and hold 55 ps, tt setup 45 ps and hold 37 ps, ff setup 36 ps and hold 27 ps
+    readback bound ss: arad_cq, view minus flat slack through the ports, at most +1 ps: setup from -2.4 ps (scan_in[3])
+      to -1.0 ps (s_axis_tdata[139]), hold from -1.1 ps (scan_in[0]) to -0.4 ps (scan_in[5]); passed
     readback ports: arad_cq passed
 
 The partition's log has the same lines: 559 pins in the abstract, in each view and in the netlist,
-21,935 instances placed under their masters, and every driver with a load annotated. Every port
+21,515 instances placed under their masters, and every driver with a load annotated. Every port
 that has a path in the flat run has an arc in the view at each corner, and the reverse. The only
-port without arcs is ``scan_en``, which function mode holds at 0.
+port without arcs is ``scan_en``, which function mode holds at 0. Each output has two arcs from its
+clock, a late and an early one, so the views list twice as many ``rising_edge`` arcs as outputs.
 
 Hand-off SDC
 ~~~~~~~~~~~~
@@ -156,31 +158,31 @@ both sessions, which agree to the thousandth of a picosecond (``build/handoff/wo
      - Unconstrained
    * - cq_partition
      - func
-     - 25.186 ps
-     - 14.095 ps
+     - 9.905 ps
+     - 19.152 ps
      - 10,022 and 10,022
      - 0
    * - cq_partition
      - shift
-     - 9,116.187 ps
-     - 14.095 ps
+     - 9,100.906 ps
+     - 19.152 ps
      - 10,022 and 10,022
      - 0
    * - arad_cq
      - func
-     - 16.413 ps
-     - 26.371 ps
+     - 18.503 ps
+     - 28.608 ps
      - 11,346 and 11,342
      - 0
    * - arad_cq
      - shift
-     - 273.473 ps
-     - 26.371 ps
+     - 407.372 ps
+     - 28.608 ps
      - 11,346 and 11,342
      - 0
 
-At the top both modes also give 740.874 ps of setup from ``clk`` to ``reg_clk``, 261.811 ps from
-``reg_clk`` to ``clk`` and 785.429 ps within ``reg_clk``, and 36.023 ps of hold within ``reg_clk``.
+At the top both modes also give 742.185 ps of setup from ``clk`` to ``reg_clk``, 244.224 ps from
+``reg_clk`` to ``clk`` and 784.356 ps within ``reg_clk``, and 35.762 ps of hold within ``reg_clk``.
 
 Hand-off SDC at TT and FF
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -198,24 +200,25 @@ moves. The target therefore also times every port and every pair of clocks witho
 removal, and fails where one of those slacks moves by more than the larger arrival difference plus
 0.002 ps for the rounding of the printed figures. It also fails where the endpoints or the
 unconstrained endpoints differ, where a session fails and where a figure is missing. The bound
-holds exactly on this build. At the partition at TT, for example, every timed port moved by
-1.08 ps or 2.37 ps, and the reference register's clock arrival by +2.365 ps early and -1.078 ps
-late.
+holds on this build. At the partition at TT, for example, the largest port difference is -0.248 ps
+against a bound of 0.249 ps.
 
 From ``build/handoff/corners.log``::
 
-    corners arad_cq func ff: within clk, project and hand-off, setup 209.332 and 211.499 ps, hold 8.511 and 7.237 ps;
-      without pessimism removal 487 ports, largest difference -2.176 ps (desc_data[0] setup), tolerance 2.178 ps;
-      reference registers clk from u_merge.best[59]$_DFF_P_/CLK to u_sequencer.half_number[0][4]$_DFFE_PP_/CLK,
-      +2.176 ps early, +2.167 ps late
+    corners arad_cq func ff: within clk, project and hand-off, setup 188.802 and 188.770 ps, hold 8.939 and 8.939 ps;
+      without pessimism removal 487 ports, largest difference -0.094 ps (desc_data[20] setup), tolerance 0.095 ps;
+      reference registers clk from u_ingress.packet_tag[1]$_DFFE_PP_/CLK to u_ingress.u_buffer.entry[2][174]$_DFFE_PP_/CLK,
+      +0.093 ps early, -0.033 ps late; reg_clk from u_register_port.wdata_held[10]$_DFFE_PP_/CLK to
+      u_reg_reset_sync.stage2$_DFF_P_/CLK, -0.014 ps early, +0.005 ps late
     corners: passed
 
 The worst slacks within ``clk`` in function mode, with pessimism removal as the sign-off times
-them, are given below. For hold the hand-off SDC is up to 2.4 ps pessimistic, and for setup it lies
-between 2.4 ps pessimistic and 2.2 ps optimistic. Shift mode gives the same hold slacks and the
-same port differences. The partition's rows equal those of the build of run T15.
+them, are given below. For hold the hand-off SDC is at most 0.2 ps pessimistic, and for setup at most
+3.5 ps (the partition at FF). Shift mode gives the same hold slacks and the same port differences.
+On the build of clean run C6 the hand-off SDC had been up to 2.4 ps pessimistic for hold and between
+2.4 ps pessimistic and 2.2 ps optimistic for setup.
 
-.. list-table:: Worst slack within ``clk``, function mode, build of clean run C6
+.. list-table:: Worst slack within ``clk``, function mode, build of clean run C7
    :header-rows: 1
 
    * - Level, corner
@@ -223,21 +226,24 @@ same port differences. The partition's rows equal those of the build of run T15.
      - Hold, project and hand-off
      - Largest port difference without pessimism removal, and bound
    * - cq_partition, TT
-     - 215.230 and 212.864 ps
-     - 11.579 and 9.214 ps
-     - -2.366 ps, 2.367 ps
+     - 50.768 and 50.601 ps
+     - 15.693 and 15.526 ps
+     - -0.248 ps, 0.249 ps
    * - cq_partition, FF
-     - 259.976 and 259.329 ps
-     - 6.518 and 5.872 ps
-     - +0.846 ps, 0.847 ps
+     - 76.651 and 73.196 ps
+     - 10.607 and 10.607 ps
+     - +0.194 ps, 0.195 ps
    * - arad_cq, TT
-     - 146.945 and 148.520 ps
-     - 14.737 and 14.737 ps
-     - +1.575 ps, 1.576 ps
+     - 135.466 and 135.456 ps
+     - 16.550 and 16.550 ps
+     - -0.011 ps, 0.013 ps
    * - arad_cq, FF
-     - 209.332 and 211.499 ps
-     - 8.511 and 7.237 ps
-     - -2.176 ps, 2.178 ps
+     - 188.802 and 188.770 ps
+     - 8.939 and 8.939 ps
+     - -0.094 ps, 0.095 ps
+
+The partition's setup within ``clk`` now ends at its ports, whose budgets take most of the period,
+which is why it is far smaller at TT and FF than on C6.
 
 Hand-off SDC in the open timer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,7 +256,7 @@ groups of output pins, fails a session. The router's figures beside them are tho
 read-back, which found the hand-off SDC and the project's constraints equal at SS. The router's
 timer leaves no endpoint unconstrained in either mode.
 
-.. list-table:: Timing at SS in the router's timer and in the open timer, build of clean run C6
+.. list-table:: Timing at SS in the router's timer and in the open timer, build of clean run C7
    :header-rows: 1
 
    * - Level, mode
@@ -258,32 +264,31 @@ timer leaves no endpoint unconstrained in either mode.
      - Hold within ``clk``, router and open timer
      - Unconstrained in the open timer, hand-off SDC and project's
    * - cq_partition, func
-     - 25.186 and 25.222 ps
-     - 14.095 and 14.136 ps
+     - 9.905 and 18.006 ps
+     - 19.152 and 19.168 ps
      - 0 and 0
    * - cq_partition, shift
-     - 9,116.187 and 9,160.206 ps
-     - 14.095 and 32.042 ps
-     - 2,866 and 2,588
+     - 9,100.906 and 9,114.656 ps
+     - 19.152 and 19.168 ps
+     - 2,588 and 2,588
    * - arad_cq, func
-     - 16.413 and 24.320 ps
-     - 26.371 and 26.367 ps
+     - 18.503 and 23.459 ps
+     - 28.608 and 28.605 ps
      - 0 and 0
    * - arad_cq, shift
-     - 273.473 and 273.229 ps
-     - 26.371 and 26.367 ps
+     - 407.372 and 407.303 ps
+     - 28.608 and 28.605 ps
      - 0 and 0
 
-At the partition in function mode the two timers agree to 0.05 ps. At the top the open timer gives
-7.9 ps more setup slack within ``clk`` than the router's timer, on the path from ``list_data[243]``
-of ``u_partition0`` to ``u_merge.band[253]``, and 5.8 ps more from ``reg_clk`` to ``clk`` (267.631
-against 261.811 ps). On the path within ``clk`` the whole difference lies in one gate,
-``_35035_`` (OA332x1_ASAP7_75t_SL, inputs A1, B1 and C1 on one net). The router's timer gives it
-47.2 ps and the open timer 39.7 ps, at the same input slew (24.8 ps) and load (0.70 fF). We have
-not found why. The router's timer is the pessimistic one, and on the build of run T15 the two
-agreed to 5.3 ps.
+For hold the two timers agree to 0.02 ps. For setup in function mode the open timer gives 8.1 ps more
+slack at the partition and 5.0 ps more at the top. On C6, where the top's difference was 7.9 ps,
+the whole of it lay in one gate, ``_35035_`` (OA332x1_ASAP7_75t_SL, inputs A1, B1 and C1 on one
+net), which the router's timer gave 47.2 ps and the open timer 39.7 ps at the same input slew and
+load. The router's timer adds delay where inputs of one gate switch together, which the open timer
+and the sign-off do not (Sign-off runs, Flat timing against sign-off). The paths of C7's
+differences were not traced. The router's timer is the pessimistic one in every case.
 
-In shift mode the partition's timing differs in the open timer, and the cause is now known. The
+In shift mode the partition's timing differs in the open timer, for a known cause. The
 kit's clock gates (ICGx4_ASAP7_75t_L and ICGx1_ASAP7_75t_R) describe CLK to GCLK as two falling arcs
 with conditions, ``ENA+(!ENA*SE)`` and ``!ENA*!SE``, and one arc without a condition, which alone
 carries the rising edge. The shift SDC holds ``scan_en`` at 1 with ``set_case_analysis``, and the
@@ -291,24 +296,22 @@ constant reaches every gate's SE pin, so the first condition is true. The open t
 the arc without a condition as disabled by the constant (``report_edges``), and only the falling
 edge of ``clk`` passes the five gates. The registers behind them get no rising clock edge, so their
 inputs, and the inputs that only they feed, are unconstrained. The router's timer keeps the arc.
-The session's lines::
+The session's lines on C7::
 
-    handoff sta shift: cq_partition.shift.sdc at ss, max clk clk 9160.206, max endpoints 3963, min clk clk 32.042,
-      min endpoints 3963, 2866 unconstrained; 5 clock gates, 0 with a rising output, 5 with a falling one;
-      1 reference registers, 0 with a rising clk
-    handoff sta shift, scan_en held at the registers alone: max clk clk 9116.223, max endpoints 10027,
-      min clk clk 14.136, min endpoints 10027, 0 unconstrained; 5 clock gates, 5 with a rising output,
+    handoff sta shift: cq_partition.shift.sdc at ss, max clk clk 9114.656, max endpoints 4519, min clk clk 19.168,
+      min endpoints 4519, 2588 unconstrained; 5 clock gates, 0 with a rising output, 5 with a falling one;
+      1 reference registers, 1 with a rising clk
+    handoff sta shift, scan_en held at the registers alone: max clk clk 9109.007, max endpoints 10027,
+      min clk clk 19.168, min endpoints 10027, 0 unconstrained; 5 clock gates, 5 with a rising output,
       5 with a falling one; 1 reference registers, 1 with a rising clk
 
-The 278 more endpoints with the hand-off SDC come from its reference register. Every port budget of
-the partition counts from ``u_dot_array/centroid_operand[100]$_DFF_P_/CLK``, which lies behind the
-dot array's gate, so in the open timer that register has no rising clock edge and the budgets lose
-their reference. The project's procedure, run in the open timer, chooses
-``u_query_store.next_operand[118]$_DFFE_PP_/CLK`` instead, which has one. With the constant moved
-from the port to the registers' scan enables (the second line), the open timer leaves no endpoint
-unconstrained and agrees with the router's timer to 0.05 ps. It then times five more endpoints,
-the gates' SE pins, which are no longer constant. The top has no clock gate of its own and leaves
-no endpoint unconstrained in shift mode.
+On C6 the hand-off SDC left 278 more endpoints unconstrained than the project's, because its
+budgets counted from ``u_dot_array/centroid_operand[100]``, behind the dot array's gate. On C7 they
+count from ``u_query_store.next_operand[442]``, which has a rising edge, and both leave 2,588. With
+the constant moved from the port to the registers' scan enables (the second line), the open timer
+leaves no endpoint unconstrained. It then times five more endpoints, the gates' SE pins, which are
+no longer constant. The top has no clock gate of its own and leaves no endpoint unconstrained in
+shift mode.
 
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -513,10 +516,13 @@ What was not compared
 - The sign-off reads the project's constraints on its own extraction and in its own timer, and may
   choose other registers again. Its choice is not compared with the hand-off SDC's.
 - The hand-off SDC still holds ``scan_en`` at the port in shift mode, so the open timer leaves
-  2,866 of the partition's endpoints unconstrained there (Hand-off SDC in the open timer). The SDC
+  2,588 of the partition's endpoints unconstrained there (Hand-off SDC in the open timer). The SDC
   was not changed for it. Whether the sign-off's timer passes the rising edge through the gates was
   not examined.
-- The 7.9 ps between the two timers at the top's ``_35035_`` is located but not explained.
+- The setup differences between the two timers on C7 (8.1 ps at the partition, 5.0 ps at the top)
+  were not traced to their paths.
+- The budget views are read by the top's layout stages alone and are not read back against flat
+  timing. The budget check times the top flat against the budgets instead.
 - The parasitics have one corner. Their values are not compared with another extraction.
 - The netlist is not compared with the RTL or simulated here. Equivalence and the netlist benches
   are the sign-off's.

@@ -156,6 +156,203 @@ from the slacks and arrivals. The top's layout stages read the budget views, so 
 the budgets whatever the partition leaves over. Sign-off, the flat runs and the hand-off read the
 partition's timing views, which describe it as built.
 
+After
+-----
+
+On the build of clean run C7 (runs P14 and T21) every one of the 2,210 instance pins lies inside
+its budget in both modes. The worst late margin is 1.7 ps (``u_partition0/list_data[175]``) and the
+worst early one 30.1 ps (``u_partition3/load_start``)::
+
+    budgets: func ss late: 2210 pins checked, 0 over budget, 0 without a path, 4 held constant, 18 unloaded; worst margin 1.7 ps at u_partition0/list_data[175] (list outputs)
+    budgets: func ff early: 2210 pins checked, 0 over budget, 0 without a path, 4 held constant, 18 unloaded; worst margin 30.1 ps at u_partition3/load_start (controls)
+
+The tables give each group at each instance before and after. The top's figure is what it asks
+late, and what it delivers (inputs) or asks (outputs) early. ``scan_en`` is held constant in both
+modes and has no path, and partitions 1 to 3 leave ``list_valid``, ``list_last`` and
+``list_query`` unloaded, since the top reads them from partition 0 alone.
+
+.. list-table:: Late at SS, worst port of each group and instance (ps from the reference register)
+   :header-rows: 1
+
+   * - Group
+     - Instance
+     - C6: worst port, top, budget
+     - C7: worst port, top, budget
+   * - Write bus
+     - ``u_partition0``
+     - ``wr_addr[10]`` 685.9 / 300
+     - ``wr_data[249]`` 510.0 / 720
+   * - Write bus
+     - ``u_partition1``
+     - ``wr_addr[0]`` 439.3 / 300
+     - ``wr_addr[6]`` 320.1 / 720
+   * - Write bus
+     - ``u_partition2``
+     - ``wr_data[48]`` 414.9 / 300
+     - ``wr_data[178]`` 391.9 / 720
+   * - Write bus
+     - ``u_partition3``
+     - ``wr_data[132]`` 648.6 / 300
+     - ``wr_data[128]`` 622.7 / 720
+   * - Controls
+     - ``u_partition0``
+     - ``rst`` 645.2 / 300
+     - ``pass_last`` 434.6 / 675
+   * - Controls
+     - ``u_partition1``
+     - ``rst`` 504.1 / 300
+     - ``pass_last`` 363.2 / 675
+   * - Controls
+     - ``u_partition2``
+     - ``rst`` 324.6 / 300
+     - ``pass_last`` 229.6 / 675
+   * - Controls
+     - ``u_partition3``
+     - ``rst`` 149.2 / 300
+     - ``pass_last`` 214.5 / 675
+   * - List outputs
+     - ``u_partition0``
+     - ``list_data[143]`` 700.8 / 500
+     - ``list_data[175]`` 738.3 / 740
+   * - List outputs
+     - ``u_partition1``
+     - ``list_data[110]`` 633.2 / 500
+     - ``list_data[76]`` 687.3 / 740
+   * - List outputs
+     - ``u_partition2``
+     - ``list_data[78]`` 621.7 / 500
+     - ``list_data[109]`` 644.7 / 740
+   * - List outputs
+     - ``u_partition3``
+     - ``list_data[15]`` 688.0 / 500
+     - ``list_data[119]`` 731.6 / 740
+   * - Scan in
+     - ``u_partition0``
+     - ``scan_in[0]`` 325.3 / 300
+     - ``scan_in[3]`` 307.7 / 400
+   * - Scan in
+     - ``u_partition1``
+     - ``scan_in[0]`` 241.7 / 300
+     - ``scan_in[3]`` 296.6 / 400
+   * - Scan in
+     - ``u_partition2``
+     - ``scan_in[3]`` 176.4 / 300
+     - ``scan_in[3]`` 293.4 / 400
+   * - Scan in
+     - ``u_partition3``
+     - ``scan_in[3]`` 266.7 / 300
+     - ``scan_in[2]`` 313.2 / 400
+   * - Scan out
+     - ``u_partition0``
+     - ``scan_out[1]`` 290.9 / 500
+     - ``scan_out[2]`` 262.9 / 325
+   * - Scan out
+     - ``u_partition1``
+     - ``scan_out[3]`` 181.2 / 500
+     - ``scan_out[2]`` 323.2 / 325
+   * - Scan out
+     - ``u_partition2``
+     - ``scan_out[3]`` 231.0 / 500
+     - ``scan_out[1]`` 305.9 / 325
+   * - Scan out
+     - ``u_partition3``
+     - ``scan_out[1]`` 144.0 / 500
+     - ``scan_out[1]`` 262.2 / 325
+
+.. list-table:: Early at FF, worst port of each group and instance (ps from the reference register)
+   :header-rows: 1
+
+   * - Group
+     - Instance
+     - C6: worst port, top, budget
+     - C7: worst port, top, budget
+   * - Write bus
+     - ``u_partition0``
+     - ``wr_data[45]`` 123.2 / 20
+     - ``wr_data[212]`` 99.9 / 30
+   * - Write bus
+     - ``u_partition1``
+     - ``wr_data[160]`` 50.5 / 20
+     - ``wr_data[177]`` 63.0 / 30
+   * - Write bus
+     - ``u_partition2``
+     - ``wr_addr[5]`` 56.9 / 20
+     - ``wr_addr[10]`` 60.9 / 30
+   * - Write bus
+     - ``u_partition3``
+     - ``wr_centroid`` 65.9 / 20
+     - ``wr_centroid`` 69.9 / 30
+   * - Controls
+     - ``u_partition0``
+     - ``load_half`` 116.2 / 20
+     - ``load_start`` 105.4 / 25
+   * - Controls
+     - ``u_partition1``
+     - ``load_base[2]`` 39.9 / 20
+     - ``load_base[2]`` 70.9 / 25
+   * - Controls
+     - ``u_partition2``
+     - ``load_base[2]`` 42.7 / 20
+     - ``load_base[2]`` 56.4 / 25
+   * - Controls
+     - ``u_partition3``
+     - ``load_base[3]`` 40.2 / 20
+     - ``load_start`` 55.1 / 25
+   * - List outputs
+     - ``u_partition0``
+     - ``list_data[113]`` 23.6 / 0
+     - ``list_data[11]`` 53.5 / 0
+   * - List outputs
+     - ``u_partition1``
+     - ``list_data[31]`` -24.7 / 0
+     - ``list_data[243]`` 55.6 / 0
+   * - List outputs
+     - ``u_partition2``
+     - ``list_data[119]`` -17.1 / 0
+     - ``list_data[206]`` 53.6 / 0
+   * - List outputs
+     - ``u_partition3``
+     - ``list_data[116]`` 27.4 / 0
+     - ``list_data[175]`` 50.7 / 0
+   * - Scan in
+     - ``u_partition0``
+     - ``scan_in[3]`` 82.2 / 20
+     - ``scan_in[2]`` 87.7 / 25
+   * - Scan in
+     - ``u_partition1``
+     - ``scan_in[2]`` 45.8 / 20
+     - ``scan_in[2]`` 82.7 / 25
+   * - Scan in
+     - ``u_partition2``
+     - ``scan_in[0]`` 39.8 / 20
+     - ``scan_in[1]`` 71.9 / 25
+   * - Scan in
+     - ``u_partition3``
+     - ``scan_in[0]`` 38.4 / 20
+     - ``scan_in[0]`` 77.2 / 25
+   * - Scan out
+     - ``u_partition0``
+     - ``scan_out[0]`` 24.7 / 0
+     - ``scan_out[0]`` 59.4 / 0
+   * - Scan out
+     - ``u_partition1``
+     - ``scan_out[1]`` -11.2 / 0
+     - ``scan_out[0]`` 59.2 / 0
+   * - Scan out
+     - ``u_partition2``
+     - ``scan_out[1]`` -25.7 / 0
+     - ``scan_out[3]`` 61.2 / 0
+   * - Scan out
+     - ``u_partition3``
+     - ``scan_out[0]`` -0.3 / 0
+     - ``scan_out[3]`` 50.9 / 0
+
+What each side keeps: the partition's input paths take at most 212 ps of the period from the
+reference register (the write bus's tightest pin leaves 696.5 ps for the top, against a budget of
+720 ps), and its list outputs leave at least 759 ps (against 740). The top pays for the early output
+budget with hold buffers on its side: run T21 places 29,217 cells against 26,629 in T16, and its
+layout's setup slack at the finish stage is +9.6 ps against +16.4 ps.
+
 Attempts
 --------
 
