@@ -33,6 +33,7 @@ step top-function signoff run signoff/arad_cq.toml --only lock,design,bench,muta
 step assertions bash tests/assertions.sh
 step latency bash tests/latency.sh
 step merge bash tests/merge.sh
+step partition bash tests/partition.sh
 step commit-order bash tests/commit_order.sh
 step four-state bash tools/four_state.sh
 step partition-placement make ci-flow

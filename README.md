@@ -135,7 +135,7 @@ build each view in [tools/README.rst](tools/README.rst).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `cq_pkg` holds `ROWS` |
 | `tb/` | reference model, testbench, SRAM and clock-gate models |
-| `tests/` | bench, assertion, latency, merge network, commit order, scan shift and CI scripts; `tests/checkers/` holds the bound invariant checkers |
+| `tests/` | bench, assertion, latency, merge network, partition, commit order, scan shift and CI scripts; `tests/checkers/` holds the bound invariant checkers |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts: `flow/lib/` shared stages, one folder of setup, floorplan, clock and ECO scripts per level |
 | `scripts/` | floorplan, rule, target, clock and flat-timing checks, GDS stream, layout pictures |
