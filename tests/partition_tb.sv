@@ -190,12 +190,35 @@ module partition_tb;
     pass_last = draw(0, 1) == 1;
   endtask
 
+  // Query writes into the half that the load is not reading, which win the buffer port
+  int pending_half = 0;
+  int pending_base = 0;
+  int burst_wait = 0;
+  int burst_left = 0;
+
+  function automatic logic [255:0] random_query_row();
+    return {draw_word(), draw_word(), draw_word(), draw_word(), draw_word(), draw_word(), draw_word(), draw_word()};
+  endfunction
+
   task automatic tick();
+    int row;
+
     @(negedge clk);
     idle_inputs();
+    if (burst_wait > 0) begin
+      burst_wait--;
+    end else if (burst_left > 0) begin
+      burst_left--;
+      row = 32 * (1 - pending_half) + int'(draw(0, 31));
+      wr_query = 1'b1;
+      wr_addr = 11'(row);
+      wr_data = random_query_row();
+      query_table[row] = wr_data;
+    end
   endtask
 
   task automatic write_centroid(int word, logic [127:0] data);
+    while (burst_wait > 0 || burst_left > 0) tick();
     tick();
     wr_centroid = 1'b1;
     wr_addr = 11'(word);
@@ -204,6 +227,7 @@ module partition_tb;
   endtask
 
   task automatic write_query(int row, logic [255:0] data);
+    while (burst_wait > 0 || burst_left > 0) tick();
     tick();
     wr_query = 1'b1;
     wr_addr = 11'(row);
@@ -213,10 +237,6 @@ module partition_tb;
 
   function automatic logic [127:0] random_centroid_word();
     return {draw_word(), draw_word(), draw_word(), draw_word()};
-  endfunction
-
-  function automatic logic [255:0] random_query_row();
-    return {draw_word(), draw_word(), draw_word(), draw_word(), draw_word(), draw_word(), draw_word(), draw_word()};
   endfunction
 
   // Random table with ties and extremes: copies of earlier centroids, and all -128 or all 127
@@ -250,20 +270,15 @@ module partition_tb;
   endtask
 
   // One pass: operands fetched, started, lists queued
-  int pending_half;
-  int pending_base;
-
-  task automatic load(int half, int base, int other_writes);
+  task automatic load(int half, int base, int writes_after, int writes);
     tick();
     load_start = 1'b1;
     load_half = half == 1;
     load_base = 4'(base);
     pending_half = half;
     pending_base = base;
-
-    // Query writes to the other half fight the fetch for the buffer port
-    for (int k = 0; k < other_writes; k++)
-      write_query(32 * (1 - half) + int'(draw(0, 31)), random_query_row());
+    burst_wait = writes_after;
+    burst_left = writes;
 
     for (int wait_cycles = 0; !next_ready; wait_cycles++) begin
       if (wait_cycles > READY_TIMEOUT) begin
@@ -297,10 +312,12 @@ module partition_tb;
     if (next_ready) report("next_ready still high after pass_start");
   endtask
 
-  // A pass list: half, base, last, writes into the other half during the fetch
-  task automatic run_passes(int half, int bases[$], bit last_on_end, int gap);
+  // Passes on one half. A late load comes once the previous pass has streamed, so that the pass
+  // starts as soon as next_ready rises.
+  task automatic run_passes(int half, int bases[$], bit last_on_end, int gap, bit late);
     for (int k = 0; k < bases.size(); k++) begin
-      load(half, bases[k], int'(draw(0, 3)));
+      while (late && passes > 0 && cycle - pass_cycle[passes - 1] < PASS_CYCLES) tick();
+      load(half, bases[k], int'(draw(0, 3)), int'(draw(0, 3)) == 0 ? 0 : int'(draw(1, 8)));
       repeat (gap == 0 ? 0 : int'(draw(0, gap))) tick();
       start_pass(last_on_end && k == bases.size() - 1);
     end
@@ -308,7 +325,7 @@ module partition_tb;
 
   // A pass cut by a reset leaves no list, and the next load starts afresh
   task automatic reset_in_pass(int half, int base, int offset, int length);
-    load(half, base, 0);
+    load(half, base, 0, 0);
     start_pass(1'b0);
     while (cycle < pass_cycle[passes - 1] + offset) tick();
     tick();
@@ -340,26 +357,36 @@ module partition_tb;
     write_query_half(1);
 
     // A batch as the top runs it, back to back
-    run_passes(0, '{0, 2, 4, 6, 8, 10, 12, 14}, 1'b1, 0);
+    run_passes(0, '{0, 2, 4, 6, 8, 10, 12, 14}, 1'b1, 0, 1'b0);
 
-    // The other half, bases out of order and odd ones, with gaps; base 15 gives one list
-    run_passes(1, '{6, 12, 0, 15, 5, 2}, 1'b1, 300);
-    run_passes(0, '{9, 4, 1}, 1'b0, 40);
+    // The other half, bases out of order and odd ones, late and with gaps; base 15 gives one list
+    run_passes(1, '{6, 12, 0, 15, 5, 2}, 1'b1, 300, 1'b1);
+
+    // One list and two back to back
+    run_passes(0, '{9, 15, 4, 15, 1}, 1'b0, 0, 1'b0);
     drain();
 
     // New table in part, then passes on both halves
     write_centroid_table(int'(draw(0, 63)), 320);
-    run_passes(1, '{10, 3}, 1'b0, 0);
-    run_passes(0, '{14, 8, 7}, 1'b1, 20);
+    run_passes(1, '{10, 3}, 1'b0, 0, 1'b0);
+    run_passes(0, '{14, 8, 7}, 1'b1, 20, 1'b0);
+
+    // Passes that start as soon as next_ready rises, with the fetch held off by eight query writes
+    // after none to three of its reads
+    for (int k = 0; k < 4; k++) begin
+      while (cycle - pass_cycle[passes - 1] < PASS_CYCLES) tick();
+      load(k % 2, 3 * k + 1, k, 8);
+      start_pass(k == 3);
+    end
 
     // Resets in the middle of a pass, as long as the top's and of one or two cycles, since the
     // partition's rst has no minimum length. The short ones start on each of the four dimension
     // groups. Tables and buffer keep what was written.
     reset_in_pass(1, 13, int'(draw(300, 1800)), 40);
-    run_passes(1, '{2, 11}, 1'b1, 0);
+    run_passes(1, '{2, 11}, 1'b1, 0, 1'b0);
     for (int k = 0; k < 8; k++) begin
       reset_in_pass(k % 2, 2 * k, 4 * int'(draw(8, 500)) + k % 4, k < 4 ? 1 : 2);
-      run_passes(k % 2, '{int'(draw(0, 15))}, k == 7, 0);
+      run_passes(k % 2, '{int'(draw(0, 15))}, k == 7, 0, 1'b0);
     end
     drain();
 
