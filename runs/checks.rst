@@ -299,3 +299,120 @@ smallest margin of a single row.
 Without its input register the write enable runs a cycle ahead of the address and data, so each
 write takes the address and data of the row before it and row 31 is never written. The freed half lets batch 2 overwrite batch
 0's rows before its later passes fetch them.
+
+Partition test and the mutant draws of the release build
+--------------------------------------------------------
+
+``tests/partition.sh`` drives one ``cq_partition`` with the SRAM and clock-gate models on its own
+ports and keeps its own copy of the centroid table and query buffer. Each list is compared with the
+eight best local centroids of its query by score and then by lower local id, together with its
+query number and last flag. ``next_ready`` must rise within 64 cycles of a load and be low five
+cycles after ``pass_start``. The table holds copied centroids and centroids of all -128 and all 127,
+and each buffer half holds a query of all -128 and one of all 127. The run has 47 passes:
+
+- a batch in order, back to back, as the top runs it
+- bases out of order and odd ones, with gaps, and base 15 (one list) back to back between others
+- query writes into the other half that win the buffer port during the fetch, among them four
+  passes that start as soon as ``next_ready`` rises while eight writes hold the fetch off after
+  none to three of its reads
+- a table rewritten in part between passes
+- resets in the middle of a pass of 40 cycles, and of 1 and 2 cycles starting on each of the four
+  dimension groups
+
+The interface gives the partition's ``rst`` no minimum length, so a reset of one cycle must also
+leave the partition as a long one does. The run covers 101,000 cycles in 0.4 s, and about a minute
+with its build. It is a step of ``tests/ci.sh``.
+
+The sign-off's mutant check was run on the build of clean run C7 with seeds 11, 12 and 13. The
+partition's draws run the top's bench with the mutant in all four partitions. Each survivor below
+was written into a copy of the RTL kept outside the repository and run through the test (seed 1).
+The first failing line is shown for each mutant that the test catches.
+
+.. list-table:: Survivors of the partition's draws
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Seed
+     - Mutant
+     - Verdict
+   * - 11
+     - 6: SE of bank group 3's clock gate stuck at 1
+     - Equivalent, (a) below. The test passes.
+   * - 11
+     - 7: ``load_request_base[2]`` inverted
+     - Caught: ``cycle 4222: pass 0: query 4, ...; expected query 0``. ``PARTITION FAIL: 75 errors
+       in 72 lists checked``.
+   * - 11
+     - 11: ``u_dot_array.read_valid`` stuck at 1
+     - Caught after a 1-cycle reset: ``cycle 80461: pass 36: query 5, last 0, 503:125810
+       455:116653 ...; expected query 5, last 0, 502:125810 454:116653 ...``. 5 errors.
+   * - 12
+     - 1: ``u_dot_array.array_enable`` stuck at 1
+     - Equivalent, (b). The test passes.
+   * - 12
+     - 6: SE of bank group 1's clock gate stuck at 1
+     - Equivalent, (a). The test passes.
+   * - 12
+     - 8: ``u_control.list_row_valid[0]`` stuck at 1
+     - Equivalent, (c). The test passes.
+   * - 12
+     - 25: SE of bank group 0's clock gate inverted
+     - Equivalent, (a). The test passes.
+   * - 12
+     - 96: ``fetch_last`` stuck at 1 where it sets ``next_ready``
+     - Caught: ``cycle 43048: next_ready still high after pass_start``, then ``cycle 45100: pass 19:
+       query 10, last 0, 380:131290 398:117153 ...; expected query 10, last 0, 380:135931
+       248:130163 ...``. 11 errors.
+   * - 12
+     - 105: ``last_word`` inverted where it loads ``list_row_valid``
+     - Caught: ``cycle 36080: pass 14: query 15, ...; expected query 10, ...``. 5 errors.
+   * - 13
+     - 12: ``group_enable_next[1]`` stuck at 1
+     - Equivalent, (a). The test passes.
+   * - 13
+     - 90: reset stuck at 0 where it clears ``stage_valid``
+     - Caught after a 1-cycle reset: ``cycle 72269: pass 32: query 11, last 0, 61:121689
+       458:119794 ...; expected query 11, last 0, 60:121689 457:119794 ...``. 13 errors.
+   * - 13
+     - 97: ``stage_valid[4]`` stuck at 1 in ``score_valid``
+     - Caught after a 1-cycle reset, on the same line as 90. 16 errors.
+   * - 13
+     - 100: ``word_valid`` stuck at 0 in ``pass_accept``
+     - Equivalent, (d). The test passes.
+   * - 13
+     - 103: ``last_word`` inverted where it loads ``list_row_valid``
+     - The same change as 105 of seed 12, caught on the same line.
+
+The top's bench can't see the caught ones. With mutant 7 every partition scores queries ``base ^ 4``
+and labels them so, which only reorders the passes of a batch, and descriptors leave after the whole
+batch is marked. Mutants 11, 90 and 97 let a word that was in the array when a reset came raise
+``score_valid`` after it, which adds a candidate, so the local ids of the next pass come out one too
+high. The top holds the reset for at least 32 cycles, and the array is empty long before it ends.
+Mutant 96 raises ``next_ready`` after the first of the four fetch reads, and the top starts a pass
+2,048 cycles after the one before, long after the fetch has ended. Mutants 105 and 103 give the
+lists of a pass the row-valid bits of the pass behind it, and the top's bases are always even, so
+both rows are always valid.
+
+The equivalent mutants change nothing that a port shows for any input that the interface allows.
+
+(a) A bank pair's clock gate held on in function mode. The pair's SRAMs then see every edge, and an
+SRAM whose enable is low puts unknown data on its output. The bank select reads a bank only in the
+cycle after that bank's own read, so the unknown data reaches the array only when a centroid write
+takes the port from the read of a pass. The design's own RTL scores a stale word there. In a copy of
+the test with centroid 500 made the best of query 2 and a write of word 5 with its own data against
+the read of word 2001, the design gave ``500:255962`` and mutant 6 of seed 11 gave
+``500:265288``, where the table gives ``500:369626``. The top never writes a centroid during a pass,
+because a table packet waits until every earlier batch has had its last descriptor taken. In scan
+mode the gates are on anyway. With mutant 25 the group-0 gate follows its enable while ``scan_en``
+is high instead, and its clock reaches only banks 0 and 1, which hold no scan flop.
+
+(b) The array's datapath clocked on every edge. Between passes it takes data that no valid bit
+marks. The query operand is reloaded with the first word of a pass, the accumulator restarts at
+dimension group 0, and ``score_valid`` runs on the free clock and marks only words of a pass.
+
+(c) Row 0 of a pass holds query ``load_base``, at most 15, so its valid bit is 1 for every pass. The
+bit is read only while ``send_row`` is set, which a reset clears.
+
+(d) ``pass_accept`` follows ``pass_request`` even while words stream. The interface allows
+``pass_start`` no sooner than 2,048 cycles after the one before, and that pass's counter is then on
+its last word or idle, so both forms accept the same requests.
