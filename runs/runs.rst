@@ -612,6 +612,10 @@ list output asked both to leave within 169 ps and to hold 35 ps past the edge mi
 the top kept to the budgets only once its layout timed the partition by budget views whose arcs lie
 at the budgets' edges (T21). From T17 on, the timing views bound flat timing (handoff.rst).
 
+Run C7 is ``make signoff`` from a clean clone of commit 1403002 (runs P14 and T21): SIGNOFF PASS
+at both levels, every budget kept, and the target check misses the partition's utilization alone
+(sign-off.rst).
+
 Run T15 is the top refitted to P9: its width follows from the partition's (partitions 170.496 um
 apart, channels of 10.3 um) and its height from 3:1. The router's own database keeps the trunk
 rule as T14 did on run R2: one trunk piece of 1.572 um on M4 at a pin, every other trunk wire on

@@ -1,7 +1,7 @@
 Sign-off runs
 =============
 
-Each level's figures of its last whole run, that of clean run C5, stand in ``runs/signoff.csv``,
+Each level's figures of its last whole run, that of clean run C7, stand in ``runs/signoff.csv``,
 written by the run itself (``--record``). The sections below record the first whole runs, which
 found most of the faults, and then the clean-build runs.
 
@@ -352,3 +352,81 @@ the clock tree about 9 ps faster than sign-off's own extraction. The flat worst 
 switch together, which sign-off's timer does not model. It was left in place, so flat timing stays
 the more pessimistic of the two. Shift mode moved from +257.9 to +261.8 ps of setup, and hold at FF
 stayed at +8.5 ps in both modes.
+
+Run C7
+------
+
+Run C7 was ``make signoff`` from a clean clone of commit 1403002 (partition run P14 on its new port
+budgets, top run T21 laid out against the partition's budget views, timing views that bound flat
+timing), 104 minutes on 8 threads while three further sign-off draws ran beside it. Both levels gave
+SIGNOFF PASS. Every other step passed (the hand-off read-back with its bound, the TT and FF
+comparison of the hand-off SDC, the bump check, the budget check, the clock reports, flat timing,
+scan shift, latency and the four-state run) except the target check, which misses the partition's
+starting utilization alone, as in C6 (45.4% of the free area on the final database, 41.8% at
+placement). The verdicts::
+
+    SIGNOFF PASS cq_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS arad_cq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Releases 1.2 and 1.3, runs C6 and C7
+   :header-rows: 1
+
+   * - Figure
+     - C6
+     - C7
+   * - Partition setup and hold at sign-off
+     - +29.3 ps and +6.0 ps
+     - +25.3 ps and +10.5 ps (hold at ``wr_addr[2]``)
+   * - Partition's worst output at SS against its budget
+     - 500 ps budget
+     - +27.1 ps at ``list_query[1]`` against 740 ps
+   * - Partition placed cells
+     - 21,926
+     - 21,506
+   * - Partition power at TT, drop (VDD, VSS)
+     - 45.1 mW, 0.31% and 0.29%
+     - 45.0 mW, 0.25% and 0.26%
+   * - Top setup at sign-off (SS)
+     - +30.1 ps
+     - +28.0 ps, ``u_partition0/list_data[207]`` to ``u_merge.band[216]``
+   * - Top hold at sign-off
+     - +8.6 ps (FF)
+     - +8.7 ps (FF)
+   * - Flat timing, setup at SS and hold at FF
+     - +14.5 ps and +8.5 ps (+20.2 ps setup with the flat session's reference fixed)
+     - +17.8 ps and +8.9 ps
+   * - Top placed cells, cells at synthesis
+     - 26,629, 19,568
+     - 29,217, 19,467
+   * - Top cell area
+     - 3,927.9 um2
+     - 4,153.2 um2
+   * - SLVT share of the top's cells
+     - 15.3%
+     - 16.1%
+   * - Power on the workload at TT, in all
+     - 208.4 mW
+     - 207.9 mW
+   * - Static IR drop at the top, ``VDD`` and ``VSS``
+     - 1.18% and 1.36%
+     - 1.18% and 1.36%
+   * - Budget check, worst margin late and early
+     - 1,077 and 376 pins over budget (release 1.2's budgets)
+     - +1.7 ps and +30.1 ps, no pin over
+   * - Views against flat timing, most optimistic port
+     - +63.0 ps setup, +54.3 ps hold (top, SS)
+     - -0.4 ps (top, SS hold)
+   * - Mutants caught, partition and top
+     - 28 of 30 and 28 of 30
+     - 28 of 30 and 28 of 30
+
+The top grew by 2,588 placed cells and 225 um2 of cell area: its layout now keeps to the
+partition's budgets, so it holds its own paths from the list and scan outputs and meets a
+tighter share of the period on the list outputs (Partition port budgets). The top's
+sign-off timed the partitions by their new views, which bound flat timing at every corner (Hand-off
+views); with them the top gives +28.0 ps of setup and +8.7 ps of hold. The deck ran on 48 of the
+partition's 238 windows and 365 of the top's 1,825, with 15,271 and 159,503 markers in rules that
+stock blocks also break, none judged. The partition's default draw leaves the survivors that earlier
+draws left (design review, Mutants left standing), and the top's the centroid bank-pair enable and
+the compare bit that the merge network's own test catches (A9). ``--release`` on the same build is
+recorded under Releases.
