@@ -34,6 +34,8 @@ step assertions bash tests/assertions.sh
 step latency bash tests/latency.sh
 step merge bash tests/merge.sh
 step partition bash tests/partition.sh
+step registers bash tests/registers.sh
+step descriptors bash tests/descriptors.sh
 step commit-order bash tests/commit_order.sh
 step four-state bash tools/four_state.sh
 step partition-placement make ci-flow
