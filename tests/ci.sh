@@ -35,6 +35,7 @@ step latency bash tests/latency.sh
 step merge bash tests/merge.sh
 step partition bash tests/partition.sh
 step registers bash tests/registers.sh
+step register-port bash tests/register_port.sh
 step descriptors bash tests/descriptors.sh
 step commit-order bash tests/commit_order.sh
 step four-state bash tools/four_state.sh

@@ -1,4 +1,5 @@
-// Descriptors of batches whose queries share lists, against the reference model
+// Descriptors of batches whose queries share lists, and of lists from one partition or near a tie,
+// against the reference model
 module descriptors_tb;
 
   timeunit 1ns;
@@ -166,8 +167,63 @@ module descriptors_tb;
     send_packet(beats, KIND_QUERIES, tag);
   endtask
 
+  // Centroid table in which each dimension ranks the centroids in its own way. In dimensions of the
+  // first kind the eight best centroids all lie in one partition. In the second kind 5 to 7
+  // centroids of one partition score `top` and many others score one less, so that a change of
+  // one score bit or one id at those ranks moves the rank-8 boundary.
+  logic signed [7:0] ranked [CENTROIDS][DIMENSIONS];
+
+  function automatic void make_ranked_table();
+    int leader;
+    int top;
+    int winners;
+    int local_id;
+
+    for (int d = 0; d < DIMENSIONS; d++) begin
+      leader = (d / 2) % PARTITIONS;
+      top = 100 + d / 16;
+      if ((d / 8) % 2 == 0) begin
+        for (int c = 0; c < CENTROIDS; c++) begin
+          if (c / LOCAL_CENTROIDS == leader) ranked[c][d] = 8'(draw(60, 127));
+          else ranked[c][d] = 8'(int'(draw(0, 187)) - 128);
+        end
+      end else begin
+        for (int c = 0; c < CENTROIDS; c++) begin
+          if (draw(0, 3) == 0) ranked[c][d] = 8'(top - 1);
+          else ranked[c][d] = 8'(int'(draw(0, top + 126)) - 128);
+        end
+        winners = 5 + d % 3;
+        while (winners > 0) begin
+          local_id = draw(0, LOCAL_CENTROIDS - 1);
+          if (ranked[LOCAL_CENTROIDS * leader + local_id][d] != 8'(top)) begin
+            ranked[LOCAL_CENTROIDS * leader + local_id][d] = 8'(top);
+            winners--;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Query q of batch b is 1 in dimension 16b + q and 0 elsewhere, so its scores are the table's bytes
+  task automatic send_unit_batch(int b, logic [15:0] tag);
+    logic [255:0] beats [$];
+    logic [255:0] beat;
+    int d;
+
+    for (int q = 0; q < QUERIES; q++) begin
+      d = (QUERIES * b + q) % DIMENSIONS;
+      for (int h = 0; h < 2; h++) begin
+        beat = '0;
+        if (d / 32 == h) beat[8 * (d % 32) +: 8] = 8'd1;
+        beats.push_back(beat);
+      end
+    end
+    send_packet(beats, KIND_QUERIES, tag);
+  endtask
+
   initial begin
     logic [255:0] beats [$];
+    logic [255:0] beat;
     int sizes [$];
     int left;
     int batches;
@@ -207,6 +263,19 @@ module descriptors_tb;
         left -= sizes[$];
       end
       send_batch(sizes, 16'(16'hc000 + batches));
+      batches++;
+    end
+
+    // Ranked table, then every dimension once
+    make_ranked_table();
+    beats.delete();
+    for (int i = 0; i < CENTROID_BEATS; i++) begin
+      for (int k = 0; k < 32; k++) beat[8 * k +: 8] = ranked[i / 2][32 * (i % 2) + k];
+      beats.push_back(beat);
+    end
+    send_packet(beats, KIND_CENTROIDS, 16'h0);
+    for (int b = 0; b < DIMENSIONS / QUERIES; b++) begin
+      send_unit_batch(b, 16'(16'hc000 + batches));
       batches++;
     end
 
