@@ -36,6 +36,7 @@ step merge bash tests/merge.sh
 step partition bash tests/partition.sh
 step registers bash tests/registers.sh
 step register-port bash tests/register_port.sh
+step topk bash tests/topk.sh
 step descriptors bash tests/descriptors.sh
 step commit-order bash tests/commit_order.sh
 step four-state bash tools/four_state.sh

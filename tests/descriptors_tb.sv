@@ -168,7 +168,8 @@ module descriptors_tb;
   endtask
 
   // Centroid table in which each dimension ranks the centroids in its own way. In dimensions of the
-  // first kind the eight best centroids all lie in one partition. In the second kind 5 to 7
+  // first kind the eight best centroids all lie in one partition, among 32 neighbours whose eight
+  // close scores keep the list moving at every rank until the end of the window. In the second kind 5 to 7
   // centroids of one partition score `top` and many others score one less, so that a change of
   // one score bit or one id at those ranks moves the rank-8 boundary.
   logic signed [7:0] ranked [CENTROIDS][DIMENSIONS];
@@ -178,14 +179,18 @@ module descriptors_tb;
     int top;
     int winners;
     int local_id;
+    int window;
 
     for (int d = 0; d < DIMENSIONS; d++) begin
       leader = (d / 2) % PARTITIONS;
       top = 100 + d / 16;
       if ((d / 8) % 2 == 0) begin
+        window = draw(0, LOCAL_CENTROIDS - 32);
         for (int c = 0; c < CENTROIDS; c++) begin
-          if (c / LOCAL_CENTROIDS == leader) ranked[c][d] = 8'(draw(60, 127));
-          else ranked[c][d] = 8'(int'(draw(0, 187)) - 128);
+          local_id = c % LOCAL_CENTROIDS;
+          if (c / LOCAL_CENTROIDS != leader) ranked[c][d] = 8'(int'(draw(0, 187)) - 128);
+          else if (local_id >= window && local_id < window + 32) ranked[c][d] = 8'(draw(100, 107));
+          else ranked[c][d] = 8'(draw(60, 99));
         end
       end else begin
         for (int c = 0; c < CENTROIDS; c++) begin
