@@ -416,3 +416,202 @@ bit is read only while ``send_row`` is set, which a reset clears.
 (d) ``pass_accept`` follows ``pass_request`` even while words stream. The interface allows
 ``pass_start`` no sooner than 2,048 cycles after the one before, and that pass's counter is then on
 its last word or idle, so both forms accept the same requests.
+
+Mutant draws of the release build, top
+--------------------------------------
+
+The sign-off's mutant check draws 30 mutants of the RTL a run, and a control draw beside them. We
+ran it at the top with seeds 11, 12 and 13 on the build of clean run C7 (``signoff run
+signoff/arad_cq.toml --only drc,mutants --seed N``) and took every survivor in turn. Where a port
+can show the change, a test outside the locked bench now catches it. Each such test was run on the
+released RTL and on a copy with that one change written in by hand, kept outside the repository.
+Where the note names a line with several candidates (an adder in a loop, a bit of a packed array),
+we read the draw's mutated netlist to find the one it means. The design and the locked bench were
+not changed.
+
+.. list-table:: Survivors of the top's draws on the build of run C7
+   :header-rows: 1
+   :widths: 10 48 42
+
+   * - Seed, mutant
+     - Change
+     - Verdict
+   * - 11, 8
+     - ``cq_dot_array.sv:34``, the array's clock enable in partition 1 stuck at 1
+     - No port shows it
+   * - 11, 15
+     - ``cq_registers.sv:108``, bit 21 of ``batches_out`` stuck at 0 at the increment's input
+     - Caught by ``tests/registers.sh``
+   * - 11, 18
+     - ``cq_scheduler.sv:233``, bit 2 of the query count stuck at 0 at the adder that takes query 11
+     - Caught by ``tests/descriptors.sh``
+   * - 11, 25
+     - ``cq_bitonic_sort8.sv:42``, bit 10 of ``stage[6]`` in the west pair's sort inverted
+     - Caught by ``tests/merge.sh`` as it stands
+   * - 12, 8
+     - ``cq_topk_row.sv:37``, bit 7 of entry 5's id in row 1 of partition 0 inverted at the register's output
+     - No port shows it
+   * - 12, 12
+     - ``cq_register_port.sv:76``, ``reg_ack`` cleared when it should hold
+     - Caught by ``tests/register_port.sh``
+   * - 12, 13
+     - ``cq_dot_array.sv:51``, one ``stage_valid`` bit of partition 2 set outside reset
+     - No port shows it within the reset rules
+   * - 12, 29
+     - ``cq_topk.sv:104``, bit 0 of entry 4's score at partition 3's list port stuck at 0
+     - Caught by ``tests/descriptors.sh`` and ``tests/topk.sh``
+   * - 12, 100 (control)
+     - ``cq_descriptor_buffer.sv:68``, ``batch_done`` without reset
+     - No port shows it
+   * - 12, 106 (control)
+     - ``cq_partition_control.sv:34``, partition 2 accepts a pass without looking at ``word_valid``
+     - No port shows it
+   * - 13, 2
+     - ``cq_bitonic_sort8.sv:42``, bit 28 of ``stage[6]`` in the east pair's sort stuck at 0
+     - Caught by ``tests/merge.sh`` as it stands
+   * - 13, 13
+     - ``cq_dot_array.sv:51``, ``read_valid`` of partition 3 set to 1 in reset
+     - No port shows it within the reset rules
+   * - 13, 18
+     - ``cq_merge.sv:55``, bit 30 of partition 2's entry 4 stuck at 0 where the pair step of partitions 2 and 3 passes it on
+     - Caught by ``tests/merge.sh`` as it stands
+   * - 13, 107 (control)
+     - ``cq_topk_row.sv:41``, entry 6 of row 0 in partition 0 always takes the score of entry 5
+     - Caught by ``tests/topk.sh``
+   * - 13, 110 (control)
+     - ``cq_registers.sv:98``, bit 27 of the next ``batches_out`` stuck at 0
+     - Caught by ``tests/registers.sh``
+
+New tests
+~~~~~~~~~
+
+``tests/registers.sh`` drives ``cq_registers`` alone. Events come in bursts of random length and
+density, and after each burst the four event counters are read and compared with the bench's
+counts. It goes on until ``BATCHES_OUT`` has passed 4,300,000, beyond bit 22, and then checks the
+error bits' write-1-to-clear and ``CLEAR``. A count of 2^32 cannot be reached from the ports, so the
+last part is white-box. Each counter is forced to 2^k - 2 for one cycle, for k from 1 to 32, and
+released, and three events must then read 2^k + 1, modulo 2^32. The run covers about 8 million
+cycles and takes about 11 s with its build.
+
+``tests/register_port.sh`` drives ``cq_register_port`` alone, with ``clk`` at 1.1 GHz, ``reg_clk``
+at 200 MHz and a register file of 256 words on the core side. Each of 3,000 requests holds
+``reg_req`` for 0 to 30 ``reg_clk`` cycles after ``reg_ack`` rises, with new fields on the port
+meanwhile. It checks that ``reg_ack`` stays high until ``reg_req`` falls, that ``reg_rdata`` holds
+the word that was read, and that each request is performed exactly once. The locked bench lowers
+``reg_req`` as soon as it sees ``reg_ack``, which is why that survivor went unseen. The run takes
+about 6 s with its build.
+
+``tests/topk.sh`` drives ``cq_topk`` alone through 1,500 passes, with a candidate of each row every
+fourth cycle, passes back to back or up to 20 cycles apart, and every query base. Each row's 512
+scores are of one of six kinds: uniform, 32 close scores in a window, two to four levels, rising,
+falling and the extreme values. Every list is compared in full with the eight best of its row, best
+first and of equal scores the lower local id. The run takes about 8 s with its build.
+
+``tests/descriptors.sh`` runs the top with the SRAM models and checks every descriptor in full
+against the locked bench's reference model (``tb/cq_model.sv``, read as it is). After random tables
+it sends nine batches whose queries are 16 - k copies of one random vector and k copies of another,
+for k from 0 to 8, at random query positions, and two batches of groups of random sizes. It then
+loads a ranked centroid table and sends four batches of unit queries, which take each dimension
+once, so that a query's scores are the table's bytes in that dimension. In half of the dimensions
+all eight probes come from one partition, among 32 neighbours with close scores. In the other half
+5 to 7 centroids of one partition score one more than many others, so one score bit of those
+entries moves the rank-8 boundary. ``desc_ready`` is high in 80% of the cycles, and the test fails
+if any query count from 1 to 16 was never seen. The run covers about 265,000 cycles and takes about
+22 s with its build.
+
+.. list-table:: Runs on the released RTL and on the survivors, seed 1
+   :header-rows: 1
+   :widths: 34 66
+
+   * - RTL
+     - Result
+   * - as designed
+     - ``REGISTERS PASS: 824 reads, 4357987 batches counted out from reset``
+   * - 11, 15
+     - ``BATCHES_OUT after 2107002 batches out reads 0x0000267a, expected 0x0020267a``, then ``REGISTERS FAIL: 111 errors in 824 reads``
+   * - 11, 15, counted from reset to 1,000 only
+     - ``BATCHES_OUT after 3 BATCHES_OUT events from 0x001ffffe reads 0x00000001, expected 0x00200001``, then ``REGISTERS FAIL: 76 errors in 528 reads``
+   * - 13, 110
+     - ``BATCHES_OUT after 3 BATCHES_OUT events from 0x07fffffe reads 0x00000001, expected 0x08000001``, then ``REGISTERS FAIL: 70 errors in 824 reads``
+   * - as designed
+     - ``REGISTER PORT PASS: 3000 requests, each performed once and acknowledged until reg_req fell``
+   * - 12, 12
+     - ``request 0: reg_ack fell 1 reg_clk cycles after it rose, with reg_req still high``, ``request 1: 2 core accesses for one request``, then ``REGISTER PORT FAIL: 48704 errors in 3000 requests``
+   * - as designed
+     - ``TOPK PASS: 2984 lists of 1500 passes checked``
+   * - 13, 107, in the unit's row 0
+     - ``pass 6, cycle 14352: falling: query 14, ... -572185:6 ...; expected ... -572187:6 ...``, then ``TOPK FAIL: 194 errors in 2984 lists checked``
+   * - 12, 29, in the unit
+     - ``TOPK FAIL: 1725 errors in 2984 lists checked``
+   * - 12, 8, in the unit's row 1
+     - ``TOPK PASS: 2984 lists of 1500 passes checked``
+   * - 12, 8 inverted on the way out only, in the unit's row 1
+     - ``TOPK FAIL: 1484 errors in 2984 lists checked``
+   * - as designed
+     - ``descriptors by query count 1 to 16: 480 32 13 17 9 8 8 16 16 8 8 8 8 8 16 8``, ``DESCRIPTORS PASS: 663 descriptors of 15 batches``
+   * - 11, 18
+     - ``batch 5: list 64, mask f937, count 7, ..., expected ... count 11``, then ``DESCRIPTORS FAIL: 78 errors in 663 descriptors of 15 batches``
+   * - 12, 29
+     - ``batch 12: list 17, mask 8000, ..., expected list 18, mask 4000, ...``, then ``DESCRIPTORS FAIL: 113 errors in 661 descriptors of 15 batches``
+   * - 12, 8
+     - ``DESCRIPTORS PASS: 663 descriptors of 15 batches``
+   * - 12, 8 inverted on the way out only
+     - ``DESCRIPTORS FAIL: 466 errors in 664 descriptors of 15 batches``
+   * - 13, 107
+     - ``DESCRIPTORS PASS: 663 descriptors of 15 batches``
+   * - as designed
+     - ``MERGE PASS: 200000 queries checked``
+   * - 11, 25
+     - ``MERGE FAIL: 71343 errors in 200000 queries checked, the first at query 6``
+   * - 13, 2
+     - ``MERGE FAIL: 2898 errors in 200000 queries checked, the first at query 7``
+   * - 13, 18
+     - ``MERGE FAIL: 2311 errors in 200000 queries checked, the first at query 302``
+
+Survivor 18 of seed 11 is the adder that takes ``entry_mask[11]``, whose input holds the count of
+queries 0 to 10, and bit 2 of it is set only for 4 to 7 of them. Random queries almost never send
+that many to one list. Survivor 107 of seed 13 changes a partition's list only when a candidate
+enters at rank 7 below a better entry and two later candidates fall between the two. That happened
+for about 1% of the rows in a model of the row, too rarely for the four queries of the descriptor
+test that read partition 0's row 0 in full, so the unit test carries it.
+
+Mutants that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL ties ``scan_out`` low because the chains are stitched in the layout, and with ``scan_en``
+high every clock gate is open, so none of these shows in scan mode either. For each we ran the
+descriptor test's stimulus on the released RTL and on the mutant, and wrote a trace of every cycle:
+the ingress ready, the descriptor port, the four partitions' list ports, and partition 1's scores
+while ``score_valid`` is high. Runs were made without resets (265,000 cycles) and with three core resets of 32 cycles, the
+interface's minimum, at cycles 120,000, 180,500 and 250,700 (340,100 cycles). A mutant of one
+partition was written into all four. Every trace of every mutant equalled the released RTL's, and
+the runs with shorter resets below show that the traces do tell such mutants apart.
+
+- Seed 11, 8 (clock enable of the array held at 1). The array's gated clock gets extra edges only
+  when no word lies between the SRAM read and the accumulator. Every score that leaves the array is
+  built from the four words of one centroid, with the accumulator restarted on the first, and the
+  query operand is loaded at the first word of each pass. The top-8 lists take a score only with
+  ``score_valid``, which runs on the free clock. Partition 1's accumulator differed from the
+  released RTL's in 8,656 of the cycles between passes.
+- Seed 12, 8 (bit 7 of entry 5's id inverted). The draw's register for ``entry_id`` has no enable,
+  so its hold is a multiplexer from the output back to the input. The inverted bit therefore flips
+  the stored bit in every cycle that does not write the entry, and the bit reads true an even
+  number of cycles after a write. Within a pass the candidates come every fourth cycle, so entry 6
+  takes entry 5 a multiple of four cycles after entry 5 was written, and row 1's list leaves two
+  cycles after the last candidate. Entries filled by a pass's first candidate are written again
+  before they become valid. The unit test, with 1 to 20 idle cycles between passes, passes on it,
+  while the same bit inverted only on the way out fails both tests.
+- Seed 12, 13 and seed 13, 13 (a ``stage_valid`` bit set outside reset, ``read_valid`` set in
+  reset). ``score_valid`` also needs dimension group 3 at the last stage, and the group is the low
+  bits of the word counter, which rests at 0 whenever no word streams. A group of 3 there always
+  belongs to a real word, whose valid bits are set anyway, and the extra valid bits only keep the
+  array's clock on. This holds once a reset has flushed the six-cycle group pipeline, which the
+  interface's 32 cycles do. With ``rst_n`` low for 1 to 3 cycles in a pass the traces differ,
+  down to ``s_axis_tready`` and the descriptors (seed 12, 13 at 1 to 3 or 1 to 2 cycles, as the
+  ``stage_valid[3]`` or ``stage_valid[2]`` reading of the note; seed 13, 13 at 1 cycle).
+- Seed 12, 100 (``batch_done`` without reset). The buffer is empty from the first cycle of a reset,
+  so ``batch_done`` is 0 from the second, while its only reader, the sequencer's batch count, is
+  still in reset. The traces were equal with resets of 1, 2 and 3 cycles too.
+- Seed 12, 106 (a pass accepted without looking at ``word_valid``). The sequencer's pass timer
+  issues ``pass_start`` at most once every 2,048 cycles, so a request reaches the partition only
+  while it is idle or on its last word, where the term is 1 anyway.
