@@ -250,7 +250,10 @@ expose, because they change nothing at the ports. The top's draw once left
 a score bit after level 2 of the final merge, whose levels 3 and 4 only
 sorted the probes. That mutant went with those levels (row A1). The top's
 draw now leaves one in the sort of the west pair, which a port can show and
-the locked bench does not reach (row A9).
+the locked bench does not reach (row A9). Three further draws at each level on
+the release 1.3 build left 29 survivors in all. The unit tests catch the 16
+that a port can show, and the other 13 are recorded with the reason that no
+port shows them (Checks seen to fail, Mutant draws of the release build).
 
 .. list-table::
    :header-rows: 1

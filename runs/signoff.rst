@@ -430,3 +430,53 @@ stock blocks also break, none judged. The partition's default draw leaves the su
 draws left (design review, Mutants left standing), and the top's the centroid bank-pair enable and
 the compare bit that the merge network's own test catches (A9). ``--release`` on the same build is
 recorded under Releases.
+
+Further draws on the release build
+----------------------------------
+
+The deck checks a fifth of each die's windows and the mutant check a draw of 30 mutants of the RTL
+(and 20 of the control logic), so three further seeds ran at each level on the build of clean run
+C7, each with ``signoff run signoff/LEVEL.toml --only drc,mutants --seed N --out
+build/seeds/LEVEL-N``. Every run passed both checks. No deck marker was judged; the markers that
+the table counts lie in rules that stock blocks break too. The survivors and the tests that now
+catch them are in Checks seen to fail (Mutant draws of the release build). The runs took 12 to 22
+minutes at the partition and 54 to 72 at the top, on three or four threads beside other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, seed
+     - Windows checked
+     - Markers not judged
+     - Mutants caught, all and control
+     - Survivors
+   * - ``cq_partition``, 11
+     - 48 of 238
+     - 15,842
+     - 27 of 30 (1 set aside), 20 of 20
+     - 3
+   * - ``cq_partition``, 12
+     - 48 of 238
+     - 15,229
+     - 26 of 30 (3 set aside), 18 of 20 (1 set aside)
+     - 6
+   * - ``cq_partition``, 13
+     - 48 of 238
+     - 15,865
+     - 29 of 30, 16 of 20
+     - 5
+   * - ``arad_cq``, 11
+     - 365 of 1,825
+     - 160,145
+     - 26 of 30, 20 of 20 (1 proved equivalent)
+     - 4
+   * - ``arad_cq``, 12
+     - 365 of 1,825
+     - 162,123
+     - 26 of 30 (4 set aside), 18 of 20 (1 set aside)
+     - 6
+   * - ``arad_cq``, 13
+     - 365 of 1,825
+     - 158,431
+     - 27 of 30 (1 set aside), 18 of 20 (1 proved equivalent)
+     - 5

@@ -97,10 +97,13 @@ the top laid out again. A parent that times the block by its views must
 apply its own 5% derate, as the views are written for it, and bound the
 two raw resets in SDC (doc/integration.rst). The views are exact at their
 table points and reach other slews and loads by interpolation, which the
-read-back measures only through the partitions' views at the top. Several
-mutants of each draw survive the locked bench; the merge network's and the
-partition's own tests catch the ones that a port can show, and the others
-are recorded with the reason no port shows them (Checks seen to fail).
+read-back measures only through the partitions' views at the top. Three
+further sign-off draws a level on the release build left 29 mutants that
+the locked bench misses; the project's unit tests catch the 16 that a port
+can show, and the other 13 are recorded with the reason that no port shows
+them ([runs/checks.rst](runs/checks.rst)). Three of the partition's are
+caught only through resets of one or two cycles at its own `rst`, whose
+length the interface does not bound.
 
 ## Running it
 
@@ -110,8 +113,10 @@ The test command, which CI runs on a clean clone, is:
 
 It runs the sign-off tool's lock, design, bench, mutant and coverage checks
 on both levels, the design's invariant checkers, the latency measurement,
-the merge network's own testbench on lists full of tied scores,
-the four-state run after reset, synthesis and the partition's layout through
+the unit tests (the merge network on lists full of tied scores, one
+partition on its own ports, the register counters, the register port's
+handshake, the top-8 lists, the descriptors against the reference model and
+the order of query writes and fetches), the four-state run after reset, synthesis and the partition's layout through
 global placement with its constraint and supply checks, the equivalence
 check of that netlist against the RTL, the floorplan check, and the early
 sign-off of both levels. The top's early run needs the partition's views, so
@@ -158,7 +163,7 @@ build each view in [tools/README.rst](tools/README.rst).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `cq_pkg` holds `ROWS` |
 | `tb/` | reference model, testbench, SRAM and clock-gate models |
-| `tests/` | bench, assertion, latency, merge network, partition, commit order, scan shift and CI scripts; `tests/checkers/` holds the bound invariant checkers |
+| `tests/` | bench, assertion, latency, unit tests (merge network, partition, registers, register port, top-8, descriptors, commit order), scan shift and CI scripts; `tests/checkers/` holds the bound invariant checkers |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts: `flow/lib/` shared stages, one folder of setup, floorplan, clock and ECO scripts per level |
 | `scripts/` | floorplan, rule, target, clock and flat-timing checks, GDS stream, layout pictures |
