@@ -1,6 +1,57 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 951b424, whose design and flow files equal those of commit 1403002. It gives
+the partition port budgets that the top keeps, closes the partition again against them (run P14),
+lays the top out against the partition's budget views (run T21), and writes timing views that no
+port finds more than 1 ps more optimistic than flat timing.
+
+``make signoff`` ran once from a clean clone of 1403002 with an empty build (run C7, 104 minutes on
+8 threads while three further sign-off draws ran beside it). The clone was then brought to 951b424,
+which adds the records and the sign-off figures of C7 (``runs/signoff.csv``), the partition's unit
+test, and the floorplan check's walk through clock inverters. That check, run again on C7's placed
+databases of both levels, passed. ``signoff run --release`` then ran at each level on the same
+build, each into a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff`` (C7)
+     - ``--release``
+   * - ``cq_partition``
+     - SIGNOFF PASS: 27 passed
+     - SIGNOFF PASS: 28 passed
+   * - ``arad_cq``
+     - SIGNOFF PASS: 28 passed
+     - SIGNOFF PASS: 29 passed
+
+The release runs passed ``record`` (15 of 15 items at the partition, 16 of 16 at the top), so the
+committed figures equal those the release build gives. The partition's release run took 11 minutes
+and the top's 67, on 8 threads. ``lock`` was not applicable in the clean clone, which has no copy of
+the locked limits beside it; ``signoff lock`` in the working tree gives LOCK PASS, with the locked
+testbench unchanged.
+
+The project's own steps of C7 all passed except the target check, which misses the partition's
+starting utilization (41.8% at placement, 45.4% of the free area on the final database, against
+53%), the one row of ``signoff/pending``. The budget check kept every partition pin within its
+budget (1.7 ps late and 30.1 ps early at worst), and the hand-off read-back found no view more than
+1 ps more optimistic than flat timing (Hand-off views).
+
+Open at this release:
+
+- ``partition_utilization`` in ``signoff/pending``: 41.8% at placement against 53% (floorplan
+  attempts P1 to P10).
+- The top keeps to the list outputs' budget with 1.7 ps to spare, so a partition whose outputs
+  leave later needs the top laid out again (Partition port budgets).
+- Three further draws a level left 29 mutants that the locked bench misses. The unit tests catch
+  the 16 that a port can show, and the other 13 are recorded with the reason that no port shows
+  them (Checks seen to fail). The top's unit tests came after the release commit; the design is the
+  same.
+
 Release 1.2
 -----------
 

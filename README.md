@@ -44,7 +44,10 @@ optimistic than flat timing through any port; on C7 the most optimistic
 port reads -0.4 ps, where release 1.2's views were optimistic by up to
 63 ps ([runs/handoff.rst](runs/handoff.rst)).
 
-Release 1.3 is recorded in [runs/release.rst](runs/release.rst). Release 1.2 (commit 65b67d9, run C6) holds the
+Release 1.3 is commit 951b424, whose design and flow files equal 1403002's:
+`signoff run --release` on C7's build gives SIGNOFF PASS at both levels
+(partition 28 passed, top 29, record included;
+[runs/release.rst](runs/release.rst)). Release 1.2 (commit 65b67d9, run C6) holds the
 partition on its earlier budgets, and release 1.1 (commit a006ded, run C5)
 the top before the area review.
 
