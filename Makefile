@@ -32,7 +32,8 @@ PARTITION_SDC := constraints/cq_partition.func.sdc
 PARTITION_MACROS := fakeram_256x128 fakeram7_64x256
 PARTITION_KEEP := cq_dot_array
 PARTITION_KEEP_NETS := u_centroid_store.pair_data*
-FLOW_LIB := flow/lib/kit.tcl flow/lib/rules.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/lib/report.tcl flow/lib/sram_clock.tcl
+FLOW_LIB := flow/lib/kit.tcl flow/lib/rules.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/lib/report.tcl flow/lib/sram_clock.tcl \
+  flow/lib/spares.tcl
 PARTITION_SETUP := flow/cq_partition/setup.tcl $(FLOW_LIB)
 
 .PHONY: synth-partition floorplan-partition global-place-partition place-partition clock-partition route-partition

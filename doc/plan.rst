@@ -392,6 +392,64 @@ time, and one project script checks every routed database for them.
 - Padding: every cell with five or more signal pins that is not a flop (read from the kit's LEF and Liberty) gets one site on each side, by placement padding before each legalization. SRAMs and partitions get a halo of at least one site.
 - M7: routing blockages cover one M7 track in four over the whole outline, and the top's grid and pins keep off those tracks.
 
+Spare cells
+-----------
+
+Both levels carry spare gates in their base layers, so that a change of
+function after tape-out can be made in the metal layers alone. They stand in
+clusters of 16 cells on fixed sites. A cluster holds its tie cell
+(``TIELOx1``) and one each of ``INVx1`` (two), ``BUFx2``, ``NAND2x1``,
+``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AO21x1``,
+``OAI22x1``, ``AO32x1``, ``AO22x1``, ``XOR2x1`` and ``TIEHIx1``, all RVT.
+These are the kinds that the logic of both levels uses most (AO32 alone is
+a fifth of the partition's cells, and inverters, buffers, OR2 and the
+AO, OA and OAI gates follow), and what a register change at 909 ps needs:
+decoding (NAND, NOR, AND, OR), setting or clearing a register bit on its
+feedback (AOI21, OAI21, AO21), a select, a compare and a buffer for a longer
+wire. The library has no mux cell, so ``AO22x1`` with the cluster's
+inverter is the 2:1 mux. A new constant 1 comes from the ``TIEHIx1`` and a
+new constant 0 from the cluster's tie net.
+
+The cluster's tie cell holds every input of its cluster low, and every output
+is left open. Cells are named ``spare_<cluster>_<index>``, the tie cell
+``spare_<cluster>_tie`` and its net ``spare_<cluster>_low``. They are placed
+fixed and marked do-not-touch before global placement, so placement, repair
+and resizing leave them alone. They take the rails like any row cell and
+stand in the hand-off netlists.
+
+We keep no spare flops. A spare flop would need a leaf net of ``clk`` and a
+place on a scan chain with its data input tied, and it would still serve only
+a change that adds state. The revisions that this block expects change the
+decoding and the feedback of registers that exist, and a change that needs a
+new register is a change of the base layers.
+
+Clusters stand on a grid over the rows. The core is cut into equal squares
+no wider than 26 um (partition) or 40 um (top), and in each square that
+holds rows a cluster goes on the row site nearest the square's middle. Then
+every row site that is still more than 19 um (partition) or 29 um (top) from
+a cluster gets a cluster of its own. The partition's squares are 22.9 by
+23.3 um, so no point of a square lies more than 16.3 um from its middle.
+Because the clusters cover every row, every function cell lies within 20 um
+(partition) or 30 um (top) of a cluster, and so of a spare of every kind,
+wherever placement puts it. The partition's pin channels get clusters only
+in their lowest 30 um, where the first bank-select level stands next to its
+loads in the band (up to 28.8 um above the channel's foot in run C7). Above
+that a channel holds only SRAM wires, and clusters there took the router's
+horizontal tracks (35 gcell edges over capacity at global route, against 2
+without spares, in run P15a). At the top the rows between and beside the
+partitions are left out. Every partition pin is on its south
+edge, so no logic stands there, and the distance check would fail if
+placement put a cell there.
+
+The count follows from the grid: 23 clusters and 368 cells in the partition,
+1.7% of its 21,136 function cells, and 61 clusters and 976 cells at the top,
+3.3% of its 29,301 function cells (runs P15 and T22). The top's share is the higher
+because its south band is covered from edge to edge, while its logic stands
+mostly along the partitions and beside the SRAM columns. Its squares are
+38.1 by 34.5 um, no point more than 25.9 um from a middle. Cell counts give function cells
+and spares apart, and utilization is given with and without spares. The
+utilization target is judged on function cells alone.
+
 Budgets
 -------
 

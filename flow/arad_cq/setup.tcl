@@ -34,6 +34,21 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 lappend scan_chains {scan_in[16] scan_out[16] reg_clk}
 
+# Spares: a cluster within 29.0 um of every row site, on a 40.0 um grid. The clusters hold the
+# kinds of gate that the logic uses most, a buffer, AO22 as the mux (the library has no mux cell)
+# and a tie-high cell for new constants.
+set spare_masters {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AO21x1_ASAP7_75t_R
+  OAI22x1_ASAP7_75t_R AO32x1_ASAP7_75t_R AO22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_pitch 40.0
+set spare_reach 29.0
+
+# The rows between and beside the partitions hold no logic, since every partition pin is on its
+# south edge, so they get no spares
+set spare_beside {cq_partition}
+set spare_region_depth 0.0
+
 # Placement
 set place_density 0.60
 set_thread_count $::env(THREADS)

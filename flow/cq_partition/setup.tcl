@@ -32,6 +32,21 @@ foreach chain {0 1 2 3} {
   lappend scan_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]" clk]
 }
 
+# Spares: a cluster within 19.0 um of every row site, on a 26.0 um grid. The clusters hold the
+# kinds of gate that the logic uses most, a buffer, AO22 as the mux (the library has no mux cell)
+# and a tie-high cell for new constants.
+set spare_masters {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AO21x1_ASAP7_75t_R
+  OAI22x1_ASAP7_75t_R AO32x1_ASAP7_75t_R AO22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_pitch 26.0
+set spare_reach 19.0
+set spare_beside {}
+
+# The select cells stand in the lowest part of their channel, next to their loads in the band (up to
+# 28.8 um above the channel's foot in run C7), so the channels get spares only there
+set spare_region_depth 30.0
+
 # Placement
 set place_density 0.60
 set_thread_count $::env(THREADS)

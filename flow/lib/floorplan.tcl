@@ -1,10 +1,11 @@
-# Floorplan stage: netlist, outline, macros, M7 blockages, pins, taps, grid and scan flops
+# Floorplan stage: netlist, outline, macros, M7 blockages, pins, taps, grid, spares and scan flops
 
 source flow/$::env(BLOCK)/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/rules.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 
 read_verilog $netlist
 link_design $design
@@ -13,7 +14,9 @@ source $platform/setRC.tcl
 
 source flow/$::env(BLOCK)/floorplan.tcl
 
-# Scan flops, joined to the grid like the cells they replace
+insert_spares $spare_masters $spare_tie $spare_pitch $spare_reach $spare_beside $spare_region_depth
+
+# Scan flops, then every new cell joined to the grid
 swap_scan_flops $scan_enable
 global_connect
 
