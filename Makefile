@@ -20,6 +20,7 @@ help:
 	@echo "hand-off:  handoff (views of both levels in build/handoff, each read back) views-top"
 	@echo "           handoff-corners (hand-off SDC against the project's at TT and FF, and in the open timer)"
 	@echo "sign-off:  signoff (every level from a clean build to GDS, the sign-off runs and the project's checks)"
+	@echo "           record (both levels' sign-off runs, writing their figures to runs/signoff.csv)"
 
 
 # ---------------------------------------------------------------------------------------------
@@ -296,8 +297,10 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# A level's whole run; its verdict stands in the log's last line
-signoff_level = $(PIN) $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff-$(1).log 2>&1; \
+# A level's whole run; its verdict stands in the log's last line. The run compares its figures with
+# runs/signoff.csv, and only `make record` writes that file anew.
+SIGNOFF_RECORD :=
+signoff_level = $(PIN) $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff-$(1).log 2>&1; \
   status=$$?; tail -n 1 $(BUILD)/signoff-$(1).log; \
   [ $$status -eq 0 ] && tail -n 1 $(BUILD)/signoff-$(1).log | grep -q 'SIGNOFF PASS'
 
@@ -306,6 +309,11 @@ signoff-partition: $(PARTITION)/6_final.gds $(PARTITION)/views/cq_partition.lef
 
 signoff-top: $(TOP)/6_final.gds
 	$(call signoff_level,arad_cq)
+
+# Both levels' runs, recording their figures in runs/signoff.csv
+.PHONY: record
+record:
+	$(MAKE) --no-print-directory signoff-partition signoff-top SIGNOFF_RECORD=--record
 
 latency:
 	bash tests/latency.sh
