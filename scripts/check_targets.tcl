@@ -14,14 +14,17 @@ proc result {target text met} {
   }
 }
 
-# Placed cells by threshold voltage, taps and fill aside, hardened blocks and SRAMs by master
+# Placed function cells by threshold voltage, taps and fill aside, spares apart, hardened blocks and
+# SRAMs by master
 proc count_cells {block} {
-  set counts [dict create L 0 R 0 SL 0 macros {} unknown {}]
+  set counts [dict create L 0 R 0 SL 0 spares 0 macros {} unknown {}]
   foreach inst [$block getInsts] {
     if {![$inst isPlaced]} continue
     set master [$inst getMaster]
     set name [$master getName]
-    if {[$master isBlock]} {
+    if {[string match spare_* [$inst getName]]} {
+      dict incr counts spares
+    } elseif {[$master isBlock]} {
       dict set counts macros $name [expr {[dict exists $counts macros $name] ? [dict get $counts macros $name] + 1 : 1}]
     } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
       continue
@@ -48,8 +51,8 @@ set level [count_cells $block]
 if {[llength [dict get $level unknown]]} {
   error "targets: masters of no known threshold voltage: [lsort -unique [dict get $level unknown]]"
 }
-puts [format "cells: %s, %d placed cells, LVT %d, RVT %d, SLVT %d; macros %s" [$block getName] [cells $level] \
-  [dict get $level L] [dict get $level R] [dict get $level SL] [dict get $level macros]]
+puts [format "cells: %s, %d placed function cells, LVT %d, RVT %d, SLVT %d; %d spares; macros %s" [$block getName] \
+  [cells $level] [dict get $level L] [dict get $level R] [dict get $level SL] [dict get $level spares] [dict get $level macros]]
 
 # SLVT share of this level
 set slvt_limit 0.25
@@ -57,8 +60,8 @@ set share [expr {double([dict get $level SL]) / [cells $level]}]
 result slvt [format "%s %.1f%% of %d cells, limit %.0f%%" [$block getName] [expr {100 * $share}] [cells $level] \
   [expr {100 * $slvt_limit}]] [expr {$share <= $slvt_limit}]
 
-# Starting utilization, counted as the floorplan check counts it: standard cells over the rows outside
-# the pin channels between facing macros. Unlike the floorplan check, it grants no exemption where a
+# Starting utilization, counted as the floorplan check counts it: function cells over the rows outside
+# the pin channels between facing macros, spares aside. Unlike the floorplan check, it grants no exemption where a
 # macro below the band sets the height. On a final database the tree and repair buffers count too, so
 # the figure lies a few points above the placed one.
 if {[info exists utilization]} {
@@ -86,10 +89,16 @@ if {[info exists utilization]} {
   }
 
   set cell_area 0.0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+    set area [expr {[$master getWidth] * double([$master getHeight])}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
   }
   set row_area 0.0
   foreach row [$block getRows] {
@@ -105,6 +114,8 @@ if {[info exists utilization]} {
     set row_area [expr {$row_area + $row_width * double([$row_box dy])}]
   }
   set used [expr {$cell_area / $row_area}]
+  puts [format "utilization: %.1f%% with the spares' %.1f um2, %.1f%% without" [expr {100 * ($cell_area + $spare_area) / $row_area}] \
+    [expr {$spare_area / $micron / $micron}] [expr {100 * $used}]]
   result utilization [format "%.1f%% of %.0f um2 outside macros, keep-outs and %d channels, target %.0f%% within 2 points" \
     [expr {100 * $used}] [expr {$row_area / $micron / $micron}] [llength $channels] [expr {100 * $utilization}]] \
     [expr {abs($used - $utilization) <= 0.02}]
@@ -155,6 +166,7 @@ set blocks [expr {[info exists block_masters] ? $block_masters : {}}]
 if {[llength $blocks]} {
   set total [cells $level]
   set slvt [dict get $level SL]
+  set spares [dict get $level spares]
   set parts [list "[$block getName] [cells $level]"]
   set found {}
   set databases [expr {[info exists ::env(CHECK_BLOCK_DBS)] ? $::env(CHECK_BLOCK_DBS) : {}}]
@@ -179,13 +191,15 @@ if {[llength $blocks]} {
     set counts [dict get $found $master]
     set total [expr {$total + $copies * [cells $counts]}]
     set slvt [expr {$slvt + $copies * [dict get $counts SL]}]
+    set spares [expr {$spares + $copies * [dict get $counts spares]}]
     lappend parts "$copies x $master [cells $counts]"
   }
   if {[llength $missing]} {
     result instances "no final database of [join $missing {, }] among '$databases'" 0
   } else {
     set deviation [expr {100.0 * ($total - $estimate) / $estimate}]
-    puts [format "target instances: %s = %d placed cells, estimate %d, %+.1f%%" [join $parts { + }] $total $estimate $deviation]
+    puts [format "target instances: %s = %d placed function cells, estimate %d, %+.1f%%" [join $parts { + }] $total $estimate $deviation]
+    puts [format "spares: %d in all levels, %.1f%% of the function cells" $spares [expr {100.0 * $spares / $total}]]
     set share [expr {double($slvt) / $total}]
     result slvt-total [format "all levels %.1f%% of %d cells, limit %.0f%%" [expr {100 * $share}] $total [expr {100 * $slvt_limit}]] \
       [expr {$share <= $slvt_limit}]
