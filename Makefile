@@ -323,5 +323,6 @@ four-state:
 
 include checks.mk
 include flat.mk
+include digest.mk
 
 include handoff.mk
