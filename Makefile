@@ -326,3 +326,4 @@ include flat.mk
 include digest.mk
 
 include handoff.mk
+include spares.mk
