@@ -238,6 +238,121 @@ if {$high_wires} {
   fault "$high_wires nets have wires above $top_routing_layer"
 }
 
+# Spares: each cluster's tie cell drives a net that only its own spares' inputs load, and every spare
+# gate has all inputs on that net and its outputs open. Spares are fixed and do-not-touch, and none
+# is a flop, since a spare flop would have to be clocked and on a chain.
+set spare_start [llength $faults]
+set spares [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {![regexp {^spare_(\d+)_(\d+|tie)$} $name -> cluster index]} {
+    fault "$name is named neither spare_<cluster>_<index> nor spare_<cluster>_tie"
+    continue
+  }
+  dict set spares $cluster $index $inst
+}
+
+set spare_cells 0
+set tie_nets [dict create]
+dict for {cluster members} $spares {
+  set low ""
+  if {![dict exists $members tie]} {
+    fault "spare cluster $cluster has no tie cell spare_${cluster}_tie"
+  } else {
+    set tie [dict get $members tie]
+    if {![string match TIE* [[$tie getMaster] getName]]} {
+      fault "spare_${cluster}_tie is a [[$tie getMaster] getName], not a tie cell"
+    }
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set low [$iterm getNet]
+      }
+    }
+    if {$low eq "" || $low eq "NULL"} {
+      fault "spare_${cluster}_tie drives no net"
+      set low ""
+    } else {
+      dict set tie_nets [$low getName] 1
+      if {![$low isDoNotTouch]} {
+        fault "spare net [$low getName] is not do-not-touch"
+      }
+      if {[llength [$low getBTerms]]} {
+        fault "spare net [$low getName] reaches a port"
+      }
+      foreach iterm [$low getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $tie} continue
+        if {![regexp "^spare_${cluster}_\\d+\$" [$load getName]] || ![$iterm isInputSignal]} {
+          fault "spare net [$low getName] reaches [$load getName] pin [[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+
+  set masters {}
+  dict for {index inst} $members {
+    incr spare_cells
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    lappend masters $master
+    if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
+      fault "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {![$inst isDoNotTouch]} {
+      fault "$name is not do-not-touch"
+    }
+    if {[[$inst getMaster] isSequential] || [regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+      fault "$name is a flop ($master), and spares hold no flops"
+    }
+    if {$index eq "tie"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && ($low eq "" || $net ne $low)} {
+        fault "$name pin $pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not its cluster's tie net"
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        fault "$name pin $pin drives [$net getName], not left open"
+      }
+    }
+  }
+
+  # The level's own list of masters, where its setup gives one
+  if {[info exists spare_masters]} {
+    set missing {}
+    foreach master [concat [list $spare_tie] $spare_masters] {
+      set found [lsearch -exact $masters $master]
+      if {$found < 0} {
+        lappend missing $master
+      } else {
+        set masters [lreplace $masters $found $found]
+      }
+    }
+    if {[llength $missing] || [llength $masters]} {
+      fault "spare cluster $cluster lacks {$missing} and has {$masters} beyond the level's list"
+    }
+  }
+}
+
+# No other cell on a spare net
+foreach net [$block getNets] {
+  if {![string match spare_* [$net getName]] || [dict exists $tie_nets [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {![string match spare_* [[$iterm getInst] getName]]} {
+      fault "spare net [$net getName] reaches [[$iterm getInst] getName] pin [[$iterm getMTerm] getName]"
+    }
+  }
+}
+
+if {$spare_cells == 0 && [info exists spare_masters]} {
+  fault "no spare cells, though the level's setup lists them"
+}
+if {[llength $faults] == $spare_start} {
+  puts "spares: $spare_cells cells in [dict size $spares] clusters, tied and open"
+} else {
+  puts "spares: $spare_cells cells in [dict size $spares] clusters, [expr {[llength $faults] - $spare_start}] faults"
+}
+
 # Scan chains, once stitched: each from its scan_in through SI and QN to its scan_out, every flop a
 # scan flop on exactly one chain, and the chains within one flop of each other in length
 # The flop whose SI a net reaches, through buffers and inverters that repair may have put on the
