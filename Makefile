@@ -246,7 +246,7 @@ $(TOP)/%.rules.log: $(TOP)/%.odb scripts/check_rules.tcl flow/lib/rules.tcl
 
 $(TOP)/check_floorplan.log: $(TOP)/3_global_place.odb scripts/check_floorplan.tcl
 	CHECK_DB=$(TOP)/3_global_place.odb $(call layout_stage,arad_cq,scripts/check_floorplan.tcl,$@.tmp)
-	grep -E '^(outline|channel|utilization|scan|floorplan check)' $@.tmp
+	grep -E '^(outline|channel|utilization|spares|scan|floorplan check)' $@.tmp
 	mv $@.tmp $@
 
 runs/arad_cq_final.png: $(TOP)/6_final.odb scripts/layout_picture.tcl
@@ -266,7 +266,7 @@ ci-equivalence: $(PARTITION)/3_global_place.odb
 
 check-floorplan: $(PARTITION)/3_global_place.odb scripts/check_floorplan.tcl
 	CHECK_DB=$(PARTITION)/3_global_place.odb $(call layout_stage,cq_partition,scripts/check_floorplan.tcl,$(PARTITION)/check_floorplan.log)
-	grep -E '^(outline|channel|utilization|scan|floorplan check)' $(PARTITION)/check_floorplan.log
+	grep -E '^(outline|channel|utilization|spares|scan|floorplan check)' $(PARTITION)/check_floorplan.log
 
 ci-early-partition: $(PARTITION)/3_global_place.odb
 	$(call signoff_early,cq_partition,$(PARTITION)/3_global_place.def)

@@ -148,12 +148,18 @@ foreach inst $macros {
   }
 }
 
-# Utilization: standard cells over the rows outside the pin channels, taps and fill aside
+# Utilization: function cells over the rows outside the pin channels, taps, fill and spares aside
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+  set area [expr {[$master getWidth] * double([$master getHeight])}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
 set row_area 0.0
 foreach row [$block getRows] {
@@ -181,7 +187,8 @@ if {[info exists buffer_turn]} {
     set floor_height [expr {max($floor_height, ceil(($below + $band) / $row_height - 1e-6) * $row_height)}]
   }
 }
-puts [format "utilization: %.1f%% of %.0f um2 outside macros, keep-outs and channels" [expr {100 * $used}] [expr {$row_area / $micron / $micron}]]
+puts [format "utilization: %.1f%% of %.0f um2 outside macros, keep-outs and channels, %.1f%% with the spares" [expr {100 * $used}] \
+  [expr {$row_area / $micron / $micron}] [expr {100 * ($cell_area + $spare_area) / $row_area}]]
 if {[info exists utilization]} {
   if {$used > $utilization + 0.02} {
     fault [format "utilization %.1f%% is over the target of %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
