@@ -286,7 +286,8 @@ ci-early-top: $(TOP)/1_synth.v
 
 SIGNOFF_STEPS := gds-partition rules-partition views-partition gds-top rules-top check-floorplan-top \
   handoff handoff-corners check-bumps check-budgets signoff-partition signoff-top targets clock-report-partition clock-report-top flat-timing \
-  scan-shift-partition scan-shift-top latency four-state
+  scan-shift-partition scan-shift-top latency four-state spare-distance-partition spare-distance-top \
+  digest-partition digest-top
 
 signoff:
 	@failed=""; \
