@@ -242,6 +242,47 @@ a review finding. The locked bench is the bar for each one.
      - A unit test of the merge network (``tests/merge.sh``) drives such ties and catches that mutant. The locked bench is not changed.
      - ``tests/merge.sh``, its run on the mutant and on a second fault (Checks)
 
+Change readiness
+----------------
+
+The plan's spare cells and the way a metal-only change is built were
+reviewed from the requirements and the plan before the spares went in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A spare flop with its clock pin on a tie cell is an unclocked register. The flow's constraint check stops global placement, and sign-off's constrained check needs a clean ``check_setup``.
+     - serious
+     - The plan keeps no spare flops and says why (Spare cells). Every spare is a gate or a tie cell.
+     - global placement of runs P15 and T22 with spares, and sign-off's constrained check at both levels (runs P15 and T22, and the clean run of release 1.4)
+   * - E2
+     - The project's floorplan and scan check finds every flop off a chain or with its scan enable off ``scan_en``, so a spare flop off the chains would fail it in CI.
+     - serious
+     - No spare flops. The check learns the spares' rules by name: every input on its cluster's tie net, every output open, the tie net loading only its own cluster, fixed, do-not-touch, no flop, and each cluster holding the level's list of masters.
+     - the floorplan check on the databases of P15 and T22, and its failures on copies with one spare's output on a net, one input off the tie net, a function cell on a tie net, one spare movable, and a cluster short of a kind (Checks)
+   * - E4
+     - The frozen table of a later metal-only change compares it with the base as rebuilt in the same run, so a rebuild that differs from the released base still passes, and the new metal would not fit the base masks already made.
+     - serious
+     - Each released base has a committed digest (every instance with master, place and orientation, and a hash of each GDS layer and of the cell placements), written by ``make digest-partition`` and ``digest-top``. ``make check-digest`` fails unless the rebuilt base matches.
+     - ``scripts/base_digest.py`` seen to fail on a partition with one cell moved by one site, one shape moved by 1 nm, and one cell placement of the GDS moved (Checks); the digests of release 1.4
+   * - E5
+     - A 'tool:' row for a spare item leaves the verdict open, and ``--release`` admits no open row, so no release could pass.
+     - serious
+     - Spares pass every sign-off check at both levels with no entry and no open row. No spare kind needed leaving out.
+     - sign-off of P15 and T22, and ``signoff run --release`` at both levels for release 1.4
+   * - E7
+     - ``make signoff`` ran sign-off with ``--record``, so ``record`` was rewritten by every run and could not fail on a clean rebuild.
+     - minor
+     - ``make signoff`` compares with the committed figures. ``make record`` runs both levels with ``--record``, and a release commits the figures of its own build.
+     - the record check of the clean run of release 1.4
+
 Mutants left standing
 ---------------------
 

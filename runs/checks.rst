@@ -615,3 +615,47 @@ the runs with shorter resets below show that the traces do tell such mutants apa
 - Seed 12, 106 (a pass accepted without looking at ``word_valid``). The sequencer's pass timer
   issues ``pass_start`` at most once every 2,048 cycles, so a request reaches the partition only
   while it is idle or on its last word, where the term is 1 anyway.
+
+Spare checks and base digests
+-----------------------------
+
+Each of the three checks that came with the spare cells was run on broken copies, kept outside the
+repository, of databases and files of runs P15 and C7.
+
+``scripts/spare_distance.py`` on copies of P15's final DEF (limit 20 um) failed in every case:
+
+- Cluster 11 deleted (its 16 components, with the section's count mended): the worst distance to a
+  cluster was 19.84 um, still inside the limit, but 15 kinds were farther than 20 um from some cell
+  (``next_operand[142]`` at (75.90, 0.68) is 22.81 um from the nearest AND2): ``spare distance:
+  FAIL, 15 faults``.
+- The limit lowered to 15 um on the unchanged DEF: ``FAIL, 15 faults`` (AO22 at 17.38 um).
+- One AO32 (``spare_4_12``) deleted from a copy of the clock stage's DEF: ``FAULT: cluster 4 lacks
+  AO32``.
+- The section's count left as it was after a deletion: ``FAIL, COMPONENTS section holds 24038
+  statements, its header says 24054``.
+- C7's final DEF, which has no spares: ``FAIL, no spare cells``.
+
+The floorplan check (``scripts/check_floorplan.tcl``) on copies of P15's placed database, each broken
+one way, stopped with ``floorplan check: N faults`` every time:
+
+- an output connected: ``FAULT: spare_3_4 pin Y drives eco_net_1, not left open``
+- an input moved off the tie net: ``FAULT: spare_5_9 pin A1 is on _00001_, not its cluster's tie net``
+- a function cell on a tie net: ``FAULT: spare net spare_2_low reaches _10049_ pin B``
+- a spare made movable and touchable: ``FAULT: spare_7_2 is PLACED, not fixed`` and ``FAULT: spare_7_2
+  is not do-not-touch``
+- the level's list of masters one inverter short: 23 faults, one for each cluster, such as ``spare
+  cluster 0 lacks {} and has {INVx1_ASAP7_75t_R} beyond the level's list``
+
+No copy with a spare flop was made, so the check's flop rule was not seen to fail.
+
+``scripts/base_digest.py --check`` against a digest of C7's partition passed on copies of its final DEF
+and GDS (374 items), also on a GDS written again by KLayout with the same content, and failed on:
+
+- one flop moved by one site in the DEF: ``differs: instances of master SDFHx2_ASAP7_75t_L: 71
+  instances in both, hash differs`` and ``base digest: FAIL, 2 of 374 items differ``
+- one M2 box moved by 1 nm in the GDS: ``differs: GDS layer 20/0: 96717 shapes in both, hash differs``
+- one cell placement moved by a site in the GDS: ``differs: GDS placements in cq_partition of cell
+  SDFHx2_ASAP7_75t_L: 71 placements in both, hash differs``
+
+A missing committed digest, a digest without a key, a DEF cut short and a GDS cut short each stop it
+with exit code 2. The top's digest took 35 to 42 s on C7's files (2,554,254 instances).
