@@ -28,6 +28,17 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# Repair can leave a port's name on a net that no longer reaches the port. A parasitics reader then
+# takes that net for the port's own and leaves it bare, so it gets a name of its own.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq $net} continue
+  set name "[regsub -all {[][]} [$net getName] _]inner"
+  $net rename $name
+  puts "finish: net [$bterm getName] away from its port renamed $name"
+}
+
 # Database and DEF before extraction, which drops the router's patches
 write_db $build/6_final.odb
 write_def $build/6_final.def
