@@ -573,6 +573,56 @@ count.
      - 0
      - 723.5 x 241.4
      - 29,217
+   * - P15a
+     - partition
+     - detailed route, spares over every row of the pin channels (stopped)
+     - +13.6 clock stage
+     - 0
+     - +5.4 clock stage
+     - 35
+     - 
+     - 160.2 x 139.6
+     - 
+   * - P15
+     - partition
+     - final, spares (Spare cells)
+     - +10.4
+     - 0
+     - +10.0
+     - 15
+     - 0
+     - 160.2 x 139.6
+     - 21,136 and 368 spares
+   * - T22
+     - top
+     - final on run P15, spares
+     - +24.6
+     - 0
+     - +8.4
+     - 2
+     - 0
+     - 723.5 x 241.4
+     - 29,301 and 976 spares
+   * - T23a
+     - top
+     - final on run P15, tree priced on M6-M7 and trunks at doubled spacing (Top clock tree)
+     - +8.1
+     - 0
+     - +9.1
+     - 
+     - 0
+     - 723.5 x 241.4
+     - 
+   * - T23b
+     - top
+     - final on run P15, as T23a with trunk buffers at most 80 um apart
+     - +24.4
+     - 0
+     - +8.8
+     - 
+     - 0
+     - 723.5 x 241.4
+     - 
 
 The flat timing of the top with the four partitions' own netlists and parasitics (run T7 with M)
 gives +9.7 ps of setup at SS and +8.3 ps of hold at FF in function mode, and +277.6 ps and +8.3 ps
@@ -616,6 +666,13 @@ Run C7 is ``make signoff`` from a clean clone of commit 1403002 (runs P14 and T2
 at both levels, every budget kept, and the target check misses the partition's utilization alone
 (sign-off.rst).
 
+Runs P15 and T22 lay both levels out again with spare cells for metal-only changes (spares.rst). P15a
+spread them over the partition's whole pin channels and crowded global routing there. The finish
+stage of both levels was run again after T22, with a port's name taken off an inner net, and gave
+the same layout but for that name. Runs T23a and T23b try on T22's placement the tree changes that
+took C7's port-register skew from 39.4 to 14.8 ps (Top clock tree); here they broke the trunk rule
+after the ECO and did not lower the skew, so release 1.4 keeps the tree as it was.
+
 Run T15 is the top refitted to P9: its width follows from the partition's (partitions 170.496 um
 apart, channels of 10.3 um) and its height from 3:1. The router's own database keeps the trunk
 rule as T14 did on run R2: one trunk piece of 1.572 um on M4 at a pin, every other trunk wire on
@@ -635,7 +692,8 @@ micron or more on M6 and M7 (5_route.findings.log), where T15 kept one piece of 
 Records: the partition's floorplan attempts P1 to P10 (partition_floorplan.rst), the top's
 register stages S0 to S5 (top_stages.rst), the partition's
 routing runs A to H (partition_routing.rst), the checks seen to fail
-(checks.rst), the top's first clock tree (top_clock.rst), the choice of ``ROWS`` and the SRAM hold
+(checks.rst), the top's first clock tree and the port-register skew of C7 (top_clock.rst), the
+spare cells, runs P15 and T22 (spares.rst), the choice of ``ROWS`` and the SRAM hold
 buffers (sizing.rst), and the top's routing runs T3 to T7 with partition runs J to M
 (top_routing.rst, which also records the trunk spacing of run T14), and the top's grid and bump
 pattern, runs G1 and T13 (top_power.rst).
