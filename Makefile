@@ -299,9 +299,10 @@ signoff:
 	echo "make signoff: every step passed"
 
 # A level's whole run; its verdict stands in the log's last line. The run compares its figures with
-# runs/signoff.csv, and only `make record` writes that file anew.
-SIGNOFF_RECORD :=
-signoff_level = $(PIN) $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff-$(1).log 2>&1; \
+# runs/signoff.csv, and only `make record` writes that file anew. A release runs
+# `make signoff SIGNOFF_OPTIONS=--release`.
+SIGNOFF_OPTIONS :=
+signoff_level = $(PIN) $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff-$(1).log 2>&1; \
   status=$$?; tail -n 1 $(BUILD)/signoff-$(1).log; \
   [ $$status -eq 0 ] && tail -n 1 $(BUILD)/signoff-$(1).log | grep -q 'SIGNOFF PASS'
 
@@ -314,7 +315,7 @@ signoff-top: $(TOP)/6_final.gds
 # Both levels' runs, recording their figures in runs/signoff.csv
 .PHONY: record
 record:
-	$(MAKE) --no-print-directory signoff-partition signoff-top SIGNOFF_RECORD=--record
+	$(MAKE) --no-print-directory signoff-partition signoff-top SIGNOFF_OPTIONS=--record
 
 latency:
 	bash tests/latency.sh
