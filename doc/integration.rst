@@ -340,6 +340,27 @@ wire with one spacing on each side, and runs the full height of the die, so
 a parent router that reads the abstract may route on those tracks and on no
 other M7 track over the block.
 
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare gates for metal-only changes, in
+clusters of 16 cells: a tie-low cell and one each of two inverters, a
+buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AO21, OAI22, AO32, AO22 (the
+mux) and XOR2, with a tie-high cell, all RVT. The top holds 976 in 61
+clusters and each partition 368 in 23, so the block holds 2,448. Every
+function cell lies within 30 um of a top cluster (20 um in a partition). A
+spare's inputs are on its cluster's tie-low net and its outputs are open.
+Spares are named ``spare_<cluster>_<index>``, the tie cell
+``spare_<cluster>_tie`` and its net ``spare_<cluster>_low``.
+
+They are in the routed netlist, the GDS and the parasitics like any other
+cell, and they draw leakage only. A flow that reads the netlist must keep
+them: they drive nothing, so a tool that removes dead logic would take them
+out, and they must stay fixed and untouched for the base masks to serve a
+later change. The block's own changes use them in metal alone, so a
+revision of the block that keeps the base layers changes only metal and via
+masks, and the integration notes of that release say which.
+
 Hand-off
 --------
 

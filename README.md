@@ -134,8 +134,12 @@ the partition port budgets against what the top asks of every partition pin
 checks), the clock report (insertion delay and skew at the port registers
 and clock-tree slew, per corner and mode), flat timing across the hierarchy
 in both modes at SS and FF, scan shift through every chain at both levels,
-the latency and the four-state run. It fails while any step fails or a
-level's verdict is not SIGNOFF PASS. `make help` lists the other targets.
+the latency, the four-state run, the distance from every function cell to
+the spare cells at both levels, and the digest of each level's base. It
+fails while any step fails or a level's verdict is not SIGNOFF PASS. Each
+sign-off run compares its figures with [runs/signoff.csv](runs/signoff.csv),
+which only `make record` writes, and a release runs `make signoff
+SIGNOFF_OPTIONS=--release`. `make help` lists the other targets.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off, and the tools listed in [tools/README.rst](tools/README.rst),
