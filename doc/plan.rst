@@ -446,7 +446,7 @@ The count follows from the grid: 23 clusters and 368 cells in the partition,
 3.3% of its 29,301 function cells (runs P15 and T22). The top's share is the higher
 because its south band is covered from edge to edge, while its logic stands
 mostly along the partitions and beside the SRAM columns. Its squares are
-38.1 by 34.5 um, no point more than 25.9 um from a middle. Cell counts give function cells
+38.1 by 34.5 um, no point more than 25.7 um from a middle. Cell counts give function cells
 and spares apart, and utilization is given with and without spares. The
 utilization target is judged on function cells alone.
 
