@@ -10,18 +10,18 @@ two asynchronous resets and 17 scan chains. Inside it are four hardened
 ARAD-CQ interface, and this note gives what the parent needs to place,
 power, clock, time and test the block.
 
-The figures come from the final database of top run T21, the top laid out
-against the partitions' budget views, built on partition run P14, as clean
-run C7 rebuilt them, unless a section says otherwise. The figures that only
+The figures come from the final database of top run T22, the top laid out
+against the partitions' budget views, built on partition run P15, as clean
+run C8 rebuilt them, unless a section says otherwise. The figures that only
 the whole sign-off runs of these databases give (static IR drop, power,
-sign-off setup and hold) are those of C7 in the record Sign-off runs.
+sign-off setup and hold) are those of C8 in the record Sign-off runs.
 
 Outline
 -------
 
 The die is a rectangle of 723.456 x 241.380 um (723.5 x 241.4 um, an aspect
 of 3.0) with its origin at the south-west corner, as the ``DIEAREA`` of the
-final DEF of run T21 states. The four partitions stand in a row along the
+final DEF of run T22 states. The four partitions stand in a row along the
 north edge, flush with it, at x = 2.304 + 170.496k um (``u_partition0`` to
 ``u_partition3`` from west to east), so the channels between them are
 10.3 um wide. Each partition is 160.2 x 139.6 um, on floorplan P9 with its
@@ -41,7 +41,7 @@ must place it where these grids meet its own.
 Pin map
 -------
 
-The table below is generated from the final DEF of run T21, as clean run C7
+The table below is generated from the final DEF of run T22, as clean run C8
 built it, and is not edited by hand. The pins of a bus are spread over M5
 and M7, so each bus row gives the count on each layer.
 
@@ -101,11 +101,11 @@ The drop of the parent's grid and bumps comes on top of these. At the top,
 each partition is a load of its own total power on the sustained workload,
 from the partition's own sign-off run.
 
-The sign-off runs of clean run C7 give the following figures (Sign-off
+The sign-off runs of clean run C8 give the following figures (Sign-off
 runs). The power is at TT on the sustained workload, and the SRAMs count with
 the specification's figures.
 
-.. list-table:: Static IR drop and power, run C7
+.. list-table:: Static IR drop and power, run C8
    :header-rows: 1
    :widths: 28 18 18 36
 
@@ -114,32 +114,32 @@ the specification's figures.
      - ``VSS`` drop
      - Power
    * - Partition, from its M6 supply pins
-     - 0.25% (1.74 mV)
-     - 0.26% (1.83 mV)
+     - 0.28% (1.95 mV)
+     - 0.29% (2.05 mV)
      - 45.0 mW each
    * - Top, from the bumps to the partitions' pins
-     - 1.18% (8.23 mV)
-     - 1.36% (9.49 mV)
-     - 207.9 mW, the partitions included
+     - 1.18% (8.24 mV)
+     - 1.36% (9.50 mV)
+     - 208.2 mW, the partitions included
 
 The worst point at the top is partition 1's supply pins on ``VDD`` and
-partition 0's on ``VSS``, so the two levels give at most 1.6% in all
+partition 0's on ``VSS``, so the two levels give at most 1.7% in all
 against 2.5%.
 
 Clocks
 ------
 
-``clk`` enters at x = 295.980 um on M5 and ``reg_clk`` at x = 657.552 um on
-M7, both on the south edge. Each has its own tree inside the block, and each
+``clk`` enters at x = 295.980 um on M5 and ``reg_clk`` at x = 655.308 um on
+M5, both on the south edge. Each has its own tree inside the block, and each
 partition has its own tree below its clock pin. The insertion delays below
-were measured on the final database of run T21 (in clean run C7) with its extracted
-parasitics and the partitions' views of run P14, at the registers that sit
+were measured on the final database of run T22 (in clean run C8) with its extracted
+parasitics and the partitions' views of run P15, at the registers that sit
 behind the ports, by the clock report (``scripts/clock_report.tcl``) as
 ``make signoff`` runs it. The report times each mode at SS and FF, and the
 two modes give the same figures. The SDC drives both clock pins from a
 ``BUFx4_ASAP7_75t_R``.
 
-.. list-table:: Insertion delay at the port registers, run T21, both modes
+.. list-table:: Insertion delay at the port registers, run T22, both modes
    :header-rows: 1
    :widths: 12 10 12 26 22 18
 
@@ -152,40 +152,47 @@ two modes give the same figures. The SDC drives both clock pins from a
    * - ``clk``
      - SS
      - 573
-     - 406.5 to 446.0 ps (423.7)
-     - 354.1 to 388.5 ps
-     - 39.4 ps
+     - 431.6 to 445.2 ps (437.5)
+     - 377.5 to 388.2 ps
+     - 13.6 ps
    * - ``clk``
      - FF
      - 573
-     - 248.0 to 267.0 ps (256.2)
-     - 217.2 to 233.8 ps
-     - 19.1 ps
+     - 264.0 to 277.3 ps (272.7)
+     - 232.1 to 242.5 ps
+     - 13.3 ps
    * - ``reg_clk``
      - SS
      - 76
-     - 62.4 to 63.7 ps (62.9)
-     - 52.0 to 52.9 ps
-     - 1.2 ps
+     - 61.7 to 62.3 ps (62.0)
+     - 51.1 to 51.6 ps
+     - 0.6 ps
    * - ``reg_clk``
      - FF
      - 76
-     - 36.6 to 37.9 ps (37.1)
-     - 31.0 to 32.0 ps
-     - 1.3 ps
+     - 36.0 to 36.7 ps (36.3)
+     - 30.4 to 30.9 ps
+     - 0.7 ps
+
+The ``clk`` port registers stand in two groups, those of the ingress beside
+the ``clk`` pin and those of the scheduler's output stage. The tree is
+balanced on trunk parasitics that routing does not reproduce, so another
+placement can spread the two groups by some tens of picoseconds (Top clock
+tree). Sign-off holds every port register within 45.5 ps of the mean arrival
+in function mode.
 
 The top's clock trunks carry 0.1 um of spacing on M2 to M5, which keeps the
 detailed router on M6 and M7 for them (Top routing: reaching the partitions'
-pins). The ``clk`` tree has 5,340 pins, 544 of them on buffers, and the
-``reg_clk`` tree 94. The worst slew in the trees is 70.6 ps on ``clk`` and
-22.9 ps on ``reg_clk`` at SS, and 58.0 ps and 11.9 ps at FF. Neither SDC
+pins). The ``clk`` tree has 5,308 pins, 512 of them on buffers, and the
+``reg_clk`` tree 98. The worst slew in the trees is 82.4 ps on ``clk`` and
+22.2 ps on ``reg_clk`` at SS, and 70.9 ps and 15.0 ps at FF. Neither SDC
 sets a clock-path slew limit. Insertion at TT, and the spread of the tree
 over every register rather than the port registers, were not measured.
 
 Resets
 ------
 
-``rst_n`` enters at x = 317.292 um on M5 and ``reg_rst_n`` at x = 661.836 um
+``rst_n`` enters at x = 317.292 um on M5 and ``reg_rst_n`` at x = 661.548 um
 on M5. Both are active low and asynchronous at the pin. Each drives one port
 buffer and is then synchronized by two flops in its own domain, so it may be
 released at any phase of its clock. The SDC bounds the wire from each pin to
@@ -262,15 +269,15 @@ driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
 The scan ports get only 100 ps of the core period outside the block because
 they sit in the middle of the south edge, up to 450 um from the partition
 chains that they serve. The clocks carry 27 ps of setup and 8 ps of hold
-uncertainty and 5% OCV. The final stage's own report of run T21, on the
-router's extraction and the partitions' budget views, gives +9.6 ps of
-setup at SS and +8.9 ps of hold at FF. With the port budgets applied at
-every corner, the top's sign-off run in clean run C7 gives +28.0 ps of
-setup and +8.7 ps of hold, and flat timing with the partitions' own
-netlists gives +17.8 ps and +8.9 ps. The sign-off setup figure is a list
-output of partition 0 into the merge network's band register at SS, and the
-hold figure a scan path inside the merge network at FF. Neither runs through
-a port of the block.
+uncertainty and 5% OCV. The final stage's own report of run T22, on the
+router's extraction and the partitions' budget views, gives +24.6 ps of
+setup at SS and +8.4 ps of hold at FF. With the port budgets applied at
+every corner, the top's sign-off run in clean run C8 gives +45.3 ps of
+setup and +8.3 ps of hold, and flat timing with the partitions' own
+netlists gives +27.7 ps and +8.4 ps. The sign-off setup figure is a list
+output of partition 3 into the merge network's band register at SS, and the
+hold figure a scan path inside the scheduler's output stage at FF. Neither
+runs through a port of the block.
 
 Scan
 ----
@@ -281,9 +288,9 @@ through a share of the top's ``clk`` flops. Chain 16 holds the ``reg_clk``
 flops, so no chain changes clock. The flops have only an inverted output,
 so some chains invert. The lengths and polarities below are those of the
 scan shift simulation (``tests/scan_shift.sh``) on the final netlists of runs
-T21 and P14 in clean run C7.
+T22 and P15 in clean run C8.
 
-.. list-table:: Scan chains, runs T21 and P14
+.. list-table:: Scan chains, runs T22 and P15
    :header-rows: 1
    :widths: 20 16 16 48
 
@@ -295,11 +302,11 @@ T21 and P14 in clean run C7.
      - ``clk``
      - 1,345
      - yes
-   * - 1, 2, 3, 5, 9, 10, 11, 13
+   * - 1, 2, 3, 5, 6, 9, 10, 13
      - ``clk``
      - 1,346
      - no
-   * - 6, 7, 14, 15
+   * - 7, 11, 14, 15
      - ``clk``
      - 1,347
      - yes
@@ -327,10 +334,10 @@ Routing over the block
 
 The specification's M7 rule keeps one M7 track in four empty over the whole
 outline. In the block, routing blockages cover those tracks over the whole
-die, and the top's grid and pins avoid them. In the final DEF of run T21
+die, and the top's grid and pins avoid them. In the final DEF of run T22
 these are 2,826 blockages 0.032 um wide, each the full height of the die,
 centred at x = 0.016 + 0.256k um for k = 0 to 2,825. The rule check of run
-T21 found none of the block's 31,629 M7 shapes on a blocked track. It reads
+T22 found none of the block's 32,635 M7 shapes on a blocked track. It reads
 only the block's own database.
 
 The block's abstract (see Hand-off below) closes the block's area on every
@@ -448,8 +455,8 @@ group from what the top asks of the group at any of the four instances, with
 write-bus pin to its register and 169 ps from a list register to its pin
 (Partition port budgets). The outputs' early budget is 0, and the top holds
 its own paths from them. ``make check-budgets`` fails where the top asks more
-of any instance's pin than its budget gives, and on run C7 the top kept
-1.7 ps inside every late budget and 30.1 ps inside every early one.
+of any instance's pin than its budget gives, and on run C8 the top kept
+15.6 ps inside every late budget and 36.9 ps inside every early one.
 
 The constraints in ``constraints/`` take each port budget from the mean
 clock arrival through a procedure of the sign-off installation. The hand-off
@@ -460,20 +467,20 @@ folder and refuses ``source``, and fails unless its timing at SS (worst
 setup and hold slack of each pair of clocks, endpoints timed, unconstrained
 endpoints) equals that of the project's constraints. At TT and FF the
 procedure would choose other registers. ``make handoff-corners`` compares the
-two there, and on the build of clean run C7 the hand-off SDC's worst slacks
-within ``clk`` lay within 3.5 ps of the project's (Hand-off views).
+two there, and on the build of clean run C8 the hand-off SDC's worst slacks
+within ``clk`` lay within 6.0 ps of the project's (Hand-off views).
 
 In shift mode the SDC holds ``scan_en`` at 1 at the port. The open timer
 (OpenSTA 3.1.0) then drops the one arc of the kit's clock gates that carries
 the rising edge, so only the falling edge of ``clk`` passes the partition's
-five gates, and 2,588 of the partition's endpoints are left unconstrained on
-C7. A team that times shift mode in such a timer should hold ``scan_en`` at 1
-on the scan registers' SE pins instead. On C7 that left no endpoint
-unconstrained. The open timer then gave 8.1 ps more setup slack than the
-router's timer and the same hold slack to 0.02 ps, as it does in function
+five gates, and 2,866 of the partition's endpoints are left unconstrained on
+C8. A team that times shift mode in such a timer should hold ``scan_en`` at 1
+on the scan registers' SE pins instead. On C8 that left no endpoint
+unconstrained. The open timer then gave 27.3 ps more setup slack than the
+router's timer and the same hold slack to 0.01 ps, as it does in function
 mode (Hand-off views).
 
-.. list-table:: View minus flat slack through the ports, run C7 (ps)
+.. list-table:: View minus flat slack through the ports, run C8 (ps)
    :header-rows: 1
 
    * - Level
@@ -494,16 +501,16 @@ mode (Hand-off views).
      - -1.0 to -1.0
    * - ``arad_cq``
      - SS
-     - -2.4 to -1.0
-     - -1.1 to -0.4
+     - -2.5 to -1.0
+     - -1.3 to -0.6
    * - ``arad_cq``
      - TT
-     - -2.4 to -1.0
-     - -1.6 to -0.8
+     - -2.2 to -0.6
+     - -2.0 to -1.0
    * - ``arad_cq``
      - FF
-     - -2.2 to -0.8
-     - -2.6 to -1.0
+     - -1.9 to -0.5
+     - -3.0 to -1.0
 
 A negative figure is the view's pessimism. At the partition it is the 1 ps
 that every arc carries. At the top it is that of the partitions' views seen
@@ -522,5 +529,5 @@ of every path into or out of an SRAM, and the timing views of both levels.
 Open items
 ----------
 
-- The partition's starting utilization is 41.5% at placement (floorplan P9) against the specification's 53%. At 53% the south band is lower than the upright query buffer with its keep-outs, so the buffer closes a channel mouth or the corridor, and a turned buffer overflows the strip above it (floorplan attempts P1 to P10).
+- The partition's starting utilization is 41.6% of function cells at placement (floorplan P9, run P15; 42.1% with the spares) against the specification's 53%. At 53% the south band is lower than the upright query buffer with its keep-outs, so the buffer closes a channel mouth or the corridor, and a turned buffer overflows the strip above it (floorplan attempts P1 to P10).
 - Not measured: insertion delay at TT, the tree's insertion over every register, the timing of ``scan_en``, and the drop with bumps at positions other than those assumed.

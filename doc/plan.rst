@@ -319,8 +319,9 @@ them, so M3 carries them all.
 
 Utilization is counted as standard-cell area over the core area outside the
 macros, their halos and the pin channels. The partition is 160.2 x 139.6 um
-(22,365 um2, within the outline goal of 22,400 um2) and starts at 41.5%,
-against the 53% of the specification, which is not met. At 53% the south
+(22,365 um2, within the outline goal of 22,400 um2) and starts at 41.6% of
+function cells (42.1% with the spares, run P15), against the 53% of the
+specification, which is not met. At 53% the south
 band would be about 45 um tall, less than the upright buffer with its
 keep-outs, so the buffer would close pair 3's mouth or the corridor, while a
 buffer turned a quarter faces its 523 pins into the strip above it, which
