@@ -1,6 +1,80 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 puts spare cells into the base layers of both levels, so that later changes of function
+can be made in metal alone (Spare cells in the plan, runs P15 and T22). Its design and flow files
+equal those of commit 633632f. The release commit adds the records of C8, the sign-off figures that
+C8 gave, and the digests of both levels' bases in ``signoff/base``.
+
+``make signoff SIGNOFF_OPTIONS=--release`` ran once from a clean clone of commit b4c0249 (which adds
+only records to 633632f) with an empty build: run C8, 105 minutes on 8 threads. The sign-off runs
+in it are the release runs, so the release bars were judged on the build that ``make`` made from
+the clean clone, and no run was repeated on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``make signoff SIGNOFF_OPTIONS=--release`` (C8)
+   * - ``cq_partition``
+     - SIGNOFF PASS: 28 passed
+   * - ``arad_cq``
+     - SIGNOFF PASS: 29 passed
+
+The runs passed ``record`` (15 of 15 items at the partition, 16 of 16 at the top), so the committed
+figures equal those the release build gives within 2%. Two of the top's committed figures were
+still those of C7 (cells at synthesis and wire length), so ``signoff run --only size,routing
+--record`` wrote C8's own on the same build, and the committed file now holds C8's figures alone.
+The partition's release run took 13 minutes and the top's 70. ``lock`` was not applicable in the
+clean clone, which has no copy of the locked limits beside it; ``signoff lock`` in the working tree
+gives LOCK PASS, with the locked testbench unchanged.
+
+The project's own steps of C8 all passed except the target check, which misses the partition's
+starting utilization (41.6% of function cells at placement, 45.0% on the final database, 42.1% and
+45.5% with the spares, against 53%), the one row of ``signoff/pending``. The step stops at the
+partition, so the top's target check ran after it on the same build and passed. The spare distance
+check gave 14.63 um in the partition and 23.61 um at the top (limits 20 and 30 um), and the digest
+steps wrote the digests that this release commits. Sign-off runs (Run C8) gives C8's figures beside
+C7's.
+
+.. list-table:: Spares of release 1.4, run C8
+   :header-rows: 1
+
+   * - Level
+     - Spares
+     - Share of function cells
+     - Worst distance to a cluster
+   * - ``cq_partition``
+     - 368 in 23 clusters of 16
+     - 1.7% of 21,136
+     - 14.63 um (``port_buffer2651``)
+   * - ``arad_cq``
+     - 976 in 61 clusters of 16
+     - 3.3% of 29,301
+     - 23.61 um (``port_buffer7716``)
+
+Each cluster holds a tie-low cell, two inverters, a buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21,
+AO21, OAI22, AO32, AO22 (the mux), XOR2 and a tie-high cell. No spare is a flop (the plan says
+why), and no spare needed an entry in any sign-off configuration.
+
+Open at this release:
+
+- ``partition_utilization`` in ``signoff/pending``: 41.6% of function cells at placement against 53%
+  (floorplan attempts P1 to P10). The spares do not count toward it.
+- The top's ``clk`` port-register spread is 13.6 ps, but its cause stays: the tree builder balances
+  the tree on trunk parasitics that routing does not reproduce. The changes that mended C7's spread
+  broke the trunk rule on this placement, so the tree is as in 1.3 (Top clock tree).
+- The partition's spares are 1.7% of its function cells and the top's 3.3%, on either side of the
+  usual 2 to 3%, because the counts follow from the distance limits (Spare cells in the plan).
+- The partition's sign-off hold margin fell from +10.5 ps to +4.6 ps (TT, ``wr_data[252]``).
+- In shift mode the partition's hand-off SDC counts its budgets from a register behind the dot
+  array's clock gate, so the open timer leaves 2,866 endpoints unconstrained with it against 2,588
+  with the project's SDC, as on C6 (Hand-off views). Holding ``scan_en`` at the registers, as the
+  integration notes advise, leaves none.
+
 Release 1.3
 -----------
 

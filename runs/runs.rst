@@ -673,6 +673,12 @@ the same layout but for that name. Runs T23a and T23b try on T22's placement the
 took C7's port-register skew from 39.4 to 14.8 ps (Top clock tree); here they broke the trunk rule
 after the ECO and did not lower the skew, so release 1.4 keeps the tree as it was.
 
+Run C8 is ``make signoff SIGNOFF_OPTIONS=--release`` from a clean clone of commit b4c0249 (runs
+P15 and T22): SIGNOFF PASS at both levels under the release bars, the spares within their distance
+limits, and the target check misses the partition's utilization alone (sign-off.rst, release.rst).
+Its layouts gave the sign-off figures of P15 and T22 to the last recorded digit, and its base
+digests are the ones that release 1.4 commits.
+
 Run T15 is the top refitted to P9: its width follows from the partition's (partitions 170.496 um
 apart, channels of 10.3 um) and its height from 3:1. The router's own database keeps the trunk
 rule as T14 did on run R2: one trunk piece of 1.572 um on M4 at a pin, every other trunk wire on

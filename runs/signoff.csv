@@ -10,9 +10,9 @@ arad_cq,max_delays_ns,0.909
 arad_cq,period_ns,0.909
 arad_cq,power_mw,208.208
 arad_cq,setup_slack_ns,0.045342
-arad_cq,synth_cells,19467
+arad_cq,synth_cells,19556
 arad_cq,timed_endpoints,22692
-arad_cq,wire_length_um,514039
+arad_cq,wire_length_um,516203
 cq_partition,bench_batch_cycles,16384
 cq_partition,cell_area_um2,3259.64
 cq_partition,core_area_um2,22364.8

@@ -1,8 +1,8 @@
 Sign-off runs
 =============
 
-Each level's figures of its last whole run, that of clean run C7, stand in ``runs/signoff.csv``,
-written by the run itself (``--record``). The sections below record the first whole runs, which
+Each level's figures stand in ``runs/signoff.csv``, written by the sign-off runs themselves
+(``--record``), and clean run C8 matched them. The sections below record the first whole runs, which
 found most of the faults, and then the clean-build runs.
 
 Partition
@@ -480,3 +480,88 @@ minutes at the partition and 54 to 72 at the top, on three or four threads besid
      - 158,431
      - 27 of 30 (1 set aside), 18 of 20 (1 proved equivalent)
      - 5
+
+Run C8
+------
+
+Run C8 was ``make signoff SIGNOFF_OPTIONS=--release`` from a clean clone of commit b4c0249, whose
+design and flow files equal those of 633632f (partition run P15 and top run T22, the layouts with
+spare cells), 105 minutes on 8 threads. Both levels gave SIGNOFF PASS under ``--release``, each
+comparing its figures with ``runs/signoff.csv`` (record 15 of 15 at the partition, 16 of 16 at the
+top). Every other step passed except the target check, which misses the partition's starting
+utilization alone. That step stops at the partition, so the top's target check was run after it
+on the same build, and passed (113,845 function cells over all levels, SLVT 15.1% at the top). The
+verdicts::
+
+    SIGNOFF PASS cq_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS arad_cq: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+.. list-table:: Releases 1.3 and 1.4, runs C7 and C8
+   :header-rows: 1
+
+   * - Figure
+     - C7
+     - C8
+   * - Partition setup and hold at sign-off
+     - +25.3 ps and +10.5 ps
+     - +31.5 ps (``list_data[228]``) and +4.6 ps at TT (``wr_data[252]`` into ``write_data[252]``)
+   * - Partition placed cells
+     - 21,506
+     - 21,136 function cells and 368 spares
+   * - Partition power at TT, drop (VDD, VSS)
+     - 45.0 mW, 0.25% and 0.26%
+     - 45.0 mW, 0.28% and 0.29%
+   * - Top setup at sign-off (SS)
+     - +28.0 ps, ``u_partition0/list_data[207]`` to ``u_merge.band[216]``
+     - +45.3 ps, ``u_partition3/list_data[46]`` to ``u_merge.band[489]``
+   * - Top hold at sign-off
+     - +8.7 ps (FF)
+     - +8.3 ps (FF), a scan path in the scheduler's output stage
+   * - Flat timing, setup at SS and hold at FF
+     - +17.8 ps and +8.9 ps
+     - +27.7 ps and +8.4 ps
+   * - Top placed cells, cells at synthesis
+     - 29,217, 19,467
+     - 29,301 function cells and 976 spares, 19,556
+   * - Top cell area
+     - 4,153.2 um2
+     - 4,273.6 um2
+   * - SLVT share of the top's function cells
+     - 16.1%
+     - 15.1%
+   * - Power on the workload at TT, in all
+     - 207.9 mW
+     - 208.2 mW
+   * - Static IR drop at the top, ``VDD`` and ``VSS``
+     - 1.18% and 1.36%
+     - 1.18% and 1.36%
+   * - ``clk`` port-register spread at the top, SS and FF (clock report)
+     - 39.4 ps and 19.1 ps
+     - 13.6 ps and 13.3 ps
+   * - Budget check, worst margin late and early
+     - +1.7 ps and +30.1 ps
+     - +15.6 ps (``u_partition3/list_data[46]``) and +36.9 ps, no pin over
+   * - Views against flat timing, most optimistic port
+     - -0.4 ps (top, SS hold)
+     - -0.5 ps (top, FF setup at ``scan_in[3]``)
+   * - Spares' worst distance from a function cell, partition and top
+     - none
+     - 14.63 um and 23.61 um (limits 20 and 30)
+   * - Mutants caught, partition and top
+     - 28 of 30 and 28 of 30
+     - 28 of 30 and 28 of 30
+
+The top's cell area grew by 120 um2, 91 of it in spares. The top's setup rose by 17 ps, with its
+worst path on another partition's list output. The partition's hold fell from +10.5 ps to +4.6 ps, on the path
+from the write data input ``wr_data[252]`` to its register. Flat timing, which times the partition's
+paths inside the top, gives +8.4 ps of hold. The deck ran on
+48 of the partition's 238 windows and 365 of the top's 1,825, with 15,375 and 161,155 markers in
+rules that stock blocks also break, none judged. Both levels' mutant draws leave the survivors that
+C7's draws left. The top's synthesized netlist has 89 more cells than C7's (19,556 against
+19,467); the cause was not traced.
+
+The partition's figures in ``runs/signoff.csv`` are those of P15's whole run with ``--record``, and
+C8 matched them exactly. The top's came from T22's figure groups with ``--record``. Two figures
+there were still C7's (``synth_cells`` 19,467 and ``wire_length_um`` 514,039), within the 2% of the
+record check. ``signoff run signoff/arad_cq.toml --only size,routing --record`` on C8's build wrote
+C8's own (19,556 and 516,203 um), so every figure in the file is now one that C8 gave.

@@ -10,46 +10,41 @@ as one top level, `arad_cq`, with four copies of a hardened partition,
 
 ![top level, routed](runs/arad_cq_final.png)
 
-**Status: both levels signed off (SIGNOFF PASS) from a clean build, with
-one target of the project missed.** `make signoff` ran end to end from a
-clean clone of commit 1403002 with an empty build (run C7, 104 minutes on 8
-threads). The whole `signoff` run of the partition gives SIGNOFF PASS with
-27 checks passed, and the top's gives SIGNOFF PASS with 28 passed, its
-levels item included. The project's target check misses the partition's
-starting utilization (41.8% at placement against 53%), which is listed in
-`signoff/pending` and below. The table gives C7 and the runs it rebuilt
-(partition P14, top T21).
+**Status: release 1.4, both levels signed off (SIGNOFF PASS) from a clean
+build, with one target of the project missed.** Release 1.4 puts spare
+cells into the base layers of both levels for later metal-only changes.
+`make signoff SIGNOFF_OPTIONS=--release` ran end to end from a clean clone
+of commit b4c0249, whose design and flow files are those of 633632f, with an
+empty build (run C8, 105 minutes on 8 threads):
+`signoff run --release` gives SIGNOFF PASS at the partition with 28 checks
+passed and at the top with 29 passed, each comparing its figures with
+the committed ones. The project's target check misses the partition's
+starting utilization (41.6% of function cells at placement against 53%),
+which is listed in `signoff/pending` and below. The table gives C8 and the
+runs it rebuilt (partition P15, top T22).
 
-The RTL was frozen at commit cc4d7d8. An area review of the top then
-changed the top's RTL alone (rows A1 to A9 of the design review): the merge
-network keeps the eight best of each partition pair at its band register
-and does not sort the final eight, the write bus has two stages instead of
-four, and five pure delay registers are gone. The top fell from 25,248 to
-19,575 cells and from 7,118 to 4,871 registers at synthesis, from 31,506 to
-26,629 placed cells, and its latency from 15 to 13 cycles, with the function
-at the ports unchanged ([runs/signoff.rst](runs/signoff.rst) gives the
-figures of C5 and C6 side by side, and the plan's budgets give each unit).
+The spares stand in clusters of 16 small cells (the kinds the logic uses
+most, AO22 as the mux, tie cells) on fixed sites, inputs tied low and
+outputs open, so that every function cell lies within 20 um of a cluster
+in the partition and 30 um at the top. The partition holds 368 in 23
+clusters and the top 976 in 61 (the plan's Spare cells;
+[runs/spares.rst](runs/spares.rst)). They pass every sign-off check with no
+entry. `make signoff` measures the distance from every function cell to the
+spares, and writes a digest of each level's base (instances with master,
+place and orientation, and a hash of each GDS layer); the digests of this
+release are committed in `signoff/base`, so that a later metal-only change
+can prove that its rebuilt base is this one.
 
-Release 1.3 gives the partition port budgets that describe the top as
-built, and timing views that bound flat timing. Each budget is what the top
-asks of a group of partition ports plus 30 ps late and 10 ps early, the
-partition was closed again against them (P14), and the top's layout times
-the partition by budget views that hold it to them (T21). `make
-check-budgets` fails on any partition pin outside its budget; on C7 the top
-keeps 1.7 ps late and 30.1 ps early at worst
-([runs/partition_budgets.rst](runs/partition_budgets.rst)). The views take
-every arc from the block's derated timing, with a late and an early arc on
-each output, and the read-back fails where a view is more than 1 ps more
-optimistic than flat timing through any port; on C7 the most optimistic
-port reads -0.4 ps, where release 1.2's views were optimistic by up to
-63 ps ([runs/handoff.rst](runs/handoff.rst)).
+Release 1.5 is to change the top's register map to revision 2 as a
+metal-only change on this base, in its spare cells.
 
-Release 1.3 is commit 951b424, whose design and flow files equal 1403002's:
-`signoff run --release` on C7's build gives SIGNOFF PASS at both levels
-(partition 28 passed, top 29, record included;
-[runs/release.rst](runs/release.rst)). Release 1.2 (commit 65b67d9, run C6) holds the
-partition on its earlier budgets, and release 1.1 (commit a006ded, run C5)
-the top before the area review.
+Release 1.3 (commit 951b424, run C7) is the base without spares, release 1.2
+(commit 65b67d9, run C6) holds the partition on its earlier budgets, and
+release 1.1 (commit a006ded, run C5) the top before the area review. The
+partition port budgets and timing views of 1.3 stand as they were
+([runs/partition_budgets.rst](runs/partition_budgets.rst),
+[runs/handoff.rst](runs/handoff.rst)), and
+[runs/release.rst](runs/release.rst) records each release.
 
 ## Targets and results
 
@@ -57,28 +52,30 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% more on the SRAMs and the
 specification's uncertainty, and hold at every corner. Figures that rest on
 the SRAMs' typical-only views are estimates. Runs are named as in
 [runs/runs.rst](runs/runs.rst), and sign-off figures are in
-[runs/signoff.csv](runs/signoff.csv), written by the sign-off runs of C7.
+[runs/signoff.csv](runs/signoff.csv), written by the sign-off runs of P15, T22 and
+C8 with `--record` and matched by C8's release runs.
 
-| Target | Specification | Measured | Run (commit 1403002) | State |
+| Target | Specification | Measured | Run (commit 633632f) | State |
 |---|---|---|---|---|
-| Core clock, setup at SS | 909 ps, WNS >= 0 | partition +25.3 ps, top +28.0 ps (sign-off); flat +17.8 ps | C7 (P14, T21) | met |
-| Hold | WNS >= 0 at every corner | partition +10.5 ps, top +8.7 ps at the worst corner (sign-off); flat +8.9 ps at FF | C7 | met |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | C7 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, levels included | C7 | met |
-| Port budgets | ingress 410 ps, descriptors 455 ps, register port 2.0 ns | set as the top's port delays; slack checks at every corner | C7 | met |
-| SLVT share | at most 25% of cells | partition 6.6%, top 16.1% | P14, T21 | met |
-| Partition starting utilization | 53% | 41.8% placed (45.4% final) | P14 | missed, see below |
-| Partition outline goal | at most 22,400 um2 | 22,365 um2 (160.2 x 139.6 um) | P14 | met |
-| Partition aspect | near square (at most 1.25) | 1.15 | P14 | met |
-| Channels between partitions | at most 12 um | 10.3 um | T21 | met |
-| Top outline | about 3:1, at most 205,000 um2 | 723.5 x 241.4 um (174,628 um2), 3.0 | T21 | met |
-| Static IR drop | at most 2.5% per rail (0.5% partition, 2.0% top) | partition 0.25% and 0.26%; top VDD 1.18%, VSS 1.36%, fed at a 50 um bump pattern | C7 | met |
-| Manufacturability rules | zero violations on every routed database | 0 on the router's, ECO and final databases of both levels | P14, T21 | met |
-| Latency, last centroid word to merged probes | at most 21 cycles | 13 cycles | `tests/latency.sh` in C7 | met |
+| Core clock, setup at SS | 909 ps, WNS >= 0 | partition +31.5 ps, top +45.3 ps (sign-off); flat +27.7 ps | C8 (P15, T22) | met |
+| Hold | WNS >= 0 at every corner | partition +4.6 ps, top +8.3 ps at the worst corner (sign-off); flat +8.4 ps at FF | C8 | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (`--release`): 28 checks pass | C8 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (`--release`): 29 checks pass, levels included | C8 | met |
+| Port budgets | ingress 410 ps, descriptors 455 ps, register port 2.0 ns | set as the top's port delays; slack checks at every corner | C8 | met |
+| SLVT share | at most 25% of cells | partition 6.9%, top 15.1% of function cells | P15, T22 | met |
+| Partition starting utilization | 53% | 41.6% of function cells placed, 42.1% with the spares (45.0% and 45.5% final) | P15 | missed, see below |
+| Partition outline goal | at most 22,400 um2 | 22,365 um2 (160.2 x 139.6 um) | P15 | met |
+| Partition aspect | near square (at most 1.25) | 1.15 | P15 | met |
+| Channels between partitions | at most 12 um | 10.3 um | T22 | met |
+| Top outline | about 3:1, at most 205,000 um2 | 723.5 x 241.4 um (174,628 um2), 3.0 | T22 | met |
+| Static IR drop | at most 2.5% per rail (0.5% partition, 2.0% top) | partition 0.28% and 0.29%; top VDD 1.18%, VSS 1.36%, fed at a 50 um bump pattern | C8 | met |
+| Manufacturability rules | zero violations on every routed database | 0 on the ECO and final databases of both levels | P15, T22 | met |
+| Spare cells | every function cell within 20 um (partition) and 30 um (top) of a cluster | 14.6 um and 23.6 um; 368 and 976 spares, 1.7% and 3.3% of function cells | C8 | met |
+| Latency, last centroid word to merged probes | at most 21 cycles | 13 cycles | `tests/latency.sh` in C8 | met |
 | Batch time | at most 16,384 cycles | 16,384 cycles | bench run workload | met |
-| Placed cells, all levels | about 122,000 (estimate) | 115,241 (4 x 21,506 + 29,217, -5.5%) | P14, T21 | plan corrected to the measured count |
-| Mutants caught | at least 85% | 28 of 30 at each level; 26 to 29 of 30 in three further draws a level | C7 | met |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels, one reasoned exclusion | C7 | met |
+| Placed cells, all levels | about 122,000 (estimate) | 113,845 function cells (4 x 21,136 + 29,301, -6.7%) and 2,448 spares | P15, T22 | plan corrected to the measured count |
+| Mutants caught | at least 85% | 28 of 30 at each level, and 20 of 20 in control logic | C8 | met |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels, one reasoned exclusion | C8 | met |
 
 The partition's starting utilization is missed. At 53% the south band
 would be lower than the upright query buffer with its keep-outs, so the
@@ -86,17 +83,29 @@ buffer would close a channel mouth or the corridor, and a buffer turned on
 its side faces its 523 pins into a strip that overflows. Ten floorplan
 attempts record this
 ([runs/partition_floorplan.rst](runs/partition_floorplan.rst)). P9, the
-floorplan in use, starts at 41.8% in run P14 (run M was at 25%) and meets
-the outline goal with 6.5 um pin channels, the query buffer on the south
-edge and no cells right under the channels' mouths. The top's clock trunks
-carry 0.1 um of spacing on M2 to M5, and on T21's final database every
-trunk wire of a micron or more runs on M6 and M7 but one of 1.9 um on M3
-beside a pin, which the rule check allows
+floorplan in use, starts at 41.6% of function cells in run P15 (run M was
+at 25%) and meets the outline goal with 6.5 um pin channels, the query
+buffer on the south edge and no cells right under the channels' mouths. The
+spares do not change the figure. The top's clock trunks carry 0.1 um of
+spacing on M2 to M5, which keeps every trunk wire of a micron or more on M6
+and M7 but for short pieces beside pins, which the rule check allows
 ([runs/top_routing.rst](runs/top_routing.rst)).
 
-Known weaknesses: the top keeps to the list outputs' budget with 1.7 ps to
-spare, and a partition rebuilt so that its outputs leave later would need
-the top laid out again. A parent that times the block by its views must
+Known weaknesses: the partition's hold margin fell from +10.5 ps to +4.6 ps
+(at TT) with the spares' layout. The top's `clk` port-register skew rose
+from 14.3 ps (C6) to 39.4 ps (C7) because the tree is balanced on trunk
+parasitics that routing does not reproduce; it is 13.6 ps on the layout of
+this release with the same tree, and the changes that removed it on C7's
+placement broke the trunk rule on this one ([runs/top_clock.rst](runs/top_clock.rst)).
+The top's spares are 3.3% of its function cells, above the usual 2 to 3%,
+as they cover its whole south band, and the partition's 1.7% below it; both
+counts follow from the distance limits. In shift mode the partition's
+hand-off SDC counts its budgets from a register behind a clock gate, so the
+open timer leaves 2,866 endpoints unconstrained with it, against 2,588 with
+the project's constraints, unless `scan_en` is held at the registers
+(doc/integration.rst). `make signoff`'s target step stops at the
+partition's miss, so C8's top targets were checked in a run of their own. The top keeps to the list outputs'
+budget with 15.6 ps to spare. A parent that times the block by its views must
 apply its own 5% derate, as the views are written for it, and bound the
 two raw resets in SDC (doc/integration.rst). The views are exact at their
 table points and reach other slews and loads by interpolation, which the
@@ -174,7 +183,7 @@ build each view in [tools/README.rst](tools/README.rst).
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts: `flow/lib/` shared stages, one folder of setup, floorplan, clock and ECO scripts per level |
 | `scripts/` | floorplan, rule, target, clock and flat-timing checks, GDS stream, layout pictures |
-| `signoff/` | sign-off configuration of each level, locked limits, pending items |
+| `signoff/` | sign-off configuration of each level, locked limits, pending items, the released bases' digests (`signoff/base`) |
 | `doc/` | plan, interface, design review |
 | `runs/` | runs table, run records, layout pictures, sign-off figures |
 | `tools/` | everything that names the team's tools |
