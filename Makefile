@@ -278,8 +278,9 @@ ci-early-top: $(TOP)/1_synth.v
 
 # ---------------------------------------------------------------------------------------------
 # Sign-off: both levels from a clean build to GDS with the partition's views, the sign-off runs one
-# level at a time, and the project's own checks. Every step runs; the target fails at the end if
-# any step failed or a level's verdict is not SIGNOFF PASS.
+# level at a time, and the project's own checks. Every step runs, and within a step every
+# prerequisite that can be made (-k), so that the top's target check runs after the partition's
+# miss. The target fails at the end if any step failed or a level's verdict is not SIGNOFF PASS.
 # ---------------------------------------------------------------------------------------------
 
 .PHONY: signoff signoff-partition signoff-top latency four-state
@@ -293,7 +294,7 @@ signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "make signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

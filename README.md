@@ -103,8 +103,9 @@ counts follow from the distance limits. In shift mode the partition's
 hand-off SDC counts its budgets from a register behind a clock gate, so the
 open timer leaves 2,866 endpoints unconstrained with it, against 2,588 with
 the project's constraints, unless `scan_en` is held at the registers
-(doc/integration.rst). `make signoff`'s target step stops at the
-partition's miss, so C8's top targets were checked in a run of their own. The top keeps to the list outputs'
+(doc/integration.rst). In C8, `make signoff`'s target step stopped at the
+partition's miss, so the top's targets were checked in a run of their own;
+the step now makes both levels' checks before it fails. The top keeps to the list outputs'
 budget with 15.6 ps to spare. A parent that times the block by its views must
 apply its own 5% derate, as the views are written for it, and bound the
 two raw resets in SDC (doc/integration.rst). The views are exact at their
