@@ -5,9 +5,9 @@ Release 1.4
 -----------
 
 Release 1.4 puts spare cells into the base layers of both levels, so that later changes of function
-can be made in metal alone (Spare cells in the plan, runs P15 and T22). Its design and flow files
-equal those of commit 633632f. The release commit adds the records of C8, the sign-off figures that
-C8 gave, and the digests of both levels' bases in ``signoff/base``.
+can be made in metal alone (Spare cells in the plan, runs P15 and T22). Release 1.4 is commit
+8d09c0b, whose design and flow files equal those of commit 633632f. It adds the records of C8, the
+sign-off figures that C8 gave, and the digests of both levels' bases in ``signoff/base``.
 
 ``make signoff SIGNOFF_OPTIONS=--release`` ran once from a clean clone of commit b4c0249 (which adds
 only records to 633632f) with an empty build: run C8, 105 minutes on 8 threads. The sign-off runs

@@ -11,8 +11,9 @@ as one top level, `arad_cq`, with four copies of a hardened partition,
 ![top level, routed](runs/arad_cq_final.png)
 
 **Status: release 1.4, both levels signed off (SIGNOFF PASS) from a clean
-build, with one target of the project missed.** Release 1.4 puts spare
-cells into the base layers of both levels for later metal-only changes.
+build, with one target of the project missed.** Release 1.4 (commit
+8d09c0b) puts spare cells into the base layers of both levels for later
+metal-only changes.
 `make signoff SIGNOFF_OPTIONS=--release` ran end to end from a clean clone
 of commit b4c0249, whose design and flow files are those of 633632f, with an
 empty build (run C8, 105 minutes on 8 threads):
