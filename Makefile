@@ -330,3 +330,4 @@ include digest.mk
 
 include handoff.mk
 include spares.mk
+include eco.mk

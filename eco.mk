@@ -1,0 +1,49 @@
+# Register map revision 2, a metal-only change of the top. Its RTL and test changes stand in
+# eco/revision2.patch and are applied to a copy, so that rtl/, tb/ and tests/ keep building the base.
+
+ECO := $(BUILD)/eco
+ECO_PATCH := eco/revision2.patch
+ECO_SOURCES := rtl tb tests designs design.json tools/four_state.sh
+ECO_INPUTS := $(shell find rtl tb tests designs -type f) design.json tools/four_state.sh
+
+.PHONY: eco-rtl eco-bench eco-bench-base
+
+eco-rtl: $(ECO)/patched.stamp
+
+# A hunk that does not apply exactly stops the build
+$(ECO)/patched.stamp: $(ECO_PATCH) $(ECO_INPUTS) eco.mk
+	rm -rf $(ECO)/src
+	mkdir -p $(ECO)/src
+	cp -r --parents $(ECO_SOURCES) $(ECO)/src/
+	patch -d $(ECO)/src -p1 --fuzz=0 --batch --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+# Every bench run, the register unit test and the four-state run, whose ID the patch also changes,
+# on the patched copy
+eco-bench: $(ECO)/patched.stamp
+	@failed=""; \
+	BENCH_BUILD=$(abspath $(ECO))/bench $(PIN) bash $(ECO)/src/tests/bench.sh || failed="$$failed bench"; \
+	REGISTERS_BUILD=$(abspath $(ECO))/registers $(PIN) bash $(ECO)/src/tests/registers.sh || failed="$$failed registers"; \
+	FOUR_STATE_BUILD=$(abspath $(ECO))/four-state $(PIN) bash $(ECO)/src/tools/four_state.sh || failed="$$failed four-state"; \
+	if [ -n "$$failed" ]; then echo "eco-bench: failed:$$failed"; exit 1; fi; \
+	echo "eco-bench: revision 2 passes the bench, the register unit test and the four-state run"
+
+# The bench runs that the patch adds, and the register unit test, on the revision-1 RTL with the
+# patched testbench. Both must fail, so this target fails. The unit test counts fewer events here,
+# since only its revision-2 checks matter.
+ECO_BASE_EVENTS := 20000
+
+$(ECO)/base.stamp: $(ECO)/patched.stamp eco/new_runs.py
+	rm -rf $(ECO)/base
+	mkdir -p $(ECO)/base
+	cp -r rtl designs $(ECO)/src/tb $(ECO)/src/tests $(ECO)/base/
+	python3 eco/new_runs.py design.json $(ECO)/src/design.json > $(ECO)/base/design.json
+	touch $@
+
+eco-bench-base: $(ECO)/base.stamp
+	@failed=""; \
+	BENCH_BUILD=$(abspath $(ECO))/base-bench $(PIN) bash $(ECO)/base/tests/bench.sh || failed="$$failed bench"; \
+	REGISTERS_BUILD=$(abspath $(ECO))/base-registers $(PIN) bash $(ECO)/base/tests/registers.sh $(ECO_BASE_EVENTS) \
+	  || failed="$$failed registers"; \
+	if [ -n "$$failed" ]; then echo "eco-bench-base: revision 1 fails:$$failed, as it must"; exit 1; fi; \
+	echo "eco-bench-base: revision 1 passes the revision-2 checks, so they miss the change"
