@@ -283,6 +283,34 @@ reviewed from the requirements and the plan before the spares went in.
      - ``make signoff`` compares with the committed figures. ``make record`` runs both levels with ``--record``, and a release commits the figures of its own build.
      - the record check of the clean run of release 1.4
 
+Register map revision 2
+-----------------------
+
+Release 1.5 changes the top's register map to revision 2 (interface
+specification, Revision 2) as a metal-only change on the base of release
+1.4. The change was reviewed from the requirements and the plan before its
+RTL and tests were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E3
+     - With revision 2 written into ``rtl/`` and ``tb/``, ``make signoff`` on the 1.5 commit synthesizes a revision-2 base. The change then has nothing left to make, and the base of 1.4 can no longer be rebuilt.
+     - serious
+     - ``rtl/``, ``tb/``, ``tests/`` and the base's scripts stay at revision 1. Revision 2 is ``eco/revision2.patch``, which ``make eco-rtl`` applies to a copy in the build folder, and the change gets its own sign-off configuration.
+     - ``make eco-bench`` on the patched copy; ``make signoff`` from a clean checkout of 1.5, rebuilding the base and the change
+   * - E6
+     - Tests were asked for a ``CLEAR`` write and an ``ERROR`` write in one cycle, which the register port never makes, since a handshake makes one access.
+     - minor
+     - The interface states that the two never meet. The cases that can occur are tested: ``CLEAR[1]`` and ``CLEAR`` = 3 with a new error of each kind in their cycle, and an ``ERROR`` write with a new error in its cycle.
+     - bench run ``errors`` (``CLEAR`` = 3 swept across an error of each kind, which the counter clear places in the write's cycle, and an access in the first cycle after each reset) and ``tests/registers.sh`` (each case in its exact cycle), both by ``make eco-bench``, and both seen to fail on revision 1 (``make eco-bench-base``) and on a copy in which ``CLEAR[1]`` wins over the error (Checks)
+
 Mutants left standing
 ---------------------
 

@@ -281,7 +281,7 @@ acknowledged. An address with no register reads 0 and ignores writes.
    * - ``0x00``
      - ``ID``
      - RO
-     - ``0x43510001``.
+     - ``0x43510001``. Revision 2: ``0x43510002``.
    * - ``0x01``
      - ``CONFIG``
      - RO
@@ -289,11 +289,11 @@ acknowledged. An address with no register reads 0 and ignores writes.
    * - ``0x02``
      - ``STATUS``
      - RO
-     - ``[0]`` a table packet waits, ``[1]`` a pass is running (the 2,048 cycles after a pass starts), ``[2]`` a walk is running, ``[3]`` and ``[4]`` query buffer halves 0 and 1 hold a committed batch, ``[5]`` ``desc_valid`` high with ``desc_ready`` low, ``[31:6]`` 0.
+     - ``[0]`` a table packet waits, ``[1]`` a pass is running (the 2,048 cycles after a pass starts), ``[2]`` a walk is running, ``[3]`` and ``[4]`` query buffer halves 0 and 1 hold a committed batch, ``[5]`` ``desc_valid`` high with ``desc_ready`` low, ``[31:6]`` 0. Revision 2: ``[6]`` any ``ERROR`` bit set, ``[31:7]`` 0.
    * - ``0x03``
      - ``ERROR``
      - W1C
-     - ``[0]`` short, ``[1]`` long, ``[2]`` unknown kind. Writing 1 clears a bit. ``[31:3]`` 0.
+     - ``[0]`` short, ``[1]`` long, ``[2]`` unknown kind. Writing 1 clears a bit. ``[31:3]`` 0. Revision 2: ``CLEAR[1]`` also clears every bit.
    * - ``0x04``
      - ``BATCHES_IN``
      - RO
@@ -321,7 +321,7 @@ acknowledged. An address with no register reads 0 and ignores writes.
    * - ``0x0A``
      - ``CLEAR``
      - WO
-     - Writing 1 to bit 0 clears registers ``0x04`` to ``0x08``. Reads 0.
+     - Writing 1 to bit 0 clears registers ``0x04`` to ``0x08``. Reads 0. Revision 2: writing 1 to bit 1 clears every ``ERROR`` bit, and both bits may be written at once.
 
 Every register resets to 0, except ``ID`` and ``CONFIG``. Counters are
 32 bits wide and wrap. ``BATCH_CYCLES`` and the counters count a descriptor
@@ -334,6 +334,44 @@ Where two events meet on one register in one cycle, the outcome is fixed:
 
 - A ``CLEAR`` write and a counted event in the same cycle leave the counter at 0. The event is not counted.
 - A ``ERROR`` write of 1 to a bit and a new error of that kind in the same cycle leave the bit set.
+- Revision 2: a ``CLEAR`` write with bit 1 set and a new error in the same cycle leave that error's bit set and clear the others. With bit 0 also set, the error is still not counted in ``MALFORMED``.
+
+The core makes one register access per handshake, in a single ``clk``
+cycle, so two accesses never meet. In particular a ``CLEAR`` write and an
+``ERROR`` write never fall in the same cycle.
+
+Revision 2
+~~~~~~~~~~
+
+The register map has two revisions, told apart by ``ID``. Release 1.4 and
+the releases before it carry revision 1, which the block's base RTL builds.
+Release 1.5 carries revision 2, made as a metal-only change of the top on
+the base of release 1.4, so the ports, the partition and every other
+register are the same in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 16 42
+
+   * - Revision
+     - Releases
+     - ``ID``
+     - Change from the revision before
+   * - 1
+     - 1.4 and earlier (base)
+     - ``0x43510001``
+     - First revision.
+   * - 2
+     - 1.5 (metal-only change of the 1.4 base)
+     - ``0x43510002``
+     - ``STATUS[6]`` and ``CLEAR[1]``, marked "Revision 2" in the register table and the rules above.
+
+For example, after a short packet, revision 2 reads ``ERROR`` as ``0x1``
+and ``STATUS[6]`` as 1. A write of ``0x2`` to ``CLEAR`` then clears both
+and the counters keep their values, while a write of ``0x3`` also sets the
+counters to 0. A write of ``0x2`` to revision 1 changes nothing. A reset
+acts on ``STATUS[6]`` as on ``ERROR``, so it reads 0 after a core reset and
+keeps its value through a register-port reset.
 
 Resets
 ------
