@@ -659,3 +659,39 @@ and GDS (374 items), also on a GDS written again by KLayout with the same conten
 
 A missing committed digest, a digest without a key, a DEF cut short and a GDS cut short each stop it
 with exit code 2. The top's digest took 35 to 42 s on C7's files (2,554,254 instances).
+
+Register map revision 2
+-----------------------
+
+Revision 2 comes with its own tests in ``eco/revision2.patch``: the bench run ``errors`` and the
+revision-2 part of ``tests/registers.sh``. ``make eco-bench`` runs every bench run, the register unit
+test and the four-state run on the patched copy. ``make eco-bench-base`` runs the new bench run and
+the unit test, from the patched testbench, on the revision-1 RTL. A third copy, kept outside the
+repository, has the revision-2 RTL with ``CLEAR[1]`` winning over a new error in its cycle
+(``error <= '0`` in place of ``error <= error_event``).
+
+The unit test drives each case in its exact cycle. The bench cannot choose the ``clk`` cycle of a
+register write, because the request crosses from ``reg_clk``, so the run offers the beat that raises
+the error 0 to 23 core cycles after a ``reg_clk`` edge one period ahead of the request, up to three
+times over, and reads ``MALFORMED`` and ``ERROR`` after each write of ``CLEAR`` = 3. The counter clear
+marks the write's cycle, since an error in that cycle is not counted but keeps its bit. On revision 2
+every kind of error showed all three outcomes (before, in and after the write's cycle) in the first
+round, with the bit first kept at offset 13. The copy in which the clear wins kept the bit only from
+offset 14 and never showed the same-cycle outcome in three rounds.
+
+.. list-table:: Revision-2 tests, bench seed 1, unit test seed 1
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - RTL
+     - Bench run ``errors``
+     - ``tests/registers.sh``
+   * - revision 2
+     - ``PASS  test=errors``, with the other ten runs passing
+     - ``REGISTERS PASS: 929 reads, 4357987 batches counted out from reset``
+   * - revision 1
+     - ``BENCH FAIL at cycle 112: ID (0x00) reads 0x43510001, expected 0x43510002``, then ``STATUS with the error bit of a short packet alone (0x02) reads 0x00000000, expected 0x00000040`` and 18 more, stopping at 20
+     - ``ID reads 0x43510001 in the first cycle after reset, expected 0x43510002``, then ``REGISTERS FAIL: 27 errors in 633 reads`` (20,000 events)
+   * - revision 2, ``CLEAR[1]`` winning over a new error
+     - ``BENCH FAIL at cycle 19721: CLEAR = 3 across the error of a short packet: outcomes seen before 1, same cycle 0, after 1``, and the same for the long packet and the unknown kind
+     - ``ERROR after CLEAR[1] with error 0 in its cycle reads 0x00000000, expected 0x00000001``, then ``REGISTERS FAIL: 12 errors in 633 reads`` (20,000 events)
