@@ -47,3 +47,44 @@ eco-bench-base: $(ECO)/base.stamp
 	  || failed="$$failed registers"; \
 	if [ -n "$$failed" ]; then echo "eco-bench-base: revision 1 fails:$$failed, as it must"; exit 1; fi; \
 	echo "eco-bench-base: revision 1 passes the revision-2 checks, so they miss the change"
+
+# ---------------------------------------------------------------------------------------------
+# The change in the layout: the revision-2 netlist for equivalence, the spare-cell patch on the
+# base's final database, its GDS and its own sign-off configuration
+# ---------------------------------------------------------------------------------------------
+
+ECO_TOP := $(ECO)/arad_cq
+ECO_DESIGN := $(ECO)/design.json
+
+.PHONY: eco-design eco-synth eco-top eco-gds signoff-eco
+
+# The design file of the patched copy, with every path led to the copy, since sign-off reads paths
+# from the project's root
+eco-design: $(ECO_DESIGN)
+$(ECO_DESIGN): $(ECO)/patched.stamp eco/design_paths.py
+	python3 eco/design_paths.py $(ECO)/src/design.json $(ECO)/src > $@.tmp
+	mv $@.tmp $@
+
+# Revision 2 synthesized as the base is, for the equivalence of the changed layout
+eco-synth: $(ECO_TOP)/1_synth.v
+$(ECO_TOP)/1_synth.v: $(ECO_DESIGN) $(TOP_SDC) tools/synth.tcl $(PARTITION_VIEWS)/cq_partition.lef
+	mkdir -p $(ECO_TOP)
+	SYNTH_BLOCKS="$(TOP_BLOCKS)" $(call synthesize,arad_cq,$(call design_files,$(ECO_DESIGN)),$(TOP_SDC),$(ECO_TOP),$(TOP_MACROS),)
+	grep -E '^(cells|registers|area|worst slack)' $(ECO_TOP)/1_synth.log
+
+# The patch on the base's final database. Only the changed nets are routed, on M2 to M4: every
+# base net that the patch taps or rewires lies on M1 to M4 already, so M5 and above keep the base's
+# masks.
+ECO_LAYERS := M2-M4
+eco-top: $(ECO_TOP)/revision2.odb
+$(ECO_TOP)/revision2.odb: $(TOP)/6_final.odb flow/arad_cq/revision2.tcl $(TOP_SETUP)
+	mkdir -p $(ECO_TOP)
+	ECO_BASE=$(TOP)/6_final.odb ECO_OUT=$(ECO_TOP)/revision2 ECO_LAYERS=$(ECO_LAYERS) \
+	  $(call layout_stage,arad_cq,flow/arad_cq/revision2.tcl,$(ECO_TOP)/revision2.log)
+	grep -E '^(revision2|timing)' $(ECO_TOP)/revision2.log
+
+$(ECO_TOP)/revision2.def: $(ECO_TOP)/revision2.odb ;
+
+eco-gds: $(ECO_TOP)/revision2.gds
+$(ECO_TOP)/revision2.gds: $(ECO_TOP)/revision2.def $(PARTITION)/6_final.gds scripts/stream_gds.py
+	$(call stream_gds,arad_cq,$(ECO_TOP)/revision2.def,$@,$(TOP_MACROS),$(PARTITION_VIEWS)/cq_partition.lef,$(PARTITION)/6_final.gds)
