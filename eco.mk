@@ -88,3 +88,35 @@ $(ECO_TOP)/revision2.def: $(ECO_TOP)/revision2.odb ;
 eco-gds: $(ECO_TOP)/revision2.gds
 $(ECO_TOP)/revision2.gds: $(ECO_TOP)/revision2.def $(PARTITION)/6_final.gds scripts/stream_gds.py
 	$(call stream_gds,arad_cq,$(ECO_TOP)/revision2.def,$@,$(TOP_MACROS),$(PARTITION_VIEWS)/cq_partition.lef,$(PARTITION)/6_final.gds)
+
+# Timing of the changed logic in the base and in the change, each mode and corner in a session of
+# its own: clk paths as slack, the register port's held reg_clk paths as margin against their
+# maximum delay
+ECO_TIMING := $(ECO)/timing
+.PHONY: eco-timing
+eco-timing: $(ECO_TIMING)/revision2_timing.txt
+$(ECO_TIMING)/revision2_timing.txt: $(TOP)/6_final.odb $(ECO_TOP)/revision2.odb scripts/revision2_timing.tcl $(TOP_SETUP)
+	mkdir -p $(ECO_TIMING)
+	for layout in base:$(TOP)/6_final eco:$(ECO_TOP)/revision2; do \
+	  for mode in func shift; do \
+	    for corner in ss tt ff; do \
+	      TIMING_LABEL=$${layout%%:*} TIMING_DB=$${layout#*:}.odb TIMING_SPEF=$${layout#*:}.spef TIMING_MODE=$$mode \
+	        VIEW_CORNER=$$corner $(call layout_stage,arad_cq,scripts/revision2_timing.tcl,$(ECO_TIMING)/$${layout%%:*}.$$mode.$$corner.log) \
+	        || exit 1; \
+	    done; \
+	  done; \
+	done
+	grep -h '^revision2 timing:' $(foreach layout,base eco,$(foreach mode,func shift,$(foreach corner,ss tt ff,\
+	  $(ECO_TIMING)/$(layout).$(mode).$(corner).log))) > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+# GDS layers of the change against the base's digest: the differing layers and via placements are
+# listed. The digest script exits 1 on a difference, which is expected here, and 2 on an input it
+# can't read; a change that differs in nothing is not in the GDS.
+.PHONY: eco-layers
+eco-layers: $(ECO_TOP)/revision2.layers.txt
+$(ECO_TOP)/revision2.layers.txt: $(TOP)/base_digest.json $(ECO_TOP)/revision2.def $(ECO_TOP)/revision2.gds $(DIGEST_SCRIPT)
+	$(PIN) $(PYTHON_EXE) $(DIGEST_SCRIPT) --check $(TOP)/base_digest.json --def $(ECO_TOP)/revision2.def \
+	  --gds $(ECO_TOP)/revision2.gds > $@.tmp; status=$$?; cat $@.tmp; [ $$status -eq 1 ]
+	mv $@.tmp $@
