@@ -120,3 +120,11 @@ $(ECO_TOP)/revision2.layers.txt: $(TOP)/base_digest.json $(ECO_TOP)/revision2.de
 	$(PIN) $(PYTHON_EXE) $(DIGEST_SCRIPT) --check $(TOP)/base_digest.json --def $(ECO_TOP)/revision2.def \
 	  --gds $(ECO_TOP)/revision2.gds > $@.tmp; status=$$?; cat $@.tmp; [ $$status -eq 1 ]
 	mv $@.tmp $@
+
+# The three manufacturability rules on the changed database
+.PHONY: eco-rules
+eco-rules: $(ECO_TOP)/revision2.rules.log
+$(ECO_TOP)/revision2.rules.log: $(ECO_TOP)/revision2.odb scripts/check_rules.tcl flow/lib/rules.tcl
+	CHECK_DB=$< $(call layout_stage,arad_cq,scripts/check_rules.tcl,$@.tmp)
+	grep -E '^(padding|m7|clock|rule check)' $@.tmp
+	mv $@.tmp $@

@@ -1,0 +1,194 @@
+Register map revision 2 as a metal-only change
+==============================================
+
+Revision 2 changes three things at the top (see the interface specification, "Registers"): ``ID``
+reads ``0x43510002``, ``STATUS[6]`` reads 1 while any ``ERROR`` bit is set, and a write of 1 to
+``CLEAR[1]`` clears every ``ERROR`` bit unless an error event comes in the same cycle. We made it
+in spare cells of the routed top, with ``make eco-top`` (``flow/arad_cq/revision2.tcl``). This
+first run is on a top built by the same scripts ahead of the release (partition run P15, top run
+T22), so it must be repeated on the released base once its digest is recorded.
+
+The patch
+---------
+
+We read the change off the base's netlist rather than from a new synthesis. Each error register
+(``u_registers.error[i]``, a scan flop with only ``QN``) takes its next state from an AO331 and an
+inverter, in which ``A2 = A3 = QN`` is the hold term. ORing ``CLEAR[1]``'s decode into that term
+clears the bit while ``A1`` (no error event) still gates it, so an event in the same cycle keeps its
+bit. The read data of bits 0, 1 and 6 ahead of the ``core_rdata`` registers is an AND of
+"not selected, or the bit is 0" terms, so we add or remove one select term in each. Every tapped
+decode was checked against the gates that synthesis built, and the script checks each one against
+the pins it drives before it edits anything.
+
+.. list-table:: Gates
+   :header-rows: 1
+   :widths: 16 18 12 34 20
+
+   * - Net
+     - Function
+     - Spare
+     - Inputs
+     - Drives
+   * - ``eco_clear_address``
+     - AND2
+     - spare_51_6
+     - ``_09853_`` (a[1] & !a[0] & a[7:4] = 0), ``_09863_`` (!a[2] & a[3])
+     - clear_errors
+   * - ``eco_clear_write``
+     - NOR2
+     - spare_51_5
+     - ``write_held`` QN, ``wdata_held[1]`` QN
+     - clear_errors
+   * - ``eco_clear_errors``
+     - AO32 as AND3, B tied low
+     - spare_51_12
+     - clear_address, clear_write, access (``_09883_``)
+     - the three hold gates
+   * - ``eco_error_hold_0``
+     - OR2
+     - spare_51_7
+     - ``error[0]`` QN, clear_errors
+     - ``_24721_`` A2 and A3
+   * - ``eco_error_hold_1``
+     - AO21 as OR2
+     - spare_51_10
+     - ``error[1]`` QN on A1 and A2, clear_errors
+     - ``_24724_`` A2 and A3
+   * - ``eco_error_hold_2``
+     - AO22 as OR2
+     - spare_51_13
+     - ``error[2]`` QN on A1 and A2, clear_errors on B1 and B2
+     - ``_24727_`` A2 and A3
+   * - ``eco_status_select_low``
+     - NAND2
+     - spare_51_4
+     - ``_09855_`` (!a[2] & !a[3]), ``_09853_``
+     - status_error_low
+   * - ``eco_status_error_low``
+     - AO32
+     - spare_48_12
+     - the three ``error`` QN, status_select_low on B1 and B2
+     - read6_select
+   * - ``eco_read6_select``
+     - AND2
+     - spare_48_6
+     - ``_09888_`` (not CONFIG), status_error_low
+     - ``_24616_`` A3, read data 6
+   * - ``eco_read1_select``
+     - NOR2
+     - spare_48_5
+     - ``_09887_`` (CONFIG), ``_09877_`` (ID)
+     - ``_24591_`` B, read data 1
+   * - ``eco_read0_id_off``
+     - OR2
+     - spare_48_7
+     - ``_09879_`` (read data 0, inverted), ``_09877_``
+     - ``_24581_`` A, read data 0
+
+The base already decodes ``STATUS`` as ``_09856_``, but the router had put that net partly on M5,
+so the patch decodes it again in one NAND2 rather than touch M5. For the same reason bit 0 is
+changed after its AND4 and not at the ID select ``_09878_``.
+
+Each gate takes the free spare of its master nearest to the middle of the cells that it joins. The
+register logic sits between clusters 48 and 51, and cluster 51 was used first. The farthest cell
+that a gate joins lies 19.9 to 24.9 um away in cluster 51 and 31.5 to 34.8 um in cluster 48
+(Manhattan). No cell was added, removed, moved or resized.
+
+Routing and layers
+------------------
+
+The 26 nets whose pins changed lost their wires and were routed again by incremental global
+routing and detailed routing, on M2 to M4: the 11 new nets, 13 nets of the base and the tie nets
+``spare_48_low`` and ``spare_51_low``, which lost the untied inputs. The base routes six of the
+tapped nets partly on M4, so M4 changes whatever the patch does, and M2 to M4 served every route.
+The detailed router reported no violation, and only those 26 nets differ from the base's DEF. The
+stage takes 22 seconds on three cores.
+
+Against the base's digest, the GDS differs on M2, M3 and M4 (20/0, 30/0, 40/0) and in the
+placements of the V1, V2 and V3 via cells. M1 shapes are unchanged, but the new V1 vias carry M1
+enclosures, so the M1 mask changes as well. V4 and everything above it are unchanged.
+
+.. list-table:: Sign-off of the change (``signoff/arad_cq_eco.toml``, one group at a time)
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Group
+     - Result
+     - Lines of the report
+   * - frozen
+     - pass
+     - ports, pins, pin_order, outline, base_layers, clock_tree and V4 to M9 unchanged; cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=26
+   * - equiv
+     - pass
+     - 4871 of 4871 registers' next states proved equal to the synthesised netlist
+   * - rtl
+     - pass
+     - 4871 of 4871 registers' next states proved equal to the RTL
+   * - structure
+     - fail
+     - drivers: scan_out[9]. The base fails the same way: its DEF holds a net named ``scan_out[9]`` apart from the port's net
+
+Timing of the changed logic
+---------------------------
+
+``make eco-timing`` (``scripts/revision2_timing.tcl``) times base and change on their own extracted
+parasitics, one session for each mode and corner. Paths on ``clk`` are given as setup slack at the
+909 ps period. Paths from the register port's held address, data and write flag start on
+``reg_clk`` and are bounded by the SDC's 909 ps maximum delay, so their figure is the margin
+against that bound, and they have no hold check.
+
+.. list-table:: Function mode, setup slack or margin in ps, base and change
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Paths
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to the ``ERROR`` bits
+     - 470.6 / 452.4
+     - 587.7 / 586.8
+     - 653.8 / 653.0
+   * - ``clk`` to read data 0, 1 and 6
+     - 333.0 / 248.1
+     - 507.5 / 452.4
+     - 603.7 / 565.8
+   * - from the ``ERROR`` bits, any endpoint
+     - 546.5 / 472.9
+     - 657.4 / 610.2
+     - 716.9 / 683.9
+   * - ``reg_clk`` to the ``ERROR`` bits (margin)
+     - 520.2 / 357.9
+     - 648.5 / 543.0
+     - 718.2 / 644.3
+   * - ``reg_clk`` to read data 0, 1 and 6 (margin)
+     - 271.1 / 159.5
+     - 482.3 / 405.5
+     - 596.4 / 544.2
+
+.. list-table:: Hold slack in ps, base and change (both modes)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Paths
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to the ``ERROR`` bits
+     - 104.5 / 184.7
+     - 67.8 / 125.5
+     - 47.3 / 89.3
+   * - ``clk`` to read data 0, 1 and 6
+     - 66.2 / 66.2
+     - 41.8 / 41.8
+     - 28.1 / 28.1
+   * - from the ``ERROR`` bits, any endpoint
+     - 49.9 / 77.4
+     - 31.9 / 53.0
+     - 20.5 / 35.0
+
+The longest added path, from the held address through the ``STATUS`` decode copy and the error OR
+into ``core_rdata[6]``, costs 112 ps of margin at SS and leaves 159.5 ps. In shift mode the same
+paths have over 9.3 ns of setup slack at the 10 ns shift period, and the scan path from each error
+register's ``QN`` into the next scan input, whose net was routed again, keeps the hold figures of
+the last row.
