@@ -128,3 +128,13 @@ $(ECO_TOP)/revision2.rules.log: $(ECO_TOP)/revision2.odb scripts/check_rules.tcl
 	CHECK_DB=$< $(call layout_stage,arad_cq,scripts/check_rules.tcl,$@.tmp)
 	grep -E '^(padding|m7|clock|rule check)' $@.tmp
 	mv $@.tmp $@
+
+# The change's whole sign-off run. Its bump feed points are those of the change's DEF, written by
+# 'make eco-bumps'.
+.PHONY: eco-bumps
+eco-bumps: $(ECO_TOP)/revision2.odb
+	python3 scripts/bump_sources.py $(ECO_TOP)/revision2.def signoff/arad_cq_eco.toml
+
+signoff-eco: $(ECO_TOP)/revision2.gds $(ECO_TOP)/1_synth.v $(ECO_DESIGN) $(TOP)/6_final.def
+	python3 scripts/bump_sources.py --check $(ECO_TOP)/revision2.def signoff/arad_cq_eco.toml
+	$(call signoff_level,arad_cq_eco)
