@@ -5,8 +5,8 @@ Revision 2 changes three things at the top (see the interface specification, "Re
 reads ``0x43510002``, ``STATUS[6]`` reads 1 while any ``ERROR`` bit is set, and a write of 1 to
 ``CLEAR[1]`` clears every ``ERROR`` bit unless an error event comes in the same cycle. We made it
 in spare cells of the routed top, with ``make eco-top`` (``flow/arad_cq/revision2.tcl``). This
-first run is on a top built by the same scripts ahead of the release (partition run P15, top run
-T22), so it must be repeated on the released base once its digest is recorded.
+first run is on a routed top with spares that the same scripts built ahead of the release, so it
+must be repeated on the released base once that base's digest is recorded.
 
 The patch
 ---------
@@ -127,6 +127,12 @@ enclosures, so the M1 mask changes as well. V4 and everything above it are uncha
    * - structure
      - fail
      - drivers: scan_out[9]. The base fails the same way: its DEF holds a net named ``scan_out[9]`` apart from the port's net
+   * - slack
+     - pass
+     - setup/func/SS: 0.045342 ns, u_partition3/list_data[46] to u_merge.band[489]; hold/func/FF: 0.00833 ns; setup/shift/SS: 0.17528 ns, u_register_port.addr_held[7] to u_register_port.core_rdata[0], a path of the change under its 909 ps bound
+   * - lvs
+     - pass
+     - 0 shorts, 0 of 31128 nets open, 0 wires, vias or pins of the database missing from the GDS
 
 Timing of the changed logic
 ---------------------------
