@@ -118,6 +118,9 @@ enclosures, so the M1 mask changes as well. V4 and everything above it are uncha
    * - frozen
      - pass
      - ports, pins, pin_order, outline, base_layers, clock_tree and V4 to M9 unchanged; cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=26
+   * - frozen, with M4 listed
+     - fail
+     - layer/M4: 23 changes, so the table of frozen layers is exact: the change's own M4 wires fail it and nothing above M4 does
    * - equiv
      - pass
      - 4871 of 4871 registers' next states proved equal to the synthesised netlist
@@ -194,7 +197,23 @@ against that bound, and they have no hold check.
      - 20.5 / 35.0
 
 The longest added path, from the held address through the ``STATUS`` decode copy and the error OR
-into ``core_rdata[6]``, costs 112 ps of margin at SS and leaves 159.5 ps. In shift mode the same
-paths have over 9.3 ns of setup slack at the 10 ns shift period, and the scan path from each error
+into ``core_rdata[6]``, costs 112 ps of margin at SS and leaves 159.5 ps. In shift mode the ``clk``
+paths have over 9.3 ns of setup slack at the 10 ns shift period, the held ``reg_clk`` paths keep the
+margins above, since the shift SDC bounds them in the same way, and the scan path from each error
 register's ``QN`` into the next scan input, whose net was routed again, keeps the hold figures of
 the last row.
+
+Open
+----
+
+- ``structure`` fails on ``scan_out[9]`` in the base and in the change alike. The fix belongs to the
+  base's flow, and the change inherits it.
+- ``drc`` was stopped after 65 of its 365 windows (15 minutes on three cores), so the change has no
+  DRC verdict yet. The detailed router counted no violation on the changed nets.
+- The other groups of ``signoff/arad_cq_eco.toml`` (bench, gate simulation, coverage, mutants,
+  crossings, layout, electrical and goals among them) have not been run on the change. The revision-2
+  bench runs on RTL under ``make eco-bench``.
+- The decode nets are named as in the base's netlist. A base whose synthesis names them otherwise
+  stops the script at its checks (seen by running it on its own output, where it stops at
+  ``_24591_/B is not on _09888_``), and the gate table must then be read off that base again.
+- ``make signoff`` does not yet build the change, and ``check-digest`` does not yet gate it.
