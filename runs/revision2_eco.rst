@@ -121,6 +121,9 @@ enclosures, so the M1 mask changes as well. V4 and everything above it are uncha
    * - frozen, with M4 listed
      - fail
      - layer/M4: 23 changes, so the table of frozen layers is exact: the change's own M4 wires fail it and nothing above M4 does
+   * - goals, with frozen
+     - pass on the change's own
+     - cells_added, cells_removed, cells_moved and cells_resized 0 (at most 0). The locked goals bench_batch_cycles and die_area_um2 need the bench and layout groups, which this run left out
    * - equiv
      - pass
      - 4871 of 4871 registers' next states proved equal to the synthesised netlist
@@ -211,7 +214,7 @@ Open
 - ``drc`` was stopped after 65 of its 365 windows (15 minutes on three cores), so the change has no
   DRC verdict yet. The detailed router counted no violation on the changed nets.
 - The other groups of ``signoff/arad_cq_eco.toml`` (bench, gate simulation, coverage, mutants,
-  crossings, layout, electrical and goals among them) have not been run on the change. The revision-2
+  crossings, layout and electrical among them) have not been run on the change. The revision-2
   bench runs on RTL under ``make eco-bench``.
 - The decode nets are named as in the base's netlist. A base whose synthesis names them otherwise
   stops the script at its checks (seen by running it on its own output, where it stops at
