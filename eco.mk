@@ -40,6 +40,24 @@ $(ECO)/base.stamp: $(ECO)/patched.stamp eco/new_runs.py
 	python3 eco/new_runs.py design.json $(ECO)/src/design.json > $(ECO)/base/design.json
 	touch $@
 
+# make signoff's form of eco-bench-base. It passes only when revision 1 builds and runs and misses
+# every revision-2 check on a check of its own: each new bench run ends in BENCH FAIL, and the unit
+# test reports errors in its reads. A build failure, a crash or a missing summary fails it.
+.PHONY: eco-bench-revision1
+eco-bench-revision1: $(ECO)/base.stamp
+	@rm -rf $(ECO)/base-bench $(ECO)/base-registers
+	@BENCH_BUILD=$(abspath $(ECO))/base-bench $(PIN) bash $(ECO)/base/tests/bench.sh > $(ECO)/base-bench.log 2>&1; \
+	REGISTERS_BUILD=$(abspath $(ECO))/base-registers $(PIN) bash $(ECO)/base/tests/registers.sh $(ECO_BASE_EVENTS) \
+	  > $(ECO)/base-registers.log 2>&1; \
+	cat $(ECO)/base-bench.log $(ECO)/base-registers.log; \
+	runs=$$(python3 -c 'import json,sys; print(len(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO)/base/design.json); \
+	missed=$$(grep -c -E '^FAIL .*BENCH FAIL' $(ECO)/base-bench.log); \
+	if grep -q -E '^PASS |does not build|cannot read' $(ECO)/base-bench.log || [ "$$missed" != "$$runs" ]; then \
+	  echo "eco-bench-revision1: $$missed of $$runs new bench runs fail on a check of their own on revision 1"; exit 1; fi; \
+	grep -q -E '^REGISTERS FAIL: [0-9]+ errors in [0-9]+ reads' $(ECO)/base-registers.log \
+	  || { echo "eco-bench-revision1: the register unit test does not report errors on revision 1"; exit 1; }; \
+	echo "eco-bench-revision1: revision 1 fails all $$runs new bench runs and the register unit test, as it must"
+
 eco-bench-base: $(ECO)/base.stamp
 	@failed=""; \
 	BENCH_BUILD=$(abspath $(ECO))/base-bench $(PIN) bash $(ECO)/base/tests/bench.sh || failed="$$failed bench"; \
@@ -77,7 +95,16 @@ $(ECO_TOP)/1_synth.v: $(ECO_DESIGN) $(TOP_SDC) tools/synth.tcl $(PARTITION_VIEWS
 # masks.
 ECO_LAYERS := M2-M4
 eco-top: $(ECO_TOP)/revision2.odb
-$(ECO_TOP)/revision2.odb: $(TOP)/6_final.odb flow/arad_cq/revision2.tcl $(TOP_SETUP)
+# The change starts only from the released base: both levels' rebuilt bases must match the digests
+# of release 1.4 in signoff/base, or the change is not built
+$(ECO)/base_digest.ok: $(BASE_DIGESTS)/cq_partition.digest.json $(BASE_DIGESTS)/arad_cq.digest.json \
+  $(PARTITION)/6_final.def $(PARTITION)/6_final.gds $(TOP)/6_final.def $(TOP)/6_final.gds $(DIGEST_SCRIPT)
+	rm -f $@
+	$(MAKE) --no-print-directory check-digest
+	mkdir -p $(ECO)
+	touch $@
+
+$(ECO_TOP)/revision2.odb: $(ECO)/base_digest.ok $(TOP)/6_final.odb flow/arad_cq/revision2.tcl $(TOP_SETUP)
 	mkdir -p $(ECO_TOP)
 	ECO_BASE=$(TOP)/6_final.odb ECO_OUT=$(ECO_TOP)/revision2 ECO_LAYERS=$(ECO_LAYERS) \
 	  $(call layout_stage,arad_cq,flow/arad_cq/revision2.tcl,$(ECO_TOP)/revision2.log)
@@ -111,13 +138,14 @@ $(ECO_TIMING)/revision2_timing.txt: $(TOP)/6_final.odb $(ECO_TOP)/revision2.odb 
 	mv $@.tmp $@
 	cat $@
 
-# GDS layers of the change against the base's digest: the differing layers and via placements are
+# GDS layers of the change against the released base's digest: the differing layers and via placements are
 # listed. The digest script exits 1 on a difference, which is expected here, and 2 on an input it
 # can't read; a change that differs in nothing is not in the GDS.
 .PHONY: eco-layers
 eco-layers: $(ECO_TOP)/revision2.layers.txt
-$(ECO_TOP)/revision2.layers.txt: $(TOP)/base_digest.json $(ECO_TOP)/revision2.def $(ECO_TOP)/revision2.gds $(DIGEST_SCRIPT)
-	$(PIN) $(PYTHON_EXE) $(DIGEST_SCRIPT) --check $(TOP)/base_digest.json --def $(ECO_TOP)/revision2.def \
+$(ECO_TOP)/revision2.layers.txt: $(BASE_DIGESTS)/arad_cq.digest.json $(ECO_TOP)/revision2.def $(ECO_TOP)/revision2.gds \
+  $(DIGEST_SCRIPT)
+	$(PIN) $(PYTHON_EXE) $(DIGEST_SCRIPT) --check $(BASE_DIGESTS)/arad_cq.digest.json --def $(ECO_TOP)/revision2.def \
 	  --gds $(ECO_TOP)/revision2.gds > $@.tmp; status=$$?; cat $@.tmp; [ $$status -eq 1 ]
 	mv $@.tmp $@
 
@@ -138,3 +166,7 @@ eco-bumps: $(ECO_TOP)/revision2.odb
 signoff-eco: $(ECO_TOP)/revision2.gds $(ECO_TOP)/1_synth.v $(ECO_DESIGN) $(TOP)/6_final.def
 	python3 scripts/bump_sources.py --check $(ECO_TOP)/revision2.def signoff/arad_cq_eco.toml
 	$(call signoff_level,arad_cq_eco)
+
+# make signoff builds the change after the base: the base's digests, the revision-2 tests on both
+# revisions, the change, its rules, masks and timing, and its own sign-off run
+SIGNOFF_STEPS += check-digest eco-bench eco-bench-revision1 eco-top eco-gds eco-rules eco-layers eco-timing signoff-eco

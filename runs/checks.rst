@@ -695,3 +695,32 @@ offset 14 and never showed the same-cycle outcome in three rounds.
    * - revision 2, ``CLEAR[1]`` winning over a new error
      - ``BENCH FAIL at cycle 19721: CLEAR = 3 across the error of a short packet: outcomes seen before 1, same cycle 0, after 1``, and the same for the long packet and the unknown kind
      - ``ERROR after CLEAR[1] with error 0 in its cycle reads 0x00000000, expected 0x00000001``, then ``REGISTERS FAIL: 12 errors in 633 reads`` (20,000 events)
+
+Revision 1 against the revision-2 tests, and the base gate
+----------------------------------------------------------
+
+``make eco-bench-revision1`` is the form of ``eco-bench-base`` that ``make signoff`` runs. It passes
+only when revision 1 builds and runs and misses every new check on a check of its own: each new
+bench run must end in ``BENCH FAIL`` and the unit test must report errors in its reads. On the
+revision-1 RTL it passed (``REGISTERS FAIL: 27 errors in 633 reads`` and ``BENCH FAIL`` in the run
+``errors``). With the revision-2 ``cq_registers.sv`` copied over the revision-1 RTL in the build
+folder it failed, as it must:
+
+.. code-block:: text
+
+   eco-bench-revision1: 0 of 1 new bench runs fail on a check of their own on revision 1
+
+The change is built only from the released base. ``eco-top`` needs ``build/eco/base_digest.ok``,
+which ``make check-digest`` writes when both levels' rebuilt bases match ``signoff/base``. With one
+register port flop of the top's final DEF moved by one site (0.054 um) on the build of clean run
+C8, ``make eco-top`` stopped before the change:
+
+.. code-block:: text
+
+   base digest: PASS, all 392 items match signoff/base/cq_partition.digest.json
+   differs: instances.sha256: hash differs
+   differs: instances of master SDFHx1_ASAP7_75t_L: 4053 instances in both, hash differs
+   base digest: FAIL, 2 of 669 items differ from signoff/base/arad_cq.digest.json
+   make: *** [eco.mk:103: build/eco/base_digest.ok] Error 2
+
+With the DEF restored, the same target passed the gate and built the change.
