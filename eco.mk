@@ -149,6 +149,15 @@ $(ECO_TOP)/revision2.layers.txt: $(BASE_DIGESTS)/arad_cq.digest.json $(ECO_TOP)/
 	  --gds $(ECO_TOP)/revision2.gds > $@.tmp; status=$$?; cat $@.tmp; [ $$status -eq 1 ]
 	mv $@.tmp $@
 
+# Every GDS layer of the top, flattened where the change differs from the base, as the same mask or
+# a new one
+.PHONY: eco-masks
+eco-masks: $(ECO_TOP)/revision2.masks.txt
+$(ECO_TOP)/revision2.masks.txt: $(TOP)/6_final.gds $(ECO_TOP)/revision2.gds eco/mask_layers.py
+	$(PIN) $(PYTHON_EXE) eco/mask_layers.py $(TOP)/6_final.gds $(ECO_TOP)/revision2.gds > $@.tmp
+	mv $@.tmp $@
+	grep -E '^mask layers|differs' $@
+
 # The three manufacturability rules on the changed database
 .PHONY: eco-rules
 eco-rules: $(ECO_TOP)/revision2.rules.log
@@ -169,4 +178,5 @@ signoff-eco: $(ECO_TOP)/revision2.gds $(ECO_TOP)/1_synth.v $(ECO_DESIGN) $(TOP)/
 
 # make signoff builds the change after the base: the base's digests, the revision-2 tests on both
 # revisions, the change, its rules, masks and timing, and its own sign-off run
-SIGNOFF_STEPS += check-digest eco-bench eco-bench-revision1 eco-top eco-gds eco-rules eco-layers eco-timing signoff-eco
+SIGNOFF_STEPS += check-digest eco-bench eco-bench-revision1 eco-top eco-gds eco-rules eco-layers eco-masks eco-timing \
+  signoff-eco

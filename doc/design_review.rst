@@ -271,7 +271,7 @@ reviewed from the requirements and the plan before the spares went in.
      - The frozen table of a later metal-only change compares it with the base as rebuilt in the same run, so a rebuild that differs from the released base still passes, and the new metal would not fit the base masks already made.
      - serious
      - Each released base has a committed digest (every instance with master, place and orientation, and a hash of each GDS layer and of the cell placements), written by ``make digest-partition`` and ``digest-top``. ``make check-digest`` fails unless the rebuilt base matches.
-     - ``scripts/base_digest.py`` seen to fail on a partition with one cell moved by one site, one shape moved by 1 nm, and one cell placement of the GDS moved (Checks); the digests of release 1.4
+     - ``scripts/base_digest.py`` seen to fail on a partition with one cell moved by one site, one shape moved by 1 nm, and one cell placement of the GDS moved, and ``make eco-top`` seen to stop on a top with one flop moved by one site (Checks); the digests of release 1.4
    * - E5
      - A 'tool:' row for a spare item leaves the verdict open, and ``--release`` admits no open row, so no release could pass.
      - serious
@@ -304,12 +304,17 @@ RTL and tests were written.
      - With revision 2 written into ``rtl/`` and ``tb/``, ``make signoff`` on the 1.5 commit synthesizes a revision-2 base. The change then has nothing left to make, and the base of 1.4 can no longer be rebuilt.
      - serious
      - ``rtl/``, ``tb/``, ``tests/`` and the base's scripts stay at revision 1. Revision 2 is ``eco/revision2.patch``, which ``make eco-rtl`` applies to a copy in the build folder, and the change gets its own sign-off configuration.
-     - ``make eco-bench`` on the patched copy; ``make signoff`` from a clean checkout of 1.5, rebuilding the base and the change
+     - ``make eco-bench`` on the patched copy; ``make signoff``, whose steps rebuild the base, check it against the digests of 1.4 and then build the change and run its own sign-off (``eco.mk``); the clean run of release 1.5
    * - E6
      - Tests were asked for a ``CLEAR`` write and an ``ERROR`` write in one cycle, which the register port never makes, since a handshake makes one access.
      - minor
      - The interface states that the two never meet. The cases that can occur are tested: ``CLEAR[1]`` and ``CLEAR`` = 3 with a new error of each kind in their cycle, and an ``ERROR`` write with a new error in its cycle.
      - bench run ``errors`` (``CLEAR`` = 3 swept across an error of each kind, which the counter clear places in the write's cycle, and an access in the first cycle after each reset) and ``tests/registers.sh`` (each case in its exact cycle), both by ``make eco-bench``, and both seen to fail on revision 1 (``make eco-bench-base``) and on a copy in which ``CLEAR[1]`` wins over the error (Checks)
+   * - E8
+     - The paths through the ``CLEAR[1]`` decode and the ``ID`` read start at the register port's held address and data on ``reg_clk``, which the SDC bounds by a 909 ps maximum delay, so they have no ``clk`` setup slack to report.
+     - minor
+     - The change's timing gives ``clk`` paths as setup slack at 909 ps and the held-data paths as margin against their maximum delay, at SS, TT and FF in both modes, for the base and the change.
+     - ``make eco-timing`` and the table in Register map revision 2 as a metal-only change (the ECO record)
 
 Mutants left standing
 ---------------------

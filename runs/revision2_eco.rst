@@ -4,9 +4,12 @@ Register map revision 2 as a metal-only change
 Revision 2 changes three things at the top (see the interface specification, "Registers"): ``ID``
 reads ``0x43510002``, ``STATUS[6]`` reads 1 while any ``ERROR`` bit is set, and a write of 1 to
 ``CLEAR[1]`` clears every ``ERROR`` bit unless an error event comes in the same cycle. We made it
-in spare cells of the routed top, with ``make eco-top`` (``flow/arad_cq/revision2.tcl``). This
-first run is on a routed top with spares that the same scripts built ahead of the release, so it
-must be repeated on the released base once that base's digest is recorded.
+in spare cells of the routed top, with ``make eco-top`` (``flow/arad_cq/revision2.tcl``). Run X1 is
+the change on the base of release 1.4 as clean run C8 rebuilt it (top run T22 on partition run P15):
+``make check-digest`` found both levels' bases equal to the digests in ``signoff/base`` before the
+change was made (``base digest: PASS, all 392 items match`` for the partition and ``all 669 items``
+for the top). A first run on the build of T22 made before the release gave the same gates, nets,
+layers and timing.
 
 The patch
 ---------
@@ -104,9 +107,44 @@ tapped nets partly on M4, so M4 changes whatever the patch does, and M2 to M4 se
 The detailed router reported no violation, and only those 26 nets differ from the base's DEF. The
 stage takes 22 seconds on three cores.
 
-Against the base's digest, the GDS differs on M2, M3 and M4 (20/0, 30/0, 40/0) and in the
-placements of the V1, V2 and V3 via cells. M1 shapes are unchanged, but the new V1 vias carry M1
-enclosures, so the M1 mask changes as well. V4 and everything above it are unchanged.
+Against the base's digest, the top cell's own shapes differ on M2, M3 and M4 (20/0, 30/0, 40/0) and
+its placements of the V1, V2 and V3 via cells. ``make eco-masks`` (``eco/mask_layers.py``) flattens
+both GDS files, layer by layer, in the window that holds every differing item (42.6 x 11.7 um) and
+compares them. Six of the top's 50 GDS layers change:
+
+.. list-table:: Masks of the top, X1 against release 1.4
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Layers
+     - Mask
+     - XOR area in the window
+   * - M2 (20/0)
+     - new
+     - 0.718 um2
+   * - V1 (21/0)
+     - new
+     - 0.032 um2
+   * - V2 (25/0)
+     - new
+     - 0.036 um2
+   * - M3 (30/0)
+     - new
+     - 2.537 um2
+   * - V3 (35/0)
+     - new
+     - 0.051 um2
+   * - M4 (40/0)
+     - new
+     - 10.317 um2
+   * - M1 (19/0), every layer below it, V4 (45/0) and every layer above it, and the pin, label and
+       boundary layers
+     - same
+     - 0
+
+The new V1 vias carry M1 enclosures, but each lies inside the M1 of the pin that it lands on, so the
+M1 mask does not change. Every cell other than the top, the partition's included, holds as many
+shapes on each layer in both files, and the partition's GDS matches its digest of release 1.4.
 
 .. list-table:: Sign-off of the change (``signoff/arad_cq_eco.toml``, one group at a time)
    :header-rows: 1
