@@ -180,3 +180,5 @@ signoff-eco: $(ECO_TOP)/revision2.gds $(ECO_TOP)/1_synth.v $(ECO_DESIGN) $(TOP)/
 # revisions, the change, its rules, masks and timing, and its own sign-off run
 SIGNOFF_STEPS += check-digest eco-bench eco-bench-revision1 eco-top eco-gds eco-rules eco-layers eco-masks eco-timing \
   signoff-eco
+
+include eco_handoff.mk
