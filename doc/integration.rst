@@ -526,6 +526,178 @@ every corner, and their power is the specification's figure per macro
 that rests on them is an estimate: the block's power and IR drop, the slack
 of every path into or out of an SRAM, and the timing views of both levels.
 
+Register map revision 2 (release 1.5)
+-------------------------------------
+
+Release 1.5 is to carry register map revision 2, made as a metal-only change
+of the top on the base of release 1.4. It is not released yet. The figures
+below are those of run X1, the change on the base as clean run C8 built it
+(top run T22 on partition run P15). The partitions, the
+outline, the pins and every layer from V4 up are those of release 1.4. A
+chip team that moves from 1.4 to 1.5 takes the register description of
+revision 2, the top's hand-off files that change and six new masks, and
+keeps everything else.
+
+Registers
+~~~~~~~~~
+
+What the registers do is specified in ARAD-CQ interface, Revision 2.
+Software tells the two revisions apart by ``ID``. Three registers change, and
+every other register, port and reset behaves as in revision 1.
+
+.. list-table:: Register changes from revision 1 (release 1.4) to revision 2 (release 1.5)
+   :header-rows: 1
+   :widths: 10 14 30 46
+
+   * - Address
+     - Register
+     - Revision 1
+     - Revision 2
+   * - ``0x00``
+     - ``ID``
+     - ``0x43510001``
+     - ``0x43510002``
+   * - ``0x02``
+     - ``STATUS``
+     - ``[6]`` reads 0
+     - ``[6]`` reads 1 while any ``ERROR`` bit is set
+   * - ``0x0A``
+     - ``CLEAR``
+     - bit 1 is ignored
+     - writing 1 to bit 1 clears every ``ERROR`` bit, except the bit of an
+       error that arrives in the same cycle
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make eco-handoff`` writes the top's folder of release 1.5,
+``build/eco/handoff/arad_cq``. It holds the same files as the folder of
+release 1.4 (see Hand-off above), made by the same rules from the final
+database of run X1, and it is read back in the same way. On X1 the read-back
+passed. Every file was read, each mode's SDC timed as the project's
+constraints at SS with no unconstrained endpoint, and the view minus flat
+slack through the ports stayed in the ranges of T22 (setup -2.5 to -1.0 ps
+and hold -1.3 to -0.6 ps at SS). The partition's folder,
+``build/handoff/cq_partition``, is that of release 1.4, because the change
+leaves the partition alone.
+
+``make eco-handoff-differences`` compares each file of the folder with the
+file of release 1.4 and writes the result to
+``build/eco/handoff/differences.txt``. The table gives its findings for runs
+X1 and T22.
+
+.. list-table:: Files of release 1.5 against release 1.4, runs X1 and T22
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Revision 2 against 1.4
+   * - ``arad_cq.lef``
+     - The same file.
+   * - ``arad_cq_ss.lib``, ``arad_cq_tt.lib``, ``arad_cq_ff.lib``
+     - The same 489 pins, 974 arcs and pin capacitances. The values of about
+       310 arcs differ (table below).
+   * - ``arad_cq.v``
+     - The same ports and the same 30,284 instances of the same masters. The
+       11 spare gates that the change uses and the 6 gates of the base whose
+       inputs it moves (``_24581_``, ``_24591_``, ``_24616_``, ``_24721_``,
+       ``_24724_``, ``_24727_``) are connected otherwise, and 11 nets
+       (``eco_*``) are added. No register is connected otherwise, so the scan
+       chains are those of release 1.4.
+   * - ``arad_cq.spef``
+     - The 11 new nets are added. The total capacitance of 679 nets differs,
+       39 of them by 0.1 fF or more. The largest change is +5.8 fF on
+       ``_01749_``, the output of ``ERROR[2]``, which now also drives two of
+       the new gates.
+   * - ``arad_cq.func.sdc``, ``arad_cq.shift.sdc``
+     - The same constraints. The ``clk`` port budgets name another reference
+       register, ``u_ingress.u_buffer.entry[1][252]`` instead of
+       ``u_scheduler.u_walker.head_data[51]``, since the procedure picks the
+       register nearest the mean ``clk`` arrival. With the reference
+       registers' names taken out, every one of the 1,507 lines of each mode is
+       the same, so the budgets' values are unchanged. The ``reg_clk`` budgets
+       keep their register.
+   * - ``arad_cq.gds``
+     - Differs on M2 to M4 and in the V1 to V3 via cells (Masks, below).
+   * - ``arad_cq.rules.log``
+     - The same findings, and the rule check passed. Only the lines that name
+       the database and the thread count differ.
+   * - ``arad_cq.route_drc.rpt``
+     - The same, empty. The router reported no violation on X1.
+
+.. list-table:: Timing views of release 1.5 against release 1.4, runs X1 and T22
+   :header-rows: 1
+   :widths: 12 22 30 36
+
+   * - Corner
+     - Arcs with other values
+     - Pins that moved by 1 ps or more
+     - Largest change of a setup or hold arc
+   * - SS
+     - 312, on 157 pins
+     - ``scan_out[15]`` +4.8 ps, ``desc_data[43]`` +4.0 ps
+     - +0.3 ps (``reg_wdata[0]`` setup)
+   * - TT
+     - 310, on 156 pins
+     - ``scan_out[15]`` +3.1 ps, ``desc_data[43]`` +2.8 ps
+     - +0.1 ps (``reg_wdata[0]`` setup)
+   * - FF
+     - 307, on 156 pins
+     - ``scan_out[15]`` +2.0 ps, ``desc_data[43]`` +1.8 ps
+     - +0.1 ps (``reg_wdata[0]`` setup)
+
+Every other pin moved by less than 0.5 ps. No changed gate lies on the
+paths of the two outputs that moved, but the new wires run close to them and
+add capacitance (+1.3 fF on the buffer net ahead of ``scan_out[15]`` and
++0.9 fF on the output of the ``desc_data[43]`` register). The parent should
+time release 1.5 with its own views and parasitics.
+
+Inside the block, the change's new decode path runs from the register port's
+held address into the read data. In the read-back's timing of the hand-off
+SDC at SS, the margin of the ``reg_clk`` to ``clk`` paths against their
+909 ps bound falls from 231.8 ps (T22) to 159.5 ps (X1). Every other pair of
+clocks in either mode moves by 0.2 ps or less.
+
+Masks
+~~~~~
+
+``make eco-masks`` flattens the GDS of release 1.4's top and of run X1, layer
+by layer, in the window that holds every shape and via placement of the top
+cell that differs, and compares them. Six masks change: V1, M2, V2, M3, V3
+and M4. The new V1 via cells carry M1 enclosures, but each lies inside the M1
+of the pin that it lands on, so the M1 mask is that of release 1.4, as are
+the front-end layers, V4 and every layer above it, and the partitions'
+layouts.
+
+.. list-table:: Masks of the top that change, release 1.5 (run X1) against release 1.4 (run T22)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Mask
+     - GDS layer
+     - What changes
+   * - V1
+     - 21/0
+     - 10 more ``VIA_VIA12`` placements (100,659 against 100,649)
+   * - M2
+     - 20/0
+     - 23 more shapes of the top cell, and the M2 of the V1 and V2 vias
+   * - V2
+     - 25/0
+     - 60 more ``VIA_VIA23`` placements (142,958 against 142,898)
+   * - M3
+     - 30/0
+     - 92 more shapes, and the M3 of the V2 and V3 vias
+   * - V3
+     - 35/0
+     - 104 more ``VIA_VIA34`` placements (50,999 against 50,895)
+   * - M4
+     - 40/0
+     - 54 more shapes, and the M4 of the V3 vias
+
+These figures cover the hand-off files and masks alone. The sign-off of the
+change is recorded in Register map revision 2 as a metal-only change.
+
 Open items
 ----------
 

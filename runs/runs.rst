@@ -678,6 +678,7 @@ P15 and T22): SIGNOFF PASS at both levels under the release bars, the spares wit
 limits, and the target check misses the partition's utilization alone (sign-off.rst, release.rst).
 Its layouts gave the sign-off figures of P15 and T22 to the last recorded digit, and its base
 digests are the ones that release 1.4 commits.
+
 Run X1 is register map revision 2 as a metal-only change of the top on the base of clean run C8
 (revision2_eco.rst): eleven spare gates rewired and 26 nets routed again on M2 to M4, with no cell
 added, removed, moved or resized. Six of the top's GDS layers change (V1 to M4), and the base's
