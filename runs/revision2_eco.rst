@@ -5,7 +5,8 @@ Revision 2 changes three things at the top (see the interface specification, "Re
 reads ``0x43510002``, ``STATUS[6]`` reads 1 while any ``ERROR`` bit is set, and a write of 1 to
 ``CLEAR[1]`` clears every ``ERROR`` bit unless an error event comes in the same cycle. We made it
 in spare cells of the routed top, with ``make eco-top`` (``flow/arad_cq/revision2.tcl``). Run X1 is
-the change on the base of release 1.4 as clean run C8 rebuilt it (top run T22 on partition run P15):
+the change on the base of release 1.4 as clean run C8 rebuilt it (top run T22 on partition run P15),
+made on a copy of C8's build:
 ``make check-digest`` found both levels' bases equal to the digests in ``signoff/base`` before the
 change was made (``base digest: PASS, all 392 items match`` for the partition and ``all 669 items``
 for the top). A first run on the build of T22 made before the release gave the same gates, nets,
@@ -146,37 +147,50 @@ The new V1 vias carry M1 enclosures, but each lies inside the M1 of the pin that
 M1 mask does not change. Every cell other than the top, the partition's included, holds as many
 shapes on each layer in both files, and the partition's GDS matches its digest of release 1.4.
 
-.. list-table:: Sign-off of the change (``signoff/arad_cq_eco.toml``, one group at a time)
-   :header-rows: 1
-   :widths: 14 14 72
+``make signoff-eco`` ran ``signoff/arad_cq_eco.toml`` whole on that copy of C8's build with the change
+(with ``--record``, which wrote the change's figures into ``runs/signoff.csv`` for later runs to
+compare with):
 
-   * - Group
-     - Result
+.. code-block:: text
+
+   SIGNOFF PASS arad_cq_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table:: Sign-off of the change, run X1
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Check
      - Lines of the report
    * - frozen
-     - pass
-     - ports, pins, pin_order, outline, base_layers, clock_tree and V4 to M9 unchanged; cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=26
-   * - frozen, with M4 listed
-     - fail
-     - layer/M4: 23 changes, so the table of frozen layers is exact: the change's own M4 wires fail it and nothing above M4 does
-   * - goals, with frozen
-     - pass on the change's own
-     - cells_added, cells_removed, cells_moved and cells_resized 0 (at most 0). The locked goals bench_batch_cycles and die_area_um2 need the bench and layout groups, which this run left out
+     - ports, pins, pin_order, outline, base_layers and clock_tree 0 changes; V4, M5, V5, M6, V6, M7,
+       V7, M8, V8 and M9 0 changes; ``nets_rerouted`` 26
+   * - goals
+     - ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` 0 (at most 0), with the
+       locked goals ``bench_batch_cycles`` 16384 and ``die_area_um2`` 174,628
    * - equiv
-     - pass
-     - 4871 of 4871 registers' next states proved equal to the synthesised netlist
+     - 4871 of 4871 registers' next states, 131 of 131 outputs and 1467 of 1467 macro inputs proved equal
+       to the revision-2 synthesized netlist
    * - rtl
-     - pass
-     - 4871 of 4871 registers' next states proved equal to the RTL
+     - the same counts proved equal to the revision-2 RTL
    * - structure
-     - fail
-     - drivers: scan_out[9]. The base fails the same way: its DEF holds a net named ``scan_out[9]`` apart from the port's net
+     - 0 unlisted latches, loops, constant outputs, unread inputs, undriven nets or fighting drivers
+   * - bench, gatesim, coverage, mutants
+     - 15 of 15 bench items (the run ``errors`` with the others), 22 of 22 gate-level items, 100% of lines
+       and branches, 28 of 30 mutants and 20 of 20 in control logic
    * - slack
-     - pass
-     - setup/func/SS: 0.045342 ns, u_partition3/list_data[46] to u_merge.band[489]; hold/func/FF: 0.00833 ns; setup/shift/SS: 0.17528 ns, u_register_port.addr_held[7] to u_register_port.core_rdata[0], a path of the change under its 909 ps bound
-   * - lvs
-     - pass
-     - 0 shorts, 0 of 31128 nets open, 0 wires, vias or pins of the database missing from the GDS
+     - 36 of 36 items; setup +45.3 ps and hold +8.3 ps (FF), as the base
+   * - drc, lvs
+     - 0 violations in 258 rules, 161,157 markers in the rules that stock blocks also break (the base
+       has 161,155), none judged; 0 shorts, 0 of 31,128 nets open
+   * - ir, power
+     - VDD 1.18% and VSS 1.36%, 208.2 mW, as the base
+   * - levels
+     - the partition's whole run of C8 passed, on the same GDS
+
+The deck checks 365 of the top's 1,825 windows. Six of them overlap the window of the change's
+differing items, and their M4 extents together cover it, so the change's shapes were checked. The
+change needs no entry in the configuration beyond the top's own: every check that the base passes
+passes on the change with the same settings.
 
 Timing of the changed logic
 ---------------------------
@@ -247,14 +261,14 @@ the last row.
 Open
 ----
 
-- ``structure`` fails on ``scan_out[9]`` in the base and in the change alike. The fix belongs to the
-  base's flow, and the change inherits it.
-- ``drc`` was stopped after 65 of its 365 windows (15 minutes on three cores), so the change has no
-  DRC verdict yet. The detailed router counted no violation on the changed nets.
-- The other groups of ``signoff/arad_cq_eco.toml`` (bench, gate simulation, coverage, mutants,
-  crossings, layout and electrical among them) have not been run on the change. The revision-2
-  bench runs on RTL under ``make eco-bench``.
+- Release 1.5 itself: ``make signoff`` from a clean checkout of the release commit, which rebuilds
+  the base, checks it against the digests of release 1.4, builds the change and runs the
+  partition's, the base's and the change's sign-off with ``--release``. X1 ran on a copy of C8's
+  build with the steps one at a time, and its sign-off run without ``--release``.
 - The decode nets are named as in the base's netlist. A base whose synthesis names them otherwise
   stops the script at its checks (seen by running it on its own output, where it stops at
-  ``_24591_/B is not on _09888_``), and the gate table must then be read off that base again.
-- ``make signoff`` does not yet build the change, and ``check-digest`` does not yet gate it.
+  ``_24591_/B is not on _09888_``), and the gate table must then be read off that base again. The
+  digest check makes sure the base is the released one first.
+- The change's hand-off folder was read back and compared with release 1.4's (integration notes,
+  Register map revision 2), but the TT and FF comparison of its SDC (``handoff-corners``) was not
+  run on it.

@@ -36,8 +36,19 @@ place and orientation, and a hash of each GDS layer); the digests of this
 release are committed in `signoff/base`, so that a later metal-only change
 can prove that its rebuilt base is this one.
 
-Release 1.5 is to change the top's register map to revision 2 as a
-metal-only change on this base, in its spare cells.
+Release 1.5 is to change the top's register map to revision 2 (interface
+specification, Revision 2) as a metal-only change on this base. Its RTL and
+test changes stand in `eco/revision2.patch`, which make applies to a copy,
+and `make signoff` now goes on from the base to the change: it checks the
+rebuilt base against the digests of release 1.4, runs the revision-2 tests
+on both revisions, rewires eleven spare gates of the routed top
+(`flow/arad_cq/revision2.tcl`), routes the 26 changed nets on M2 to M4, and
+runs the change's own sign-off (`signoff/arad_cq_eco.toml`) with the top's
+limits and a frozen table. On a copy of C8's build (run X1) the change adds,
+removes, moves and resizes no cell, changes six masks (V1 to M4), and gives
+SIGNOFF PASS with 30 checks passed
+([runs/revision2_eco.rst](runs/revision2_eco.rst)). It is not released:
+release 1.5 needs its own clean run.
 
 Release 1.3 (commit 951b424, run C7) is the base without spares, release 1.2
 (commit 65b67d9, run C6) holds the partition on its earlier budgets, and
@@ -147,6 +158,8 @@ and clock-tree slew, per corner and mode), flat timing across the hierarchy
 in both modes at SS and FF, scan shift through every chain at both levels,
 the latency, the four-state run, the distance from every function cell to
 the spare cells at both levels, and the digest of each level's base. It
+then checks the rebuilt bases against the digests of release 1.4 and builds,
+checks and signs off register map revision 2, with its hand-off folder. It
 fails while any step fails or a level's verdict is not SIGNOFF PASS. Each
 sign-off run compares its figures with [runs/signoff.csv](runs/signoff.csv),
 which only `make record` writes, and a release runs `make signoff
@@ -172,7 +185,9 @@ give in SDC. `make handoff-corners` times
 each hand-off SDC against the project's constraints at TT and FF and reads it in
 the open timer. The kit has no layout of its
 fakeram SRAMs, so they stay empty cells in the GDS. The notes for the chip
-team are in [doc/integration.rst](doc/integration.rst), and the tools that
+team are in [doc/integration.rst](doc/integration.rst), with what revision 2
+changes (`make eco-handoff` writes its folder, `build/eco/handoff/arad_cq`),
+and the tools that
 build each view in [tools/README.rst](tools/README.rst).
 
 ## Layout of the repository
@@ -180,6 +195,7 @@ build each view in [tools/README.rst](tools/README.rst).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `cq_pkg` holds `ROWS` |
+| `eco/` | register map revision 2 as a patch of the RTL and tests, and the scripts of the change |
 | `tb/` | reference model, testbench, SRAM and clock-gate models |
 | `tests/` | bench, assertion, latency, unit tests (merge network, partition, registers, register port, top-8, descriptors, commit order), scan shift and CI scripts; `tests/checkers/` holds the bound invariant checkers |
 | `constraints/` | SDC by level and mode |
