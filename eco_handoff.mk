@@ -36,5 +36,15 @@ eco-handoff-differences: eco-handoff $(HANDOFF)/arad_cq/readback.log scripts/han
 	mv $(ECO_HANDOFF)/differences.txt.tmp $(ECO_HANDOFF)/differences.txt
 	cat $(ECO_HANDOFF)/differences.txt
 
+# The change's hand-off SDC beside the project's constraints at TT and FF on its final database, and
+# in the open timer on its folder alone, by the rules that handoff-corners runs for the base. The
+# figures go to $(ECO_HANDOFF)/corners.log.
+.PHONY: eco-handoff-corners
+eco-handoff-corners: eco-handoff
+	$(MAKE) --no-print-directory BUILD=$(ECO_FINAL) PARTITION=$(PARTITION) HANDOFF=$(ECO_HANDOFF) HANDOFF_LEVELS=arad_cq \
+	  HANDOFF_BLOCK_arad_cq="READBACK_BLOCK=cq_partition READBACK_BLOCK_FILES=$(HANDOFF)/cq_partition" \
+	  HANDOFF_STA_BLOCK_LIBS_arad_cq=$(HANDOFF)/cq_partition/cq_partition_ss.lib \
+	  --assume-old=$(ECO_HANDOFF)/cq_partition/SHA256SUMS $(ECO_HANDOFF)/corners.log
+
 # make signoff: the change's hand-off after its own sign-off run
-SIGNOFF_STEPS += eco-handoff eco-handoff-differences
+SIGNOFF_STEPS += eco-handoff eco-handoff-differences eco-handoff-corners
