@@ -271,12 +271,12 @@ reviewed from the requirements and the plan before the spares went in.
      - The frozen table of a later metal-only change compares it with the base as rebuilt in the same run, so a rebuild that differs from the released base still passes, and the new metal would not fit the base masks already made.
      - serious
      - Each released base has a committed digest (every instance with master, place and orientation, and a hash of each GDS layer and of the cell placements), written by ``make digest-partition`` and ``digest-top``. ``make check-digest`` fails unless the rebuilt base matches.
-     - ``scripts/base_digest.py`` seen to fail on a partition with one cell moved by one site, one shape moved by 1 nm, and one cell placement of the GDS moved, and ``make eco-top`` seen to stop on a top with one flop moved by one site (Checks); the digests of release 1.4
+     - ``scripts/base_digest.py`` seen to fail on a partition with one cell moved by one site, one shape moved by 1 nm, and one cell placement of the GDS moved, and ``make eco-top`` seen to stop on a top with one flop moved by one site (Checks); the digests of release 1.4, which the clean run of release 1.5 (run C9) matched
    * - E5
      - A 'tool:' row for a spare item leaves the verdict open, and ``--release`` admits no open row, so no release could pass.
      - serious
      - Spares pass every sign-off check at both levels with no entry and no open row. No spare kind needed leaving out.
-     - sign-off of P15 and T22, and ``signoff run --release`` at both levels for release 1.4
+     - sign-off of P15 and T22, ``signoff run --release`` at both levels for release 1.4 (run C8), and at the partition, the base and the change for release 1.5 (run C9)
    * - E7
      - ``make signoff`` ran sign-off with ``--record``, so ``record`` was rewritten by every run and could not fail on a clean rebuild.
      - minor
@@ -304,7 +304,7 @@ RTL and tests were written.
      - With revision 2 written into ``rtl/`` and ``tb/``, ``make signoff`` on the 1.5 commit synthesizes a revision-2 base. The change then has nothing left to make, and the base of 1.4 can no longer be rebuilt.
      - serious
      - ``rtl/``, ``tb/``, ``tests/`` and the base's scripts stay at revision 1. Revision 2 is ``eco/revision2.patch``, which ``make eco-rtl`` applies to a copy in the build folder, and the change gets its own sign-off configuration.
-     - ``make eco-bench`` on the patched copy; ``make signoff``, whose steps rebuild the base, check it against the digests of 1.4 and then build the change and run its own sign-off (``eco.mk``); the clean run of release 1.5
+     - ``make eco-bench`` on the patched copy; ``make signoff``, whose steps rebuild the base, check it against the digests of 1.4 and then build the change and run its own sign-off (``eco.mk``); the clean run of release 1.5 (run C9), whose base matched the digests of 1.4 and whose change passed its sign-off under ``--release``
    * - E6
      - Tests were asked for a ``CLEAR`` write and an ``ERROR`` write in one cycle, which the register port never makes, since a handshake makes one access.
      - minor

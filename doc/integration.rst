@@ -529,10 +529,11 @@ of every path into or out of an SRAM, and the timing views of both levels.
 Register map revision 2 (release 1.5)
 -------------------------------------
 
-Release 1.5 is to carry register map revision 2, made as a metal-only change
-of the top on the base of release 1.4. It is not released yet. The figures
-below are those of run X1, the change on the base as clean run C8 built it
-(top run T22 on partition run P15). The partitions, the
+Release 1.5 carries register map revision 2, made as a metal-only change
+of the top on the base of release 1.4. The figures below are those of run
+X1, the change on the base as clean run C8 built it (top run T22 on
+partition run P15); release 1.5's clean run C9 gave the same routed
+database of the change, byte for byte. The partitions, the
 outline, the pins and every layer from V4 up are those of release 1.4. A
 chip team that moves from 1.4 to 1.5 takes the register description of
 revision 2, the top's hand-off files that change and six new masks, and
@@ -580,6 +581,11 @@ slack through the ports stayed in the ranges of T22 (setup -2.5 to -1.0 ps
 and hold -1.3 to -0.6 ps at SS). The partition's folder,
 ``build/handoff/cq_partition``, is that of release 1.4, because the change
 leaves the partition alone.
+``make eco-handoff-corners`` times the folder's SDC beside the project's
+constraints at TT and FF, and in the open timer on the folder alone, as
+``handoff-corners`` does for release 1.4. In release 1.5's clean run C9 it
+passed: the two agree within 0.44 ps at every port, and neither mode leaves
+an endpoint unconstrained.
 
 ``make eco-handoff-differences`` compares each file of the folder with the
 file of release 1.4 and writes the result to

@@ -1,6 +1,114 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 carries register map revision 2 (interface specification, Revision 2), made as a
+metal-only change of the top on the base of release 1.4: eleven spare gates of the top rewired and
+26 nets routed again on M2 to M4, with no cell added, removed, moved or resized (Register map
+revision 2 as a metal-only change). The partitions and every base layer are those of release 1.4.
+Release 1.5 is the commit that adds this record, whose design and flow files equal those of commit
+757c620.
+
+``make signoff SIGNOFF_OPTIONS=--release`` ran once from a clean clone of commit 757c620 with an
+empty build: run C9, 3 hours 23 minutes on 8 threads. It rebuilt both levels of release 1.4, ran
+their sign-off, checked the rebuilt bases against the digests that release 1.4 committed, built the
+change on the rebuilt top and ran the change's own sign-off (``signoff/arad_cq_eco.toml``). The
+sign-off runs in it are the release runs, and no run was repeated on its build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``make signoff SIGNOFF_OPTIONS=--release`` (C9)
+   * - ``cq_partition``
+     - SIGNOFF PASS: 28 passed (9 minutes)
+   * - ``arad_cq``, the base
+     - SIGNOFF PASS: 29 passed (71 minutes)
+   * - ``arad_cq_eco``, the change
+     - SIGNOFF PASS: 30 passed (86 minutes)
+
+Each run passed ``record`` (15 of 15 items at the partition, 16 of 16 at the base and 16 of 16 for
+the change), so C9's figures equal the committed ones within 2%: those of C8 for both levels and
+those of run X1 for the change. ``lock`` was not applicable in the clean clone, which has no copy of
+the locked limits beside it; ``signoff lock`` in the working tree gives LOCK PASS, with the locked
+testbench unchanged.
+
+The base of C9 is the base of release 1.4. ``make check-digest`` found every item of both committed
+digests equal (``base digest: PASS, all 392 items match`` for the partition and ``all 669 items``
+for the top), and C9's partition and top digests are the files that release 1.4 committed, so the
+partition is unchanged by this release. The change then gave the gates, spares, nets, timing and
+masks of run X1: its routed DEF is the same file as X1's, byte for byte, and so are its timing table
+and its list of changed layers.
+
+The project's own steps of C9 all passed except the target check, which misses the partition's
+starting utilization as in release 1.4 (41.6% of function cells at placement, 45.0% on the final
+database, 42.1% and 45.5% with the spares, against 53%), the one row of ``signoff/pending``; the
+top's target check ran after it on the same build and passed. The change's steps, in the order
+``make signoff`` runs them:
+
+.. list-table:: Steps of the change in run C9
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Step
+     - Result
+   * - ``check-digest``
+     - both levels' rebuilt bases equal the digests of release 1.4
+   * - ``eco-bench``
+     - revision 2 passes the bench (11 runs, ``errors`` among them), the register unit test (929
+       reads) and the four-state run
+   * - ``eco-bench-revision1``
+     - revision 1 fails the new bench run (``ID`` reads ``0x43510001`` at cycle 112) and the
+       register unit test (27 errors in 633 reads), as it must
+   * - ``eco-top``
+     - the digests checked again, eleven spares used, 26 nets routed again; setup +24.6 ps at SS
+       and hold +8.4 ps at FF on the change's database
+   * - ``eco-gds``, ``eco-rules``
+     - the change's GDS; the three manufacturability rules pass (M7 tracks, padding, clock trunks
+       on M6 and M7)
+   * - ``eco-layers``, ``eco-masks``
+     - 8 of the top digest's 669 items differ, all on M2 to M4 and the V1 to V3 via cells; 6 of 50
+       GDS layers differ (V1, M2, V2, M3, V3, M4)
+   * - ``eco-timing``
+     - the table of Timing of the changed logic, equal to X1's
+   * - ``signoff-eco``
+     - SIGNOFF PASS, 30 passed
+   * - ``eco-handoff``, ``eco-handoff-differences``, ``eco-handoff-corners``
+     - the change's folder read back (every file read, each mode's SDC timed as
+       the project's constraints at SS with no unconstrained endpoint, views within -3.0 to -0.5 ps
+       of flat timing through the ports); 9 of its 11 files differ from release 1.4's, the LEF and
+       route DRC report the same; its SDC at TT and FF times as the project's constraints within
+       0.44 ps at any port, and the open timer leaves no endpoint unconstrained in either mode
+
+.. list-table:: Spares of release 1.5, run C9
+   :header-rows: 1
+
+   * - Level
+     - Spares
+     - Used by revision 2
+     - Worst distance to a cluster
+   * - ``cq_partition``
+     - 368 in 23 clusters of 16
+     - none
+     - 14.63 um
+   * - ``arad_cq``
+     - 976 in 61 clusters of 16
+     - 11 (seven in cluster 51, four in cluster 48)
+     - 23.61 um
+
+Open at this release:
+
+- ``partition_utilization`` in ``signoff/pending``, as in release 1.4.
+- The top's ``clk`` port-register spread is 13.6 ps at SS, and its cause (trunk parasitics that the
+  tree builder does not see) stays, as in release 1.4. The change touches no clock net.
+- The partition's sign-off hold margin is +4.6 ps (TT, ``wr_data[252]``), as in release 1.4.
+- The change's gate table is read off the base's netlist by name, so it holds only for a base that
+  matches the digests of release 1.4, which ``make eco-top`` checks first.
+- In shift mode the partition's hand-off SDC leaves 2,866 endpoints unconstrained in the open timer,
+  as in release 1.4; holding ``scan_en`` at the registers leaves none.
+
 Release 1.4
 -----------
 

@@ -12,6 +12,12 @@ change was made (``base digest: PASS, all 392 items match`` for the partition an
 for the top). A first run on the build of T22 made before the release gave the same gates, nets,
 layers and timing.
 
+Release 1.5's clean run C9 (``make signoff SIGNOFF_OPTIONS=--release`` from a clean clone of commit
+757c620) rebuilt the base, matched both digests, and made the change again: its routed DEF, its
+changed-layer list, its mask comparison and its timing table are the same files as X1's, and its
+sign-off under ``--release`` gave SIGNOFF PASS with 30 checks passed and ``record`` 16 of 16
+(Release run C9, below).
+
 The patch
 ---------
 
@@ -258,17 +264,32 @@ margins above, since the shift SDC bounds them in the same way, and the scan pat
 register's ``QN`` into the next scan input, whose net was routed again, keeps the hold figures of
 the last row.
 
+Release run C9
+--------------
+
+In run C9 the change's sign-off ran with ``--release`` on the build that ``make`` made from the
+clean clone, 86 minutes on 8 threads:
+
+.. code-block:: text
+
+   SIGNOFF PASS arad_cq_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+``record`` compared the change's 16 figures with those that X1 wrote, and all passed; ``lock`` is
+not applicable in a clone without the locked limits beside it. The ``frozen``, ``goals``, ``equiv``,
+``rtl``, ``slack``, ``drc``, ``lvs``, ``ir`` and ``power`` lines are those of X1 in the table above.
+
+The change's hand-off folder was read back in C9 as on X1, and ``make eco-handoff-corners``, which
+X1 had not run, compared its SDC with the project's constraints at TT and FF on the change's
+database and timed it in the open timer on the folder alone. It passed. Within ``clk`` the hand-off
+SDC gives setup 157.3 ps at TT and 210.4 ps at FF against the project's 157.7 and 210.3 ps, and hold
+15.0 and 8.4 ps in both, the largest difference at any port 0.44 ps, which the shift of the
+reference register explains. In the open timer at SS neither mode leaves an endpoint
+unconstrained, and the ``reg_clk`` to ``clk`` setup reads 159.8 ps against the router's 159.5 ps.
+
 Open
 ----
 
-- Release 1.5 itself: ``make signoff`` from a clean checkout of the release commit, which rebuilds
-  the base, checks it against the digests of release 1.4, builds the change and runs the
-  partition's, the base's and the change's sign-off with ``--release``. X1 ran on a copy of C8's
-  build with the steps one at a time, and its sign-off run without ``--release``.
 - The decode nets are named as in the base's netlist. A base whose synthesis names them otherwise
   stops the script at its checks (seen by running it on its own output, where it stops at
   ``_24591_/B is not on _09888_``), and the gate table must then be read off that base again. The
   digest check makes sure the base is the released one first.
-- The change's hand-off folder was read back and compared with release 1.4's (integration notes,
-  Register map revision 2), but the TT and FF comparison of its SDC (``handoff-corners``) was not
-  run on it.

@@ -684,6 +684,12 @@ Run X1 is register map revision 2 as a metal-only change of the top on the base 
 added, removed, moved or resized. Six of the top's GDS layers change (V1 to M4), and the base's
 digests of release 1.4 matched before the change was made.
 
+Run C9 is ``make signoff SIGNOFF_OPTIONS=--release`` from a clean clone of commit 757c620, the
+release run of release 1.5: it rebuilt both levels of release 1.4 to the digests that 1.4 committed
+(the digest files came out the same, byte for byte), made register map revision 2 on that base to
+X1's routed DEF, and gave SIGNOFF PASS under ``--release`` at the partition, the top's base and the
+change, with every figure as recorded (sign-off.rst, release.rst, revision2_eco.rst).
+
 Run T15 is the top refitted to P9: its width follows from the partition's (partitions 170.496 um
 apart, channels of 10.3 um) and its height from 3:1. The router's own database keeps the trunk
 rule as T14 did on run R2: one trunk piece of 1.572 um on M4 at a pin, every other trunk wire on

@@ -481,6 +481,27 @@ minutes at the partition and 54 to 72 at the top, on three or four threads besid
      - 27 of 30 (1 set aside), 18 of 20 (1 proved equivalent)
      - 5
 
+Run C9
+------
+
+Run C9 was ``make signoff SIGNOFF_OPTIONS=--release`` from a clean clone of commit 757c620, 3 hours
+23 minutes on 8 threads, the release run of release 1.5. Its base layouts are those of C8: both
+levels' digests came out as the files that release 1.4 committed, and each level's sign-off passed
+``record`` against C8's figures (15 of 15 and 16 of 16). The change (register map revision 2) then
+ran its own sign-off on the rebuilt top, and ``record`` compared its 16 figures with run X1's. The
+verdicts::
+
+    SIGNOFF PASS cq_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS arad_cq: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS arad_cq_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The runs took 9, 71 and 86 minutes. Every other step passed except the target check, which misses
+the partition's starting utilization alone, as in C8; the top's target check ran after it and
+passed. The clock report, flat timing, scan shift, latency, four-state run, spare distances and
+hand-off read-backs gave C8's figures. The change's report (``report.json``) differs from X1's only
+in the run's times, the release flag, the record and lock items, the paths it names and the hashes
+of the GDS files, whose layer contents the digests compare.
+
 Run C8
 ------
 

@@ -10,19 +10,33 @@ as one top level, `arad_cq`, with four copies of a hardened partition,
 
 ![top level, routed](runs/arad_cq_final.png)
 
-**Status: release 1.4, both levels signed off (SIGNOFF PASS) from a clean
-build, with one target of the project missed.** Release 1.4 (commit
-8d09c0b) puts spare cells into the base layers of both levels for later
-metal-only changes.
+**Status: release 1.5, the partition, the top and the top's register map
+revision 2 signed off (SIGNOFF PASS) from a clean build, with one target of
+the project missed.** Two releases stand on one set of base layers:
+
+- Release 1.4 (commit 8d09c0b) carries register map revision 1 (`ID`
+  `0x43510001`) and puts spare cells into the base layers of both levels
+  for later metal-only changes.
+- Release 1.5 (the commit that adds run C9's record to
+  [runs/release.rst](runs/release.rst)) carries register map revision 2
+  (`ID` `0x43510002`, `STATUS[6]` for any `ERROR` bit, `CLEAR[1]` clearing
+  every `ERROR` bit; interface specification, Revision 2), made in metal
+  alone on release 1.4's base: eleven spare gates of the top rewired, no
+  cell added, removed, moved or resized, and six of the top's masks (V1,
+  M2, V2, M3, V3, M4) new.
+
 `make signoff SIGNOFF_OPTIONS=--release` ran end to end from a clean clone
-of commit b4c0249, whose design and flow files are those of 633632f, with an
-empty build (run C8, 105 minutes on 8 threads):
+of commit 757c620 with an empty build (run C9, 3 hours 23 minutes on 8
+threads): it rebuilt release 1.4's base, found it equal to the digests that
+1.4 committed, and built and signed off the change on it.
 `signoff run --release` gives SIGNOFF PASS at the partition with 28 checks
-passed and at the top with 29 passed, each comparing its figures with
-the committed ones. The project's target check misses the partition's
-starting utilization (41.6% of function cells at placement against 53%),
-which is listed in `signoff/pending` and below. The table gives C8 and the
-runs it rebuilt (partition P15, top T22).
+passed, at the top's base with 29 and for the change with 30, each
+comparing its figures with the committed ones. Release 1.4's own run (C8,
+a clean clone of b4c0249, 105 minutes) gave the same verdicts for both
+levels. The project's target check misses the partition's starting
+utilization (41.6% of function cells at placement against 53%), which is
+listed in `signoff/pending` and below. The table gives C8 and the runs it
+rebuilt (partition P15, top T22), whose figures C9 matched.
 
 The spares stand in clusters of 16 small cells (the kinds the logic uses
 most, AO22 as the mux, tie cells) on fixed sites, inputs tied low and
@@ -36,19 +50,17 @@ place and orientation, and a hash of each GDS layer); the digests of this
 release are committed in `signoff/base`, so that a later metal-only change
 can prove that its rebuilt base is this one.
 
-Release 1.5 is to change the top's register map to revision 2 (interface
-specification, Revision 2) as a metal-only change on this base. Its RTL and
-test changes stand in `eco/revision2.patch`, which make applies to a copy,
-and `make signoff` now goes on from the base to the change: it checks the
+Register map revision 2 (interface specification, Revision 2) stands in
+`eco/revision2.patch`, which make applies to a copy of the RTL and tests,
+so `rtl/`, `tb/` and `tests/` stay at revision 1 and rebuild release 1.4's
+base. `make signoff` goes on from the base to the change: it checks the
 rebuilt base against the digests of release 1.4, runs the revision-2 tests
 on both revisions, rewires eleven spare gates of the routed top
 (`flow/arad_cq/revision2.tcl`), routes the 26 changed nets on M2 to M4, and
 runs the change's own sign-off (`signoff/arad_cq_eco.toml`) with the top's
-limits and a frozen table. On a copy of C8's build (run X1) the change adds,
-removes, moves and resizes no cell, changes six masks (V1 to M4), and gives
-SIGNOFF PASS with 30 checks passed
-([runs/revision2_eco.rst](runs/revision2_eco.rst)). It is not released:
-release 1.5 needs its own clean run.
+limits and a frozen table. Run X1 made the change on a copy of C8's build,
+and the release run C9 gave the same routed database byte for byte
+([runs/revision2_eco.rst](runs/revision2_eco.rst)).
 
 Release 1.3 (commit 951b424, run C7) is the base without spares, release 1.2
 (commit 65b67d9, run C6) holds the partition on its earlier budgets, and
@@ -73,6 +85,7 @@ C8 with `--record` and matched by C8's release runs.
 | Hold | WNS >= 0 at every corner | partition +4.6 ps, top +8.3 ps at the worst corner (sign-off); flat +8.4 ps at FF | C8 | met |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS (`--release`): 28 checks pass | C8 | met |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (`--release`): 29 checks pass, levels included | C8 | met |
+| Sign-off, register map revision 2 | SIGNOFF PASS, metal-only change (Verification and sign-off) | SIGNOFF PASS (`--release`): 30 checks pass; frozen ports, pins, outline, base layers and V4 to M9 unchanged; 0 cells added, removed, moved or resized; 6 masks new (V1 to M4) | C9 (X1) | met |
 | Port budgets | ingress 410 ps, descriptors 455 ps, register port 2.0 ns | set as the top's port delays; slack checks at every corner | C8 | met |
 | SLVT share | at most 25% of cells | partition 6.9%, top 15.1% of function cells | P15, T22 | met |
 | Partition starting utilization | 53% | 41.6% of function cells placed, 42.1% with the spares (45.0% and 45.5% final) | P15 | missed, see below |
@@ -186,7 +199,8 @@ each hand-off SDC against the project's constraints at TT and FF and reads it in
 the open timer. The kit has no layout of its
 fakeram SRAMs, so they stay empty cells in the GDS. The notes for the chip
 team are in [doc/integration.rst](doc/integration.rst), with what revision 2
-changes (`make eco-handoff` writes its folder, `build/eco/handoff/arad_cq`),
+changes (`make eco-handoff` writes its folder, `build/eco/handoff/arad_cq`,
+and `make eco-handoff-corners` times its SDC as `handoff-corners` does),
 and the tools that
 build each view in [tools/README.rst](tools/README.rst).
 
