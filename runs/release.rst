@@ -8,8 +8,8 @@ Release 1.5 carries register map revision 2 (interface specification, Revision 2
 metal-only change of the top on the base of release 1.4: eleven spare gates of the top rewired and
 26 nets routed again on M2 to M4, with no cell added, removed, moved or resized (Register map
 revision 2 as a metal-only change). The partitions and every base layer are those of release 1.4.
-Release 1.5 is the commit that adds this record, whose design and flow files equal those of commit
-757c620.
+Release 1.5 is commit 743fab0, which adds this record and whose design and flow files equal those
+of commit 757c620.
 
 ``make signoff SIGNOFF_OPTIONS=--release`` ran once from a clean clone of commit 757c620 with an
 empty build: run C9, 3 hours 23 minutes on 8 threads. It rebuilt both levels of release 1.4, ran

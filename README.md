@@ -17,7 +17,7 @@ the project missed.** Two releases stand on one set of base layers:
 - Release 1.4 (commit 8d09c0b) carries register map revision 1 (`ID`
   `0x43510001`) and puts spare cells into the base layers of both levels
   for later metal-only changes.
-- Release 1.5 (the commit that adds run C9's record to
+- Release 1.5 (commit 743fab0, run C9's record in
   [runs/release.rst](runs/release.rst)) carries register map revision 2
   (`ID` `0x43510002`, `STATUS[6]` for any `ERROR` bit, `CLEAR[1]` clearing
   every `ERROR` bit; interface specification, Revision 2), made in metal
