@@ -6,8 +6,8 @@ ECO_FINAL := $(ECO)/final
 .PHONY: eco-handoff eco-handoff-differences
 
 # The hand-off rules read a level's final stage from $(BUILD)/LEVEL under the names 6_final.* and
-# 5_eco.drc.rpt. We link the change's files under those names in a build folder of their own and run
-# the same rules there with BUILD and HANDOFF pointed at the change. The partition is the base's, so
+# 5_eco.drc.rpt. The change's files are linked under those names in a build folder of their own, and
+# the same rules run there with BUILD and HANDOFF pointed at the change. The partition is the base's, so
 # PARTITION stays, and the read-back takes its views from the base's hand-off folder.
 ECO_FINAL_FILES := 6_final.odb:revision2.odb 6_final.v:revision2.v 6_final.spef:revision2.spef \
   6_final.gds:revision2.gds 6_final.rules.log:revision2.rules.log 5_eco.drc.rpt:revision2.drc.rpt

@@ -5,8 +5,8 @@ ARAD-CQ is the IVF coarse quantizer of the vector-search accelerator. It takes
 a batch of 16 INT8 queries, scores every query against 2,048 centroids of 64
 dimensions, keeps the eight best centroids of each query and emits one
 descriptor for every inverted list that the batch probes. The accelerator
-carries eight of these blocks, each feeding its own list-scan engines. We
-build it on ASAP7 at 1.1 GHz as one top level, ``arad_cq``, with four copies
+carries eight of these blocks, each feeding its own list-scan engines. It is
+built on ASAP7 at 1.1 GHz as one top level, ``arad_cq``, with four copies
 of one hardened partition, ``cq_partition``. What is seen at the ports is
 specified in ARAD-CQ interface. This document is the rest of the
 specification: the units, the pipeline, the memories, clocks, resets, scan,
@@ -418,7 +418,7 @@ fixed and marked do-not-touch before global placement, so placement, repair
 and resizing leave them alone. They take the rails like any row cell and
 stand in the hand-off netlists.
 
-We keep no spare flops. A spare flop would need a leaf net of ``clk`` and a
+The plan keeps no spare flops. A spare flop would need a leaf net of ``clk`` and a
 place on a scan chain with its data input tied, and it would still serve only
 a change that adds state. The revisions that this block expects change the
 decoding and the feedback of registers that exist, and a change that needs a

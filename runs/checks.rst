@@ -420,13 +420,13 @@ its last word or idle, so both forms accept the same requests.
 Mutant draws of the release build, top
 --------------------------------------
 
-The sign-off's mutant check draws 30 mutants of the RTL a run, and a control draw beside them. We
-ran it at the top with seeds 11, 12 and 13 on the build of clean run C7 (``signoff run
-signoff/arad_cq.toml --only drc,mutants --seed N``) and took every survivor in turn. Where a port
+The sign-off's mutant check draws 30 mutants of the RTL a run, and a control draw beside them. It
+ran at the top with seeds 11, 12 and 13 on the build of clean run C7 (``signoff run
+signoff/arad_cq.toml --only drc,mutants --seed N``), and every survivor was taken in turn. Where a port
 can show the change, a test outside the locked bench now catches it. Each such test was run on the
 released RTL and on a copy with that one change written in by hand, kept outside the repository.
 Where the note names a line with several candidates (an adder in a loop, a bit of a packed array),
-we read the draw's mutated netlist to find the one it means. The design and the locked bench were
+the draw's mutated netlist was read to find the one it means. The design and the locked bench were
 not changed.
 
 .. list-table:: Survivors of the top's draws on the build of run C7
@@ -579,8 +579,8 @@ Mutants that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL ties ``scan_out`` low because the chains are stitched in the layout, and with ``scan_en``
-high every clock gate is open, so none of these shows in scan mode either. For each we ran the
-descriptor test's stimulus on the released RTL and on the mutant, and wrote a trace of every cycle:
+high every clock gate is open, so none of these shows in scan mode either. For each, the
+descriptor test's stimulus ran on the released RTL and on the mutant, writing a trace of every cycle:
 the ingress ready, the descriptor port, the four partitions' list ports, and partition 1's scores
 while ``score_valid`` is high. Runs were made without resets (265,000 cycles) and with three core resets of 32 cycles, the
 interface's minimum, at cycles 120,000, 180,500 and 250,700 (340,100 cycles). A mutant of one

@@ -3,7 +3,7 @@ Partition floorplan at the starting utilization
 
 Run M, the partition that both sign-off runs stand on, is 174.2 x 162.8 um and starts at 25.2%
 utilization against the 53% of the requirements, and its 28,362 um2 is over the outline goal of
-22,400 um2. We looked at why before trying anything, then made floorplan attempts P1 to P10, each
+22,400 um2. The cause was looked for before anything was tried, then floorplan attempts P1 to P10 were made, each
 judged at placement and global route from the same netlist as run M (P1 to P6 with the judging
 stage ``make global-route-partition``, P7 to P10 also through the route stage). P5, P6, P9 and P10
 routed without violations. P9, the one of them within the outline goal, is the partition's
@@ -20,7 +20,7 @@ cells, sets the area: 84 um of band, the 46.8 um buffer and 32 um of strips abov
 the east-west wires, which could cross the buffer's column only there. The width comes from four
 pairs of 16.72 um banks with 10 um channels.
 
-We counted the wires at the channel mouths in run M's routed DEF. The busiest mouth (pair 1) carried
+The wires at the channel mouths were counted in run M's routed DEF. The busiest mouth (pair 1) carried
 300 nets, 148 on M3 and 152 on M5, and the outer ones about 250. A micron of channel offers 27.8 M3
 and 20.8 M5 tracks, less about 1.1 for the M5 straps, so 300 nets need 6.3 um at full use, and a
 10 um channel is 63% used. At x = 70 um, beside the buffer, 1,131 M4 and 505 M2 segments crossed.

@@ -3,7 +3,7 @@ Register map revision 2 as a metal-only change
 
 Revision 2 changes three things at the top (see the interface specification, "Registers"): ``ID``
 reads ``0x43510002``, ``STATUS[6]`` reads 1 while any ``ERROR`` bit is set, and a write of 1 to
-``CLEAR[1]`` clears every ``ERROR`` bit unless an error event comes in the same cycle. We made it
+``CLEAR[1]`` clears every ``ERROR`` bit unless an error event comes in the same cycle. It is made
 in spare cells of the routed top, with ``make eco-top`` (``flow/arad_cq/revision2.tcl``). Run X1 is
 the change on the base of release 1.4 as clean run C8 rebuilt it (top run T22 on partition run P15),
 made on a copy of C8's build:
@@ -21,12 +21,12 @@ sign-off under ``--release`` gave SIGNOFF PASS with 30 checks passed and ``recor
 The patch
 ---------
 
-We read the change off the base's netlist rather than from a new synthesis. Each error register
+The change is read off the base's netlist rather than from a new synthesis. Each error register
 (``u_registers.error[i]``, a scan flop with only ``QN``) takes its next state from an AO331 and an
 inverter, in which ``A2 = A3 = QN`` is the hold term. ORing ``CLEAR[1]``'s decode into that term
 clears the bit while ``A1`` (no error event) still gates it, so an event in the same cycle keeps its
 bit. The read data of bits 0, 1 and 6 ahead of the ``core_rdata`` registers is an AND of
-"not selected, or the bit is 0" terms, so we add or remove one select term in each. Every tapped
+"not selected, or the bit is 0" terms, so the change adds or removes one select term in each. Every tapped
 decode was checked against the gates that synthesis built, and the script checks each one against
 the pins it drives before it edits anything.
 

@@ -3,7 +3,7 @@ Sizing: the choice of ROWS
 
 The requirements estimate 122,000 placed cells in all, with ``ROWS`` free between 1 and 3. The
 dot-product array, its adder trees and the top-8 lists grow with ``ROWS``; the SRAMs, the select
-tree and the whole top do not. We synthesized the partition at each value with the project's
+tree and the whole top do not. The partition was synthesized at each value with the project's
 synthesis script and constraints (slow corner, LVT, RVT and SLVT cells, registers kept).
 
 .. list-table:: Partition synthesis by ROWS (trial runs, RTL copies with only ``ROWS`` changed)

@@ -1,8 +1,8 @@
 Register stages of the top: which ones timing needs
 ===================================================
 
-A register stage of the top stays only if a path needs it. To find out, we took each candidate
-stage out of a copy of the RTL at commit fb4398a and ran the top through synthesis, floorplan,
+A register stage of the top stays only if a path needs it. To find out, each candidate
+stage was taken out of a copy of the RTL at commit fb4398a and the top ran through synthesis, floorplan,
 placement and its clock tree against the views of partition floorplan P9, as in run T15. The
 copies are experiments and are not committed. A variant keeps the logic of the removed stage and
 only turns its registers into wires, so the path that is measured is the one the design would

@@ -13,7 +13,7 @@ if {$unannotated + $partial > 0} {
 }
 
 # Budgets of the partition's hand-off SDC, one write_sdc line per port and side. Every line must be
-# one that we know, so that a budget written in another form can't slip past.
+# of a known form, so that a budget written in another form can't slip past.
 set known_commands {current_design create_clock set_clock_uncertainty set_propagated_clock set_load
   set_driving_cell set_timing_derate set_case_analysis}
 set delay_line {^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$}

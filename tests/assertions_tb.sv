@@ -7,8 +7,8 @@ module assertions_tb;
   arad_cq_tb arad_cq_tb ();
 
   // Checks start once the core reset has been applied. Every flop may start random, so rst can read
-  // high for its first three edges without the pin having been low. We count the reset as applied
-  // after four high edges in a row and enable the checks when it falls. Later resets mask them
+  // high for its first three edges without the pin having been low. The reset counts as applied
+  // after four high edges in a row, and the checks are enabled when it falls. Later resets mask them
   // through each checker's own disable.
   localparam int RESET_EDGES = 4;
 

@@ -285,7 +285,7 @@ if [ ! -s "$build/include/scan_chains.svh" ]; then
 fi
 
 # Cell models: the kit's combinational ones for each threshold voltage, and flops and clock gates of
-# our own, since the kit's sequential models are written in UDP tables that Verilator does not take
+# the project's own, since the kit's sequential models are written in UDP tables that Verilator does not take
 for flavor in L R SL; do
   for group in AO INVBUF OA SIMPLE; do
     # shellcheck disable=SC2086
