@@ -258,7 +258,9 @@ Back-pressure
 ``desc_ready`` may stay low for any time. The walk of batch ``k`` then
 stops, the marking of batch ``k+1`` goes on into the other table, and the
 first pass of batch ``k+2`` does not start until the walk of batch ``k`` has
-ended. No descriptor and no probe is lost.
+ended. No descriptor and no probe is lost. A walk has ended once the
+descriptor of its last list has been read from the descriptor table, when up
+to three of its descriptors can still wait at the port.
 
 Register port
 -------------
@@ -289,7 +291,7 @@ acknowledged. An address with no register reads 0 and ignores writes.
    * - ``0x02``
      - ``STATUS``
      - RO
-     - ``[0]`` a table packet waits, ``[1]`` a pass is running (the 2,048 cycles after a pass starts), ``[2]`` a walk is running, ``[3]`` and ``[4]`` query buffer halves 0 and 1 hold a committed batch, ``[5]`` ``desc_valid`` high with ``desc_ready`` low, ``[31:6]`` 0. Revision 2: ``[6]`` any ``ERROR`` bit set, ``[31:7]`` 0.
+     - ``[0]`` a table packet waits, ``[1]`` a pass is running (the 2,048 cycles after a pass starts), ``[2]`` a walk is running (until it has ended, see Back-pressure), ``[3]`` and ``[4]`` query buffer halves 0 and 1 hold a committed batch that has not started its last pass, ``[5]`` ``desc_valid`` high with ``desc_ready`` low, ``[31:6]`` 0. Revision 2: ``[6]`` any ``ERROR`` bit set, ``[31:7]`` 0.
    * - ``0x03``
      - ``ERROR``
      - W1C
@@ -328,7 +330,8 @@ Every register resets to 0, except ``ID`` and ``CONFIG``. Counters are
 when it is taken. ``BATCH_CYCLES`` saturates at
 ``0xFFFFFFFF``. A ``CLEAR`` sets it to 0 without restarting the
 measurement, so the next batch to end reports its distance from the last
-batch that ended before the clear.
+batch that ended before the clear. A batch that ends in the cycle of a
+``CLEAR`` is not reported, but the next distance is counted from it.
 
 Where two events meet on one register in one cycle, the outcome is fixed:
 
@@ -407,7 +410,8 @@ While the core is in reset, ``s_axis_tready`` and ``desc_valid`` are 0 and
 the register port acknowledges nothing. The ingress takes its first beat no
 earlier than 4 ``clk`` cycles after ``rst_n`` rises, and a beat offered
 in the first cycle after the reset ends is held off, not lost. While the
-front end is in reset, ``reg_ack`` is 0 and ``reg_req`` is ignored. A request
+front end is in reset, ``reg_ack`` is 0 and ``reg_req`` is ignored. The
+requester keeps ``reg_req`` low while ``reg_rst_n`` is low. A request
 raised in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is served
 normally.
 

@@ -51,10 +51,10 @@ the next batch is marked into the other table.
      - One 64x256 SRAM as two batch halves, the operand and next-operand registers of each row, the operand fetch
    * - partition
      - ``cq_dot_array``
-     - ``ROWS`` x 16 signed 8x8 products, adder trees, 24-bit accumulators, one clock gate
+     - ``ROWS`` x 16 signed 8x8 products, adder trees, 22-bit accumulators, one clock gate
    * - partition
      - ``cq_topk``
-     - One sorted top-8 list per row, snapshot, list port
+     - One sorted top-8 list per row, list port
    * - partition
      - ``cq_partition_control``
      - Word address, pass and batch-half select
@@ -131,19 +131,28 @@ the merge network together.
    * - Stage
      - Level
      - Cycles
-   * - SRAM read, bank select, operand registers
+   * - SRAM request register
+     - partition
+     - 1
+   * - SRAM read
+     - partition
+     - 1
+   * - bank select, operand register
      - partition
      - 1
    * - 16 signed products per row
      - partition
-     - 2
-   * - row adder tree, 24-bit accumulator
+     - 1
+   * - row adder tree, two levels
      - partition
      - 2
+   * - 22-bit accumulator
+     - partition
+     - 1
    * - insertion into the row's top-8 list
      - partition
      - 1
-   * - snapshot and list port, one query a cycle
+   * - list port, one query a cycle
      - partition
      - 1 + (``ROWS`` - 1)
    * - eight best of P0+P1 and of P2+P3, band register
@@ -157,7 +166,7 @@ the merge network together.
      - 1
    * - total
      -
-     - 11, against the specification's 21
+     - 13, against the specification's 21
 
 A query's list entry leaves the partition as {score, local id}, 33 bits. The
 merge network adds the partition number, and every compare of the merge
