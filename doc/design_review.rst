@@ -62,8 +62,8 @@ First review
    * - R9
      - The write bus for batch b+1 meets the operand fetch for batch b on the single-port query buffer.
      - minor
-     - Query writes win and the fetch retries; a pass starts only once all four partitions hold their operands.
-     - probes (batch b+1 streamed during every pass of batch b)
+     - Query writes win and the fetch retries; a pass starts only once all four partitions hold their operands. Committed batches bound the writes, but dropped query packets can write every cycle, so a fetch that has waited 64 cycles holds the ingress's query writes until it is complete.
+     - probes (batch b+1 streamed during every pass of batch b); ``tests/query_stream.sh`` (a batch followed by 32,768 one-beat short query packets)
    * - R10
      - Back-to-back macro pairs abut, and a checker of standard cells alone passes that.
      - minor

@@ -160,6 +160,15 @@ The ingress takes a query beat every cycle, a centroid beat every second
 cycle and a descriptor beat every fourth cycle. ``s_axis_tready`` is the only
 throttle, so a source that is always valid sees these rates.
 
+Dropped query packets make the one exception. Every query beat is written
+into the free half of the query buffer as it arrives, because a short packet
+is known only at its last beat, and the operand fetch of the next pass reads
+that buffer only in cycles without a write. Once a fetch has waited 64
+cycles, the ingress holds each query beat that it would write until the
+fetch is complete, and ``s_axis_tready`` can then be low for up to 11 cycles,
+once in a pass. A committed batch writes at most 32 beats in a row, so a
+source of well-formed packets never meets the hold.
+
 Packet order
 ~~~~~~~~~~~~
 
@@ -202,8 +211,9 @@ Malformed packets
      - ``ERROR.unknown``
 
 Each malformed packet adds one to ``MALFORMED``. A dropped beat is still
-taken (``s_axis_tready`` high) at the beat rate of a query batch. A dropped
-query batch leaves its buffer half free.
+taken (``s_axis_tready`` high) at the beat rate of a query batch, except
+during the hold described under Beat rates. A dropped query batch leaves its
+buffer half free.
 
 Descriptors
 -----------
@@ -249,6 +259,8 @@ Throughput and latency
 With batches committed ahead of time and ``desc_ready`` high, a batch takes
 ``2048 * PASSES`` cycles (16,384 at ``ROWS = 2``), and consecutive batches'
 last descriptors are that far apart when their walks are equally long.
+Dropped query packets that stream in after a batch's commit can delay its
+first pass by up to 80 cycles, and no later pass.
 From the cycle in which the last centroid word of a pass is read, the eight
 probes of each of its queries leave the merge network within 21 cycles.
 

@@ -200,7 +200,10 @@ starts a pass only when all four partitions report that the next pass's
 operands are in their registers. Each partition fetches them from its query
 buffer during the pass before, where query writes win the port and the fetch
 retries. A batch's first fetch waits until its last query write has reached
-every partition through the write bus.
+every partition through the write bus. A committed batch writes at most 32
+rows in a row, but dropped query packets can write every cycle, so once a
+fetch has waited 64 cycles the sequencer holds the ingress's query writes
+until the fetch is complete (``query_hold``).
 
 The tables swap when the marking of batch ``k`` is complete and the walk of
 batch ``k-1`` has ended. Since a pass cannot hold its probes once it has

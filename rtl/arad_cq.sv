@@ -79,6 +79,7 @@ module arad_cq
   logic                       batch_half;
   logic [1:0]                 halves_loaded;
   logic                       all_done;
+  logic                       query_hold;
   logic                       error_short;
   logic                       error_long;
   logic                       error_unknown;
@@ -105,6 +106,7 @@ module arad_cq
     .batch_half    (batch_half),
     .halves_loaded (halves_loaded),
     .all_done      (all_done),
+    .query_hold    (query_hold),
     .error_short   (error_short),
     .error_long    (error_long),
     .error_unknown (error_unknown),
@@ -165,6 +167,7 @@ module arad_cq
     .batch_start_number (batch_start_number),
     .walk_ended         (walk_ended),
     .batch_done         (batch_done),
+    .query_hold         (query_hold),
     .pass_running       (pass_running)
   );
 

@@ -34,6 +34,7 @@ module cq_ingress
   output logic                   batch_half,
   input  logic [1:0]             halves_loaded,
   input  logic                   all_done,
+  input  logic                   query_hold,
 
   // Status and errors
   output logic                   error_short,
@@ -133,6 +134,7 @@ module cq_ingress
   logic        kind_unknown;
   logic        wait_table;
   logic        wait_half;
+  logic        wait_load;
   logic        advance;
   logic        beat_done;
   logic [11:0] last_beat_index;
@@ -152,7 +154,11 @@ module cq_ingress
   assign wait_table = first_beat && kind_table && !(all_done && !batch_commit);
   assign wait_half = first_beat && kind_query && halves_loaded[write_half];
 
-  assign advance = head_valid && !wait_table && !wait_half;
+  // Query beats that would be written wait while the sequencer holds them
+  // for a load. Beats of a packet already being dropped are not written.
+  assign wait_load = query_hold && kind_query && !dropping;
+
+  assign advance = head_valid && !wait_table && !wait_half && !wait_load;
 
   // Cycles per beat
   assign drop_beat = dropping || kind_unknown;

@@ -32,6 +32,9 @@ module cq_sequencer
   input  logic                        walk_ended,
   input  logic                        batch_done,
 
+  // Ingress
+  output logic                        query_hold,
+
   // Status
   output logic                        pass_running
 );
@@ -179,6 +182,22 @@ module cq_sequencer
       endcase
     end
   end
+
+  // A query write takes the partitions' buffer port ahead of a fetch read.
+  // Committed batches write at most 32 rows in a row, but dropped query
+  // packets can write every cycle, so once a load has waited 64 cycles the
+  // ingress holds query beats until the load is done.
+  logic [5:0] load_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst || state != LOADING) begin
+      load_wait <= '0;
+    end else if (!query_hold) begin
+      load_wait <= load_wait + 6'd1;
+    end
+  end
+
+  assign query_hold = load_wait == '1;
 
   // Pass timer, saturating at 2,047 cycles after the last pass_start
   always_ff @(posedge clk) begin

@@ -39,6 +39,7 @@ step register-port bash tests/register_port.sh
 step topk bash tests/topk.sh
 step descriptors bash tests/descriptors.sh
 step commit-order bash tests/commit_order.sh
+step query-stream bash tests/query_stream.sh
 step four-state bash tools/four_state.sh
 step partition-placement make ci-flow
 step partition-equivalence make ci-equivalence
