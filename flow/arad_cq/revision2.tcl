@@ -15,9 +15,8 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Nets of the base that the patch taps. Register outputs are found from the registers, whose names
-# synthesis keeps; the decodes are the base's own gates, named as in its netlist, and each name is
-# checked below against the pins that it must drive.
+# Nets of the base that the patch taps, found from the registers, whose names synthesis keeps, and
+# from there by the gates that decode them
 proc register_net {name pin} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -26,19 +25,66 @@ proc register_net {name pin} {
   return [[$inst findITerm $pin] getNet]
 }
 
-proc base_net {name args} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    error "revision2: no net $name in the base"
+proc net_names {nets} {
+  set names {}
+  foreach net $nets {
+    lappend names [$net getName]
   }
-  foreach load $args {
-    lassign [split $load /] inst pin
-    set iterm [[[ord::get_db_block] findInst $inst] findITerm $pin]
-    if {[$iterm getNet] ne $net} {
-      error "revision2: $load is not on $name in the base"
+  return [join $names ", "]
+}
+
+# Output net of the one gate of a kind (AND3, INV and so on) whose signal inputs are exactly the
+# nets given, in any order
+proc gate_net {kind args} {
+  set outputs {}
+  foreach load [[lindex $args 0] getITerms] {
+    set gate [$load getInst]
+    if {![string match "${kind}x*" [[$gate getMaster] getName]]} continue
+    set inputs {}
+    set output NULL
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      } elseif {[$iterm isInputSignal]} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {$output ne "NULL" && [lsort $inputs] eq [lsort $args]} {
+      lappend outputs $output
     }
   }
-  return $net
+  set outputs [lsort -unique $outputs]
+  if {[llength $outputs] != 1} {
+    error "revision2: [llength $outputs] $kind gates of [net_names $args] in the base, not one"
+  }
+  return [lindex $outputs 0]
+}
+
+# The input pin on net in the logic ahead of a register's D, at most four gates back
+proc cone_load {register net} {
+  set loads {}
+  set nets [list [register_net $register D]]
+  for {set level 0} {$level < 4} {incr level} {
+    set next {}
+    foreach cone_net $nets {
+      set driver [$cone_net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] ne "NULL"} continue
+      foreach iterm [[$driver getInst] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[$iterm getNet] eq $net} {
+          lappend loads $iterm
+        } else {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  set loads [lsort -unique $loads]
+  if {[llength $loads] != 1} {
+    error "revision2: [llength $loads] pins on [$net getName] ahead of $register, not one"
+  }
+  return [lindex $loads 0]
 }
 
 set error_low {}
@@ -48,18 +94,43 @@ foreach bit {0 1 2} {
 set write_low [register_net {u_register_port.write_held$_DFFE_PP_} QN]
 set wdata1_low [register_net {u_register_port.wdata_held[1]$_DFFE_PP_} QN]
 
-# Address decodes of the base (held address a): a[1] & !a[0] & a[7:4] == 0, !a[2] & !a[3] and
-# !a[2] & a[3], the selects of ID (a == 0x00) and CONFIG (a == 0x01), and access, the one-cycle
-# strobe of the register port. Only nets that the base routes below M5 are tapped, so that the
-# STATUS select gets a copy of its own.
-set address_x2 [base_net _09853_ _24764_/A1]
-set address_0x [base_net _09855_ _24557_/A]
-set address_8x [base_net _09863_ _24763_/B]
-set select_id [base_net _09877_ _24579_/A]
-set select_config [base_net _09887_ _24589_/A]
-set select_config_low [base_net _09888_ _24591_/B _24616_/A3]
-set access [base_net _09883_ _24763_/A]
-set read0_low [base_net _09879_ _24581_/A]
+# Address decodes of the held address a, whose registers give !a on QN: a[1] & !a[0] & a[7:4] == 0,
+# !a[2] & !a[3] and !a[2] & a[3], the selects of ID (a == 0x00) and CONFIG (a == 0x01), and
+# access, the one-cycle strobe of the register port (the acknowledge low and the synchronized
+# request high). The patch decodes STATUS in a NAND2 of its own rather than tap the base's select,
+# so that it does not depend on the layers on which the router put that net.
+set address_low {}
+foreach bit {0 1 2 3 4 5 6 7} {
+  lappend address_low [register_net "u_register_port.addr_held\[$bit\]\$_DFFE_PP_" QN]
+}
+set upper_zero [gate_net AND4 {*}[lrange $address_low 4 7]]
+set address_x2 [gate_net AND3 [gate_net INV [lindex $address_low 1]] [lindex $address_low 0] $upper_zero]
+set address_0x [gate_net AND2 [lindex $address_low 2] [lindex $address_low 3]]
+set address_8x [gate_net AND2 [lindex $address_low 2] [gate_net INV [lindex $address_low 3]]]
+set select_id [gate_net AND3 $address_0x [gate_net AND2 [lindex $address_low 0] [lindex $address_low 1]] \
+  $upper_zero]
+set address_x1 [gate_net AND2 [lindex $address_low 1] [gate_net INV [lindex $address_low 0]]]
+set select_config [gate_net AND3 $address_x1 $address_0x $upper_zero]
+set select_config_low [gate_net INV $select_config]
+set access [gate_net NOR2 [gate_net INV [register_net {u_register_port.core_ack$_SDFF_PP0_} QN]] \
+  [register_net {u_register_port.u_request_sync.stage2$_SDFF_PP0_} QN]]
+
+# Read data 0, 1 and 6 ahead of their core_rdata registers. Bit 0 is an AO32 whose A1 inverts
+# the AND of the bit's "not selected, or 0" terms, and bits 1 and 6 each take the CONFIG select
+# on one pin.
+set read0_mux [[[register_net {u_register_port.core_rdata[0]$_DFFE_PP_} D] getFirstOutput] getInst]
+set read0_inverter [[[$read0_mux findITerm A1] getNet] getFirstOutput]
+if {![string match AO32x* [[$read0_mux getMaster] getName]] \
+  || ![string match INVx* [[[$read0_inverter getInst] getMaster] getName]]} {
+  error "revision2: read data 0 is not an AO32 with an inverter on A1 in the base"
+}
+set read0_input [[$read0_inverter getInst] findITerm A]
+set read0_low [$read0_input getNet]
+set read1_input [cone_load {u_register_port.core_rdata[1]$_DFFE_PP_} $select_config_low]
+set read6_input [cone_load {u_register_port.core_rdata[6]$_DFFE_PP_} $select_config_low]
+
+puts "revision2: tapped [net_names [list $address_x2 $address_0x $address_8x $select_id $select_config \
+  $select_config_low $access $read0_low]]"
 
 # The error bits' hold terms, AO331 gates with A2 = A3 = !error, found from the registers' D inputs
 set hold_gates {}
@@ -103,9 +174,9 @@ set moves [list \
   [[lindex $hold_gates 1] findITerm A3] new:error_hold_1 \
   [[lindex $hold_gates 2] findITerm A2] new:error_hold_2 \
   [[lindex $hold_gates 2] findITerm A3] new:error_hold_2 \
-  [[$block findInst _24616_] findITerm A3] new:read6_select \
-  [[$block findInst _24591_] findITerm B] new:read1_select \
-  [[$block findInst _24581_] findITerm A] new:read0_id_off \
+  $read6_input new:read6_select \
+  $read1_input new:read1_select \
+  $read0_input new:read0_id_off \
 ]
 
 # Every spare by master, with its place
@@ -240,6 +311,8 @@ foreach {name master connections} $gates {
 
 # Pins of the base's gates
 foreach {iterm target} $moves {
+  set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  puts "revision2: $pin from [[$iterm getNet] getName] to eco_[string range $target 4 end]"
   lappend touched [$iterm getNet]
   $iterm disconnect
   $iterm connect [dict get $new_nets $target]
