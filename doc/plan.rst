@@ -401,7 +401,7 @@ Manufacturability rules
 The flow applies three rules by script from the installed kit at build
 time, and one project script checks every routed database for them.
 
-- Clock trunks: after the tree is built, every clock net from the root to the last buffer above a leaf cluster is given the layer range M4 to M5 in the partition and M6 to M7 at the top, before global routing.
+- Clock trunks: after the tree is built, every clock net from the root to the last buffer above a leaf cluster is given the layer range M4 to M5 in the partition and M6 to M7 at the top, before global routing. At the top each trunk net also carries the range as its own, because the detailed router otherwise joins nearby trunk pins on M4 or M5. Only vias and wire pieces under a micron, for via stacks and pin access, may leave the trunk layers.
 - Padding: every cell with five or more signal pins that is not a flop (read from the kit's LEF and Liberty) gets one site on each side, by placement padding before each legalization. SRAMs and partitions get a halo of at least one site.
 - M7: routing blockages cover one M7 track in four over the whole outline, and the top's grid and pins keep off those tracks.
 

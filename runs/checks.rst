@@ -60,9 +60,18 @@ The first version of the rule check counted a clock net that feeds only clock ga
 while the router treats the gates as sinks, and it reported three leaf nets on M3. The check now
 takes a clock gate as a sink of the tree above it and the root of the tree below, as the router
 does, and passes on the routed partition with 35 trunk nets (882 um on M4, 974 um on M5, pin
-access pieces on M2 and M3). A piece off the trunk layers counts as pin access if it is under a
-micron long or ends within two microns of one of the net's pins; the one longest piece, 1.6 um of
-M3, ends at a buffer pin.
+access pieces on M2 and M3). Only vias and wire pieces under a micron may leave the trunk layers.
+
+The trunk rule also passed, for a while, any piece that ended within two microns of one of the
+net's pins, whatever its length, and so passed hops of up to 8.6 um between sibling leaf buffers.
+With that clause gone, the check failed on the top routed from the release's clock database
+without the trunk spacing rule and without the trunk nets' own layer range, where the older form
+had passed six of the eleven pieces as pin access::
+
+    VIOLATION trunk: clknet_7_4_0_clk runs 7.896 um on M5 at (695.184, 102.148)
+    VIOLATION trunk: clknet_8_8__f_clk runs 4.300 um on M5 at (367.344, 85.776)
+    clock: 11 trunk pieces of a micron or more off the trunk layers, longest 7.896 um
+    Error: check_rules.tcl, 249 rule check: 11 violations
 
 Target and clock checks
 -----------------------

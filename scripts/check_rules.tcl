@@ -177,9 +177,8 @@ puts "m7: $m7_shapes shapes checked against [expr {([llength $positions] + 3) / 
 
 # Clock trunks: nets of the clock network, from the clock ports through buffers, inverters and clock
 # gates, that reach no clock pin of a register, macro or clock gate; a clock gate is a sink of the
-# tree above it and the root of the tree below. Their wires lie on the trunk layers. Only via stacks
-# and pin access leave them: pieces under a micron, and pieces that end within two microns of one of
-# the net's pins.
+# tree above it and the root of the tree below. Their wires lie on the trunk layers, and only vias
+# and wire pieces under a micron, for via stacks and pin access, may leave them.
 lassign [split $trunk_layers -] trunk_low trunk_high
 set low_level [[$tech findLayer $trunk_low] getRoutingLevel]
 set high_level [[$tech findLayer $trunk_high] getRoutingLevel]
@@ -194,8 +193,8 @@ foreach clock [all_clocks] {
 }
 set seen [dict create]
 set trunk_length [dict create]
-set pin_pieces 0
-set longest_pin_piece 0
+set off_pieces 0
+set longest_off_piece 0
 set trunks 0
 set leaves 0
 while {[llength $pending]} {
@@ -227,46 +226,22 @@ while {[llength $pending]} {
     continue
   }
   incr trunks
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
-    lappend pins [list $x $y]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend pins [list [$box xMin] [$box yMin]]
-  }
   foreach box [wire_boxes $net] {
     lassign $box layer x1 y1 x2 y2 kind
-    set level [[$tech findLayer $layer] getRoutingLevel]
+    set length [expr {max($x2 - $x1, $y2 - $y1)}]
     if {$kind eq "wire"} {
-      dict incr trunk_length $layer [expr {max($x2 - $x1, $y2 - $y1)}]
+      dict incr trunk_length $layer $length
     }
+    set level [[$tech findLayer $layer] getRoutingLevel]
     if {$level >= $low_level && $level <= $high_level} continue
-    if {$kind eq "via" || max($x2 - $x1, $y2 - $y1) < $micron} continue
-    set reach [expr {2 * $micron}]
-    set near 0
-    foreach pin $pins {
-      lassign $pin x y
-      if {$x > $x1 - $reach && $x < $x2 + $reach && $y > $y1 - $reach && $y < $y2 + $reach} {
-        set near 1
-      }
-    }
-    if {$near} {
-      if {[incr pin_pieces] <= 20} {
-        puts "clock: [$net getName] runs [um [expr {max($x2 - $x1, $y2 - $y1)}]] um on $layer at ([um $x1], [um $y1]) beside a pin"
-      }
-      set longest_pin_piece [expr {max($longest_pin_piece, max($x2 - $x1, $y2 - $y1))}]
-      continue
-    }
-    violation trunk "[$net getName] runs [um [expr {max($x2 - $x1, $y2 - $y1)}]] um on $layer at ([um $x1], [um $y1])"
+    if {$kind eq "via" || $length < $micron} continue
+    incr off_pieces
+    set longest_off_piece [expr {max($longest_off_piece, $length)}]
+    violation trunk "[$net getName] runs [um $length] um on $layer at ([um $x1], [um $y1])"
   }
 }
 puts "clock: $trunks trunk nets and $leaves leaf nets, trunks on $trunk_layers"
-puts "clock: $pin_pieces trunk pieces of a micron or more off the trunk layers at pins, longest [um $longest_pin_piece] um"
+puts "clock: $off_pieces trunk pieces of a micron or more off the trunk layers, longest [um $longest_off_piece] um"
 puts "clock: trunk wire [join [lmap {layer length} [lsort -stride 2 $trunk_length] { format "%s %.1f um" $layer [expr {$length / double($micron)}] }] {, }]"
 
 if {$violations} {

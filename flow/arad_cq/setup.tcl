@@ -17,6 +17,7 @@ set block_libs [list ss $partition_views/cq_partition_ss_budget.lib ff $partitio
 set signal_layers M2-M7
 set trunk_layers M6-M7
 set trunk_spacing 0.1
+set trunk_net_ranges 1
 set pin_layers {M5 M7}
 set supply_nets {VDD VSS}
 

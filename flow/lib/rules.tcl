@@ -50,10 +50,19 @@ proc block_m7_tracks {} {
   puts "M7: $count of [llength [$grid getGridX]] tracks blocked"
 }
 
-# Clock trunks route on their own layer pair, and leaf nets at the registers on the signal layers
+# Clock trunks route on their own layer pair, and leaf nets at the registers on the signal layers.
+# The clock range of set_routing_layers binds only the global router. Where the detailed router
+# still leaves the pair (trunk_net_ranges in the level's setup), each trunk net also gets the pair
+# as a range of its own, which the detailed router keeps to outside the way into a pin.
 proc set_clock_trunk_layers {signal_layers trunk_layers} {
   set_routing_layers -signal $signal_layers -clock $trunk_layers
-  puts "clock trunks: $trunk_layers, signals: $signal_layers"
+  set ranges 0
+  if {[info exists ::trunk_net_ranges] && $::trunk_net_ranges} {
+    set names [lmap net [clock_trunk_nets] { $net getName }]
+    set_net_routing -layers $trunk_layers [get_nets $names]
+    set ranges [llength $names]
+  }
+  puts "clock trunks: $trunk_layers, $ranges nets with a range of their own, signals: $signal_layers"
 }
 
 # Clock nets from the clock ports through buffers, inverters and clock gates that reach no register,
@@ -102,9 +111,8 @@ proc clock_trunk_nets {} {
   return $trunks
 }
 
-# The layer range binds only the global router. Where sibling leaf buffers stand a few microns
-# apart, the detailed router joins them on M4 or M5 rather than climb to the trunk layers and back.
-# Wide spacing on the layers below the trunk pair makes that hop dearer than the via stacks.
+# Wide spacing for the trunk nets on the layers below their pair, which they use only in the way
+# into a pin. Setup after routing at the top is better with the rule than without it.
 proc set_clock_trunk_spacing {trunk_layers spacing} {
   set tech [ord::get_db_tech]
   set low_level [[$tech findLayer [lindex [split $trunk_layers -] 0]] getRoutingLevel]
