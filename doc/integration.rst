@@ -15,6 +15,8 @@ against the partitions' budget views, built on partition run P15, as clean
 run C8 rebuilt them, unless a section says otherwise. The figures that only
 the whole sign-off runs of these databases give (static IR drop, power,
 sign-off setup and hold) are those of C8 in the record Sign-off runs.
+Release 1.6 lays the top out again, and what that changes for the parent is
+given in Release 1.6 below.
 
 Outline
 -------
@@ -181,9 +183,10 @@ placement can spread the two groups by some tens of picoseconds (Top clock
 tree). Sign-off holds every port register within 45.5 ps of the mean arrival
 in function mode.
 
-The top's clock trunks carry 0.1 um of spacing on M2 to M5, which keeps the
-detailed router on M6 and M7 for them (Top routing: reaching the partitions'
-pins). The ``clk`` tree has 5,308 pins, 512 of them on buffers, and the
+Each of the top's clock trunk nets carries M6 to M7 as a routing range of its
+own, which holds the detailed router to those layers outside the way into a
+pin, and 0.1 um of spacing on M2 to M5 (Top routing: a layer range for each
+trunk net). The ``clk`` tree has 5,308 pins, 512 of them on buffers, and the
 ``reg_clk`` tree 98. The worst slew in the trees is 82.4 ps on ``clk`` and
 22.2 ps on ``reg_clk`` at SS, and 70.9 ps and 15.0 ps at FF. Neither SDC
 sets a clock-path slew limit. Insertion at TT, and the spread of the tree
@@ -703,6 +706,47 @@ layouts.
 
 These figures cover the hand-off files and masks alone. The sign-off of the
 change is recorded in Register map revision 2 as a metal-only change.
+
+Release 1.6
+-----------
+
+Release 1.6 carries RTL whose sequencer holds the ingress's query writes once
+an operand fetch has waited 64 cycles (ARAD-CQ interface, Beat rates), so the
+top was laid out again (run T24), with every clock trunk net held to M6 and
+M7 by a routing range of its own. Register map revision 2 is made on it in
+metal as before (run X2). The partition's hand-off files are those of release
+1.4, the same bytes, but for its GDS file, whose layers match release 1.4's
+digest and whose file hash does not, and its rule-check report, whose trunk
+line now counts every piece off the trunk layers (none). For the top, every hand-off file but the
+router's DRC report differs from release 1.4, as the following table gives for
+the base (release 1.4's folder of the rebuilt T22 against run C10's).
+
+.. list-table:: Top hand-off of release 1.6 against release 1.4
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Release 1.6 against 1.4
+   * - ``arad_cq.lef``
+     - The same outline and 491 pins, each on the south edge in the slice of
+       its bus, but 437 pins stand elsewhere in their slice, up to 86.6 um
+       along the edge (``desc_data[49]``), and 173 are on the other of M5 and
+       M7. The order of the pins along the edge changes, so the parent's
+       routes to the block must be made again. ``doc/pin_map.rst`` is
+       generated from T24's DEF.
+   * - ``arad_cq_ss.lib``, ``arad_cq_tt.lib``, ``arad_cq_ff.lib``
+     - The same 489 pins and 974 arcs. Every arc's values differ, by up to
+       +154.0 ps of delay at SS (``desc_data[63]``), and the pin
+       capacitances by up to +8.9 fF (``scan_out[8]``).
+   * - ``arad_cq.v``, ``arad_cq.spef``
+     - A new netlist and parasitics with the same ports, 4,856 instances
+       added and 4,492 removed.
+   * - ``arad_cq.func.sdc``, ``arad_cq.shift.sdc``
+     - The same constraints. The budgets name other reference registers;
+       with their names taken out, every one of the 1,507 lines of each mode
+       is the same.
+   * - ``arad_cq.gds``
+     - Every layer of the top cell differs: all of the top's masks are new.
 
 Open items
 ----------

@@ -18,6 +18,136 @@ changed-layer list, its mask comparison and its timing table are the same files 
 sign-off under ``--release`` gave SIGNOFF PASS with 30 checks passed and ``record`` 16 of 16
 (Release run C9, below).
 
+Release 1.6: the change on the base with the bounded operand fetch
+-------------------------------------------------------------------
+
+Release 1.6 lays the top out again with the bounded operand fetch and the trunk ranges (run T24, on
+the unchanged partition of P15), so revision 2 is made again on that base (run X2, on the build of
+commit 972663b, whose base digests it matched: ``all 392 items`` for the partition and ``all 675
+items`` for the top). Synthesis of the new RTL numbered the decode gates otherwise, so the script
+no longer names them. It starts from the registers, whose names synthesis keeps, and finds each
+decode as the one gate of its kind whose inputs are the nets found so far, and the read-data pins
+from the ``core_rdata`` registers' D cones. Zero or several matches stop it. On release 1.4's base
+it finds the nets of X1's table below and writes X1's DEF and netlist, byte for byte.
+
+X2 uses the same eleven spares as X1 and routes 26 nets again on M2 to M4, with no router violation
+and no cell added, removed, moved or resized:
+
+.. list-table:: Gates of X2, farthest joined cell (Manhattan)
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Gate
+     - Master
+     - Spare
+     - Distance (um)
+   * - clear_address
+     - AND2x2
+     - spare_51_6
+     - 26.3
+   * - clear_write
+     - NOR2x1
+     - spare_51_5
+     - 23.1
+   * - clear_errors
+     - AO32x1
+     - spare_51_12
+     - 17.5
+   * - error_hold_0
+     - OR2x2
+     - spare_51_7
+     - 21.1
+   * - error_hold_1
+     - AO21x1
+     - spare_51_10
+     - 22.2
+   * - error_hold_2
+     - AO22x1
+     - spare_51_13
+     - 24.0
+   * - status_select_low
+     - NAND2x1
+     - spare_51_4
+     - 25.5
+   * - status_error_low
+     - AO32x1
+     - spare_48_12
+     - 34.8
+   * - read6_select
+     - AND2x2
+     - spare_48_6
+     - 31.3
+   * - read1_select
+     - NOR2x1
+     - spare_48_5
+     - 33.9
+   * - read0_id_off
+     - OR2x2
+     - spare_48_7
+     - 33.2
+
+The tapped decodes of the new base are ``_09828_`` (a[1] & !a[0] & a[7:4] = 0), ``_09814_``
+(!a[2] & !a[3]), ``_09805_`` (!a[2] & a[3]), ``_09815_`` (ID select), ``_09841_`` and ``_09842_``
+(CONFIG select and its inverse), ``_09837_`` (access) and ``_09834_`` (read data 0), and the moved
+pins ``_24307_/A``, ``_24316_/B``, ``_24341_/A3`` and A2 and A3 of ``_24446_``, ``_24449_`` and
+``_24452_``. Against the base's digest, 8 of 675 items differ, all on M2 to M4 and the V1 to V3 via
+cells, and six masks change as in X1: V1 (21/0), M2 (20/0), V2 (25/0), M3 (30/0), V3 (35/0) and M4
+(40/0), in a window of 42.6 x 10.9 um. The trunk rule check passes on the change (0 pieces).
+
+.. list-table:: X2, setup slack or margin in ps, base and change (function mode)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Paths
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to the ``ERROR`` bits
+     - 498.2 / 480.2
+     - 612.1 / 612.1
+     - 669.7 / 669.7
+   * - ``clk`` to read data 0, 1 and 6
+     - 347.6 / 257.2
+     - 521.4 / 463.4
+     - 614.1 / 574.3
+   * - from the ``ERROR`` bits, any endpoint
+     - 581.4 / 473.5
+     - 678.7 / 605.6
+     - 729.6 / 679.8
+   * - ``reg_clk`` to the ``ERROR`` bits (margin)
+     - 522.1 / 351.0
+     - 649.7 / 538.3
+     - 718.6 / 640.6
+   * - ``reg_clk`` to read data 0, 1 and 6 (margin)
+     - 341.9 / 218.0
+     - 527.1 / 446.0
+     - 628.8 / 572.9
+
+.. list-table:: X2, hold slack in ps, base and change (both modes)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Paths
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to the ``ERROR`` bits
+     - 105.1 / 164.4
+     - 68.0 / 104.9
+     - 47.6 / 71.8
+   * - ``clk`` to read data 0, 1 and 6
+     - 65.3 / 65.3
+     - 41.0 / 41.0
+     - 27.5 / 27.5
+   * - from the ``ERROR`` bits, any endpoint
+     - 48.0 / 75.9
+     - 30.3 / 51.9
+     - 19.1 / 33.8
+
+The worst new margin is 218.0 ps (held address to read data at SS). In shift mode the ``clk`` paths
+keep over 9.3 ns of setup slack, and the ``reg_clk`` and hold figures are those above. The
+sections below record X1 and C9 on release 1.4's base.
+
 The patch
 ---------
 
@@ -289,7 +419,7 @@ unconstrained, and the ``reg_clk`` to ``clk`` setup reads 159.8 ps against the r
 Open
 ----
 
-- The decode nets are named as in the base's netlist. A base whose synthesis names them otherwise
-  stops the script at its checks (seen by running it on its own output, where it stops at
-  ``_24591_/B is not on _09888_``), and the gate table must then be read off that base again. The
-  digest check makes sure the base is the released one first.
+- The script finds the decodes by their gates' kinds and inputs. A synthesis that builds the
+  decodes from other gates stops it (seen by running it on its own output, where it stops at
+  ``0 pins on _09842_ ahead of u_register_port.core_rdata[1]$_DFFE_PP_, not one``), and the lookup
+  must then follow that base. The digest check makes sure the base is the released one first.

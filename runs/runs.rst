@@ -623,6 +623,16 @@ count.
      - 0
      - 723.5 x 241.4
      - 
+   * - T24
+     - top
+     - final on run P15, bounded operand fetch, trunk nets with their own layer range
+     - +23.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 723.5 x 241.4
+     - 29,399 and 976 spares
 
 The flat timing of the top with the four partitions' own netlists and parasitics (run T7 with M)
 gives +9.7 ps of setup at SS and +8.3 ps of hold at FF in function mode, and +277.6 ps and +8.3 ps
@@ -689,6 +699,17 @@ release run of release 1.5: it rebuilt both levels of release 1.4 to the digests
 (the digest files came out the same, byte for byte), made register map revision 2 on that base to
 X1's routed DEF, and gave SIGNOFF PASS under ``--release`` at the partition, the top's base and the
 change, with every figure as recorded (sign-off.rst, release.rst, revision2_eco.rst).
+
+Run T24 lays the top out again on the RTL whose sequencer holds the ingress's query writes once an
+operand fetch has waited 64 cycles (commit d4a9d55), with every top trunk net given M6 and M7 as a
+routing range of its own (commit ee7eeab, Top routing: a layer range for each trunk net). The
+partition is P15, unchanged: rebuilt by the same flow, its digest equals release 1.4's and its
+timing views are the same files. Synthesis gives 19,343 cells and 4,877 registers (T22: 19,563 and
+4,871). The rule check, which now counts every trunk piece of a micron or more off M6 and M7, finds
+none on T24's routed, ECO and final databases, where release 1.4's route stage had left one of
+1.680 um on M4 on the same RTL. Run X2 is register map revision 2 on T24, made by the change script
+that now finds the base's decodes by query (revision2_eco.rst): the same eleven spares and 26 nets
+on M2 to M4 as X1, six masks new, and the worst new margin 218.0 ps at SS.
 
 Run T15 is the top refitted to P9: its width follows from the partition's (partitions 170.496 um
 apart, channels of 10.3 um) and its height from 3:1. The router's own database keeps the trunk

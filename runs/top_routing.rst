@@ -91,8 +91,8 @@ on the list ports. The open timer's model of the same netlist and parasitics giv
 Clock trunks under the partitions
 ---------------------------------
 
-The rule check allows a trunk net off M6 and M7 only for via stacks and pin access: pieces under a
-micron, or ending within two microns of one of its pins. Run T7 met it. Run N, the partition
+The rule check of these runs allowed a trunk net off M6 and M7 for via stacks and pin access:
+pieces under a micron, or ending within two microns of one of its pins. Run T7 met it. Run N, the partition
 rebuilt with its gap blockage taken out right after global placement (+23.3 ps setup, 22,806
 cells), moved the top's tree, and in run T8 two trunk nets of buffers in the strip below the
 partitions ran 4.6 to 7.9 um on M2 and M4: the strip is full of M3 wires into the partitions' pins,
@@ -105,7 +105,8 @@ it again.
 Where the trunks leave M6 and M7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rule check now also counts the pieces that it lets pass because they end near a pin. Run T7's
+The rule check of these runs also counted the pieces that it let pass because they ended near a
+pin, which it no longer does (A layer range for each trunk net, below). Run T7's
 routed database has 11 of a micron or more, up to 7.6 um long, and the first top on partition P6
 (run T10) has 31, up to 8.6 um, with no violation. They sit on the last trunk level, whose nets
 feed 12 to 16 leaf buffers each within about 20 um, in the rows just below the partitions::
@@ -220,3 +221,75 @@ or more off M6 and M7::
     clock: trunk wire M2 8.7 um, M3 13.7 um, M4 29.4 um, M5 35.4 um, M6 2302.1 um, M7 1541.8 um
 
 Setup after route is +16.6 ps at SS.
+
+A layer range for each trunk net
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spacing rule makes a hop below the trunk layers dearer, but it does not forbid one, and the
+rule check used to pass pieces of any length that ended near a pin. The check now passes only vias
+and pieces under a micron (Floorplan and rule checks seen to fail, Rule check). Release 1.4's
+databases, rebuilt at commit 5a4e0b1, meet it at both levels with no piece of a micron or more.
+
+Routed from T22's clock database without the spacing rule, the top keeps eleven pieces, up to 7.9 um
+long. Five of them, on two upper trunk nets, are nowhere near a pin. ``clknet_7_4_0_clk`` runs 20 um
+north on M5 at x = 695 to 697 um, where its guide is on M6 and M7 and only the gcells of its pins
+reach lower layers, so the detailed router left the guide for the cheaper vertical layer, and
+``clknet_3_0__f_clk`` runs 6.2 um on M4. The other six join leaf buffers of ``clknet_8_8__f_clk`` on
+M3 to M5, as in T10. The router takes a layer range per net (``set_net_routing -layers``), and the
+detailed router keeps to it outside the way into a pin. On T22's clock database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spacing on M2 to M5
+     - Own layer range
+     - Pieces of 1 um or more
+     - Longest (um)
+     - Router violations
+     - Setup / hold after route (ps)
+   * - 0.1 um (release 1.4)
+     - no
+     - 0
+     - 0
+     - 0
+     - +36.5 / +5.5
+   * - none
+     - no
+     - 11
+     - 7.9
+     - 0
+     - +10.1 / +7.5
+   * - none
+     - yes
+     - 0
+     - 0
+     - 0
+     - +10.9 / +7.5
+   * - 0.1 um
+     - yes
+     - 0
+     - 0
+     - 0
+     - +38.2 / +5.4
+
+Router seeds 1 and 2 gave the same picture (13 pieces without either measure, none with the range).
+Without the spacing rule the worst setup paths move to the merge network's pair registers
+(``u_merge.g_pair[1].u_sort``), so the rule stays. The ECO's second route of the nets that the check
+names does not mend such pieces: given the eleven above, it left 31 (up to 4.6 um) without the
+range, and none with it.
+
+The top with the bounded operand fetch, routed by release 1.4's flow on P15, left
+``clknet_8_11_0_clk`` 1.680 um on M4 beside a pin, which the older check passed. Every top trunk net
+now gets M6 and M7 as its own range in the route, ECO and global-route stages, and keeps the spacing
+rule (run T24): 51 trunk nets, 0 pieces of a micron or more on the routed, ECO and final databases,
+setup +23.8 ps at SS and hold +7.9 ps at FF after the ECO::
+
+    clock: 51 trunk nets and 217 leaf nets, trunks on M6-M7
+    clock: 0 trunk pieces of a micron or more off the trunk layers, longest 0.000 um
+    clock: trunk wire M2 8.8 um, M3 12.7 um, M4 27.9 um, M5 29.9 um, M6 2312.0 um, M7 1520.5 um
+    rule check: passed
+
+The partition's trunks keep to M4 and M5 without a range of their own (27 trunk nets, 0 pieces on
+P15's routed, ECO and final databases). With the range its route stage gave +8.9 ps of setup
+against +10.4 ps, and it would lay the signed-off partition out again for no gain in the rule, so
+the partition keeps its flow and P15's layout.
