@@ -748,6 +748,15 @@ the base (release 1.4's folder of the rebuilt T22 against run C10's).
    * - ``arad_cq.gds``
      - Every layer of the top cell differs: all of the top's masks are new.
 
+The revision-2 top of release 1.6 stands to its own base as release 1.5's
+stood to release 1.4 (Register map revision 2 above): the same eleven spares,
+the same LEF, 9 of the 11 files differ, and six masks (V1 to M4) are its own.
+The base gates whose inputs it moves are ``_24307_``, ``_24316_``,
+``_24341_``, ``_24446_``, ``_24449_`` and ``_24452_`` (run X2). Against
+release 1.5's revision-2 folder it differs as the base does against release
+1.4's. Both hand-off folders of release 1.6 were read back and compared with
+the project's constraints at TT and FF in run C10.
+
 Open items
 ----------
 

@@ -456,7 +456,7 @@ placement put a cell there.
 
 The count follows from the grid: 23 clusters and 368 cells in the partition,
 1.7% of its 21,136 function cells, and 61 clusters and 976 cells at the top,
-3.3% of its 29,301 function cells (runs P15 and T22). The top's share is the higher
+3.3% of its 29,665 function cells (runs P15 and T24). The top's share is the higher
 because its south band is covered from edge to edge, while its logic stands
 mostly along the partitions and beside the SRAM columns. Its squares are
 38.1 by 34.5 um, no point more than 25.7 um from a middle. Cell counts give function cells
@@ -492,8 +492,8 @@ Budgets
      - at most 25% of cells
      - LVT and RVT first, SLVT only on the paths that need it
    * - cells
-     - function cells: partition 21,100, top 29,300, 113,800 in all, with 2,448 spares beside them
-     - measured at ``ROWS`` = 2 on the final databases (partition P15, top T22); the plan's estimates were 27,000 and 14,000, the top had 31,500 before the area review and 26,600 before it kept to the partition's budgets, and ``ROWS`` = 3 would give about 149,000
+     - function cells: partition 21,100, top 29,700, 114,200 in all, with 2,448 spares beside them
+     - measured at ``ROWS`` = 2 on the final databases (partition P15, top T24); the plan's estimates were 27,000 and 14,000, the top had 31,500 before the area review and 26,600 before it kept to the partition's budgets, and ``ROWS`` = 3 would give about 149,000
    * - outline
      - partition 160.2 x 139.6 um, top 723.5 x 241.4 um
      - partition 22,365 um2 against the goal of 22,400 (floorplan P9: banks, 6.5 um channels, the buffer and 7.7 um to turn), top 174,630 um2 against 205,000 (four partitions 10.3 um apart, the macro columns, 3:1)

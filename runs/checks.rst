@@ -309,6 +309,33 @@ Without its input register the write enable runs a cycle ahead of the address an
 write takes the address and data of the row before it and row 31 is never written. The freed half lets batch 2 overwrite batch
 0's rows before its later passes fetch them.
 
+Dropped query packets
+---------------------
+
+``tests/query_stream.sh`` commits one batch after the tables and then offers 32,768 one-beat short
+query packets from the next cycle on, at one beat a cycle, and compares the batch's first
+descriptor with a reference run of the same batch without them, after a reset in the same
+simulation. It also checks every descriptor against the tables, that every packet is taken, the
+longest and the number of spells with ``s_axis_tready`` low, and ``MALFORMED`` and ``ERROR``. It
+takes about 11 s with its build.
+
+.. list-table:: Stream test, tables, one batch and 32,768 one-beat short query packets
+   :header-rows: 1
+   :widths: 34 66
+
+   * - RTL
+     - Result
+   * - before the hold (commit c6f0218)
+     - ``first descriptor 49217 cycles after the commit with the stream, over 16453 without it plus 80``, then ``STREAM FAIL: 2 errors``
+   * - with the hold (commit d4a9d55)
+     - ``STREAM PASS: first descriptor 16517 cycles after the commit with the stream, 16453 without ...; s_axis_tready low at most 11 cycles in a row; MALFORMED 32768, ERROR 0x1``
+   * - copy with the reference run's design broken (the scheduler's ``probe_valid`` tied to 0)
+     - ``time-out in the reference run after 70349 cycles waiting for the batch's descriptors``, then ``STREAM FAIL``
+
+Copies of the test kept outside the repository sent 31-beat and 2-beat short packets instead (the
+first descriptor 16,517 cycles after the commit, ``s_axis_tready`` low at most 11 cycles in a row,
+8 times) and 33-beat long packets (16,515 cycles, at most 9 cycles, 8 times).
+
 Partition test and the mutant draws of the release build
 --------------------------------------------------------
 

@@ -1,6 +1,109 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 mends two faults of release 1.5 in one layout. The sequencer holds the ingress's query
+writes once an operand fetch has waited 64 cycles, so a stream of dropped query packets no longer
+keeps the next pass's operands from loading (ARAD-CQ interface, Beat rates), and the rule check
+counts every clock-trunk wire piece of a micron or more off the trunk layers, which every top trunk
+net now meets by a routing range of its own. The partition is release 1.4's layout, the top is laid
+out again (run T24), and register map revision 2 is made on it in metal as in release 1.5 (run X2).
+Release 1.6 is the commit that adds this record, whose design and flow files equal those of commit
+972663b.
+
+``make signoff SIGNOFF_OPTIONS=--release`` ran once from a clean clone of commit 972663b with an
+empty build: run C10, 2 hours 53 minutes on 8 threads. It built both levels, ran their sign-off, checked the
+rebuilt bases against the digests that commit 972663b holds (written from the build of T24), built
+the change on the rebuilt top and ran the change's own sign-off. The sign-off runs in it are the
+release runs, and no run was repeated on its build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``make signoff SIGNOFF_OPTIONS=--release`` (C10)
+   * - ``cq_partition``
+     - SIGNOFF PASS: 28 passed (10 minutes)
+   * - ``arad_cq``, the base
+     - SIGNOFF PASS: 29 passed (67 minutes)
+   * - ``arad_cq_eco``, the change
+     - SIGNOFF PASS: 30 passed (65 minutes)
+
+Each run compared its figures with ``runs/signoff.csv`` and passed ``record``: the partition's equal
+those of C8, the base's lie within 2% of T22's (setup slack +27.2 ps against +45.3 ps, 18.1 ps of
+the 18.2 ps allowed), and the change's within 2% of X1's. No run recorded its own figures. ``lock`` was not applicable in
+the clean clone; ``signoff lock`` in the working tree gives LOCK PASS, with the locked testbench
+unchanged.
+
+The partition's digest in C10 is the file that release 1.4 committed, so its layout, views and
+hand-off files are release 1.4's (but for the GDS file's hash and the rule report's trunk line). The
+top's digest is the file of T24's build that commit 972663b committed, byte for byte. The project's
+own steps all passed except the target check, which misses the partition's starting utilization as
+in releases 1.4 and 1.5, the one row of ``signoff/pending``. The change's steps all passed:
+revision 2 passes its bench, register unit test (929 reads) and four-state run, and revision 1 fails
+the new tests (``ID`` reads ``0x43510001`` at cycle 112; 27 errors in 633 register reads); the
+change uses eleven spares and routes 26 nets again, 8 of the top digest's 675 items and 6 of 50 GDS
+layers differ (V1, M2, V2, M3, V3, M4), the trunk rule passes on it, and its routed DEF, timing table
+and mask list are those of run X2, byte for byte. Its hand-off folder was read back, 9 of its 11
+files differ from the base's folder (the LEF and route DRC report the same), and its SDC at TT and
+FF times as the project's constraints within each port's tolerance, with no endpoint left
+unconstrained in the open timer in either mode.
+
+.. list-table:: Release 1.6 against release 1.4's base, runs C10 and C8
+   :header-rows: 1
+
+   * - Figure
+     - C8 (T22)
+     - C10 (T24)
+   * - Top setup and hold at sign-off
+     - +45.3 ps and +8.3 ps
+     - +27.2 ps and +8.0 ps
+   * - Flat setup at SS and hold at FF
+     - +27.7 ps and +8.4 ps
+     - +23.8 ps and +7.9 ps
+   * - Top ``clk`` port skew, clock report at SS and FF
+     - 13.6 ps and 13.3 ps
+     - 16.1 ps and 11.6 ps
+   * - List outputs against their budget
+     - 15.6 ps to spare
+     - 4.9 ps to spare
+   * - Top static IR drop, VDD and VSS
+     - 1.18% and 1.36%
+     - 1.18% and 1.36%
+   * - Top power
+     - 208.2 mW
+     - 208.2 mW
+   * - Top placed function cells, SLVT share
+     - 29,301, 15.1%
+     - 29,665, 14.1%
+   * - Trunk pieces of a micron or more off the trunk layers (restored check)
+     - 0 at both levels
+     - 0 at both levels
+   * - Top spares' worst distance
+     - 23.61 um
+     - 23.63 um
+   * - Top coverage, lines and branches
+     - 100% and 100%
+     - 100% and 99.7%
+
+Open at this release:
+
+- ``partition_utilization`` in ``signoff/pending``, as in releases 1.4 and 1.5.
+- The top's ``clk`` port-register spread is 16.1 ps at SS, and its cause (trunk parasitics that the
+  tree builder does not see) stays.
+- The partition's sign-off hold margin is +4.6 ps (TT, ``wr_data[252]``), as in release 1.4.
+- The top's setup margin at sign-off is +27.2 ps, 18.1 ps below T22's and within 0.1 ps of the 2%
+  tolerance against the recorded figure, so a later layout that loses a little more fails
+  ``record`` until the figures are recorded anew.
+- The top's pins stand elsewhere in their slices than in releases 1.4 and 1.5 (integration notes,
+  Release 1.6).
+- The sign-off's coverage misses one branch at the top, the hold of the sequencer's load counter,
+  which the locked bench never reaches and ``tests/query_stream.sh`` drives.
+- In shift mode the partition's hand-off SDC leaves 2,866 endpoints unconstrained in the open timer,
+  as in release 1.4; holding ``scan_en`` at the registers leaves none.
+
 Release 1.5
 -----------
 

@@ -711,6 +711,12 @@ none on T24's routed, ECO and final databases, where release 1.4's route stage h
 that now finds the base's decodes by query (revision2_eco.rst): the same eleven spares and 26 nets
 on M2 to M4 as X1, six masks new, and the worst new margin 218.0 ps at SS.
 
+Run C10 is ``make signoff SIGNOFF_OPTIONS=--release`` from a clean clone of commit 972663b, the
+release run of release 1.6: it rebuilt P15 to release 1.4's digest and T24 to the digest that
+972663b committed, made X2 on it, and gave SIGNOFF PASS under ``--release`` at the partition, the
+top's base and the change, each within the record's tolerance of the committed figures (sign-off.rst,
+release.rst).
+
 Run T15 is the top refitted to P9: its width follows from the partition's (partitions 170.496 um
 apart, channels of 10.3 um) and its height from 3:1. The router's own database keeps the trunk
 rule as T14 did on run R2: one trunk piece of 1.572 um on M4 at a pin, every other trunk wire on

@@ -481,6 +481,32 @@ minutes at the partition and 54 to 72 at the top, on three or four threads besid
      - 27 of 30 (1 set aside), 18 of 20 (1 proved equivalent)
      - 5
 
+Run C10
+-------
+
+Run C10 was ``make signoff SIGNOFF_OPTIONS=--release`` from a clean clone of commit 972663b,
+2 hours 53 minutes on 8 threads, the release run of release 1.6: partition P15 rebuilt to release 1.4's
+digest, the top with the bounded operand fetch and the trunk ranges (T24) rebuilt to the digest
+that 972663b committed, and register map revision 2 made on it (X2). Each level's sign-off passed
+``record`` against the committed figures. The verdicts::
+
+    SIGNOFF PASS cq_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS arad_cq: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS arad_cq_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The runs took 10, 67 and 65 minutes. Items of its report (``report.json``), those of the record check
+against T22's figures and of the coverage check::
+
+    setup_slack_ns: 0.027198, recorded as 0.045342 (within 0.0182)
+    hold_slack_ns: 0.008016, recorded as 0.00833 (within 0.0182)
+    synth_cells: 19336, recorded as 19556 (within 391)
+    power_mw: 208.23, recorded as 208.21 (within 4.16)
+    branches: 99.697 % (at least 90), 329 of 330 covered; not rtl/cq_sequencer.sv:195 (else)
+
+The uncovered branch is the load counter's hold, which the locked bench never reaches, since none
+of its runs streams dropped query packets. Every other step passed except the target check, which
+misses the partition's starting utilization alone.
+
 Run C9
 ------
 

@@ -228,7 +228,9 @@ A layer range for each trunk net
 The spacing rule makes a hop below the trunk layers dearer, but it does not forbid one, and the
 rule check used to pass pieces of any length that ended near a pin. The check now passes only vias
 and pieces under a micron (Floorplan and rule checks seen to fail, Rule check). Release 1.4's
-databases, rebuilt at commit 5a4e0b1, meet it at both levels with no piece of a micron or more.
+databases, rebuilt at commit 5a4e0b1, meet it at both levels with no piece of a micron or more
+(P15's routed, ECO and final databases, T22's three), and so does release 1.5's change (X1 rebuilt
+on them), whose trunk nets are T22's.
 
 Routed from T22's clock database without the spacing rule, the top keeps eleven pieces, up to 7.9 um
 long. Five of them, on two upper trunk nets, are nowhere near a pin. ``clknet_7_4_0_clk`` runs 20 um
