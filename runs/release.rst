@@ -10,8 +10,8 @@ keeps the next pass's operands from loading (ARAD-CQ interface, Beat rates), and
 counts every clock-trunk wire piece of a micron or more off the trunk layers, which every top trunk
 net now meets by a routing range of its own. The partition is release 1.4's layout, the top is laid
 out again (run T24), and register map revision 2 is made on it in metal as in release 1.5 (run X2).
-Release 1.6 is the commit that adds this record, whose design and flow files equal those of commit
-972663b.
+Release 1.6 is commit 169e5a6, which adds this record and whose design and flow files equal those
+of commit 972663b.
 
 ``make signoff SIGNOFF_OPTIONS=--release`` ran once from a clean clone of commit 972663b with an
 empty build: run C10, 2 hours 53 minutes on 8 threads. It built both levels, ran their sign-off, checked the

@@ -12,8 +12,8 @@ as one top level, `arad_cq`, with four copies of a hardened partition,
 
 **Status: release 1.6, the partition, the top and the top's register map
 revision 2 signed off (SIGNOFF PASS) from a clean build, with one target of
-the project missed.** Release 1.6 is release 1.5's function with two faults
-mended, on a new layout of the top:
+the project missed.** Release 1.6 (commit 169e5a6) is release 1.5's function
+with two faults mended, on a new layout of the top:
 
 - A stream of dropped query packets no longer holds off the operand fetch.
   Query writes win the partitions' single-port query buffer, and a short
