@@ -165,8 +165,8 @@ into the free half of the query buffer as it arrives, because a short packet
 is known only at its last beat, and the operand fetch of the next pass reads
 that buffer only in cycles without a write. Once a fetch has waited 64
 cycles, the ingress holds each query beat that it would write until the
-fetch is complete, and ``s_axis_tready`` can then be low for up to 11 cycles,
-once in a pass. A committed batch writes at most 32 beats in a row, so a
+fetch is complete, and ``s_axis_tready`` can then be low for up to
+``2 * ROWS + 7`` cycles (11 at ``ROWS = 2``), once in a pass. A committed batch writes at most 32 beats in a row, so a
 source of well-formed packets never meets the hold.
 
 Packet order

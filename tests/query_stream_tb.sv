@@ -19,10 +19,10 @@ module query_stream_tb;
   localparam longint DESCRIPTOR_TIMEOUT = 60000;
 
   // Dropped query packets may delay a batch's first pass by at most 80 cycles,
-  // and hold s_axis_tready low for at most 11 cycles once in a pass (ARAD-CQ
-  // interface, Beat rates and Throughput and latency).
+  // and hold s_axis_tready low for at most 2 * ROWS + 7 cycles once in a pass
+  // (ARAD-CQ interface, Beat rates and Throughput and latency).
   localparam longint ALLOWANCE = 80;
-  localparam longint READY_LOW_LIMIT = 11;
+  localparam longint READY_LOW_LIMIT = 64'(2 * ROWS + 7);
 
   localparam logic [7:0] ADDR_ERROR = 8'h03;
   localparam logic [7:0] ADDR_BATCHES_IN = 8'h04;
