@@ -12,25 +12,24 @@ as one top level, `arad_cq`, with four copies of a hardened partition,
 
 **Status: release 1.6, the partition, the top and the top's register map
 revision 2 signed off (SIGNOFF PASS) from a clean build, with one target of
-the project missed.** Release 1.6 (commit 169e5a6) is release 1.5's function
-with two faults mended, on a new layout of the top:
+the project missed.** Release 1.6 (commit 169e5a6) has release 1.5's function
+and a new layout of the top, with these two points new:
 
-- A stream of dropped query packets no longer holds off the operand fetch.
-  Query writes win the partitions' single-port query buffer, and a short
-  packet is written before its end is known, so one-beat short packets at
-  one beat a cycle used to keep the next pass's operands from loading for as
-  long as they came. Once a fetch has waited 64 cycles, the sequencer now
-  holds the ingress's query writes until it is done. Well-formed batches
-  never meet the hold; a stream of dropped packets sees `s_axis_tready` low
-  for at most 11 cycles once in a pass, and a batch committed ahead of it
-  gives its first descriptor 16,517 cycles after its commit against 16,453
-  without it (`tests/query_stream.sh`; ARAD-CQ interface, Beat rates).
+- The operand fetch of the next pass shares the partitions' single-port
+  query buffer with query writes, which take the port first, and a short
+  packet is written before its end is known. Once a fetch has waited 64
+  cycles, the sequencer holds the ingress's query writes until the fetch is
+  done. Well-formed batches never meet the hold; a stream of dropped packets
+  sees `s_axis_tready` low for at most `2 * ROWS + 7` cycles (11 at
+  `ROWS = 2`) once in a pass, and a batch committed ahead of it gives its
+  first descriptor 16,517 cycles after its commit against 16,453 without it
+  at `ROWS = 2` (`tests/query_stream.sh`; ARAD-CQ interface, Beat rates).
 - The clock-trunk rule check counts every trunk wire piece of a micron or
   more off the trunk layers (M4 and M5 in the partition, M6 and M7 at the
-  top), where it had excused pieces of any length that ended near a pin.
-  Every top trunk net now carries M6 and M7 as a routing range of its own,
-  which the detailed router keeps to, and no routed, ECO or final database
-  of either level has such a piece.
+  top) as a violation; only vias and shorter pieces may leave them. Every
+  top trunk net carries M6 and M7 as a routing range of its own, which the
+  detailed router keeps to, and no routed, ECO or final database of either
+  level has such a piece.
 
 The partition is release 1.4's layout, rebuilt to the same digest. The top
 is laid out again (run T24), so every mask of the top is new and its pins
@@ -108,7 +107,7 @@ and did not record their own.
 | Spare cells | every function cell within 20 um (partition) and 30 um (top) of a cluster | 14.6 um and 23.6 um; 368 and 976 spares, 1.7% and 3.3% of function cells | C10 | met |
 | Latency, last centroid word to merged probes | at most 21 cycles | 13 cycles | `tests/latency.sh` in C10 | met |
 | Batch time | at most 16,384 cycles | 16,384 cycles | bench run workload | met |
-| Batch under dropped query packets | a batch takes 2048 x PASSES cycles with batches committed ahead; dropped beats taken at the query beat rate but for the stated hold | first descriptor 16,517 cycles after the commit with 32,768 one-beat short packets behind it, 16,453 without; `s_axis_tready` low at most 11 cycles, once in a pass | `tests/query_stream.sh` | met |
+| Batch under dropped query packets | a batch takes 2048 x PASSES cycles with batches committed ahead; dropped beats taken at the query beat rate but for the stated hold | first descriptor 16,517 cycles after the commit with 32,768 one-beat short packets behind it, 16,453 without; `s_axis_tready` low at most 11 cycles, once in a pass (all at `ROWS = 2`) | `tests/query_stream.sh` | met |
 | Placed cells, all levels | about 122,000 (estimate) | 114,209 function cells (4 x 21,136 + 29,665, -6.4%) and 2,448 spares | P15, T24 | plan corrected to the measured count |
 | Mutants caught | at least 85% | 28 of 30 at each level, and 20 of 20 in control logic | C10 | met |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 100% of lines and 99.7% of branches (329 of 330), one reasoned exclusion | C10 | met |
