@@ -336,6 +336,32 @@ Copies of the test kept outside the repository sent 31-beat and 2-beat short pac
 first descriptor 16,517 cycles after the commit, ``s_axis_tready`` low at most 11 cycles in a row,
 8 times) and 33-beat long packets (16,515 cycles, at most 9 cycles, 8 times).
 
+The test of commit a03f657 takes its limit on ``s_axis_tready`` low from ``ROWS`` (``2 * ROWS + 7``
+cycles). It was run on copies of that commit's RTL with only ``ROWS`` changed in ``cq_pkg``:
+
+.. list-table:: Stream test at each ROWS, commit a03f657
+   :header-rows: 1
+   :widths: 10 30 20 40
+
+   * - ROWS
+     - longest spell of ``s_axis_tready`` low (limit)
+     - spells (passes)
+     - first descriptor, with / without the stream
+   * - 1
+     - 9 cycles (9)
+     - 16 (16)
+     - 32,883 / 32,819, ``STREAM PASS``
+   * - 2
+     - 11 cycles (11)
+     - 8 (8)
+     - 16,517 / 16,453, ``STREAM PASS``
+   * - 3
+     - 13 cycles (13)
+     - 6 (6)
+     - 12,407 / 12,343, ``STREAM PASS``
+
+Each spell reaches the limit exactly, so the test allows no slack at any ``ROWS``.
+
 Partition test and the mutant draws of the release build
 --------------------------------------------------------
 
